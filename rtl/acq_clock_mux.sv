@@ -1,0 +1,16 @@
+// Test clock select: the functional clock, or clk_test in test mode
+module acq_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_1 u_cell (
+    .A0(clk_func),
+    .A1(clk_test),
+    .S(test_mode),
+    .X(clk_out)
+  );
+
+endmodule
