@@ -1,0 +1,488 @@
+Nkhotakota-ACQ specification
+============================
+
+The engine searches the code phase of one L1C/L5 satellite hypothesis at a time. It captures a snapshot of both
+bands, and four identical partitions correlate 1,024-sample windows of their band against a 512-sample replica by
+FFT, giving 512 lags a pass. Each partition adds its lags coherently over the passes of a block under two sign
+hypotheses. The top keeps the four partitions in lockstep, maps L1C lags onto L5 lags, adds the four energies
+into a 512-lag surface, tracks the two highest sums and sends peaks and the surface out on a 64-bit report
+stream. Software controls it over AXI4-Lite.
+
+The ports and registers, and what happens when requests meet, are given in the interface specification. This
+document gives the function, the arithmetic to the bit, the schedule and the physical plan. The bit-exact model
+in ``model/acq_model`` follows it and writes the expected values that the testbench checks.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Cells limit
+   * - top
+     - ``acq_engine``
+     - one
+     - 14,000 of its own
+     - 28,000
+   * - partition
+     - ``acq_channel``
+     - ``u_chan_l1c_data``, ``u_chan_l1c_pilot``, ``u_chan_l5_i``, ``u_chan_l5_q``
+     - 16,000 each
+     - 32,000
+
+The partition is hardened once and placed four times. Its mode is a configuration register, so every instance
+has the same RTL and netlist. The partition index used by the registers is 0 for ``u_chan_l1c_data``, 1 for
+``u_chan_l1c_pilot``, 2 for ``u_chan_l5_i`` and 3 for ``u_chan_l5_q``. The L1C sample bus feeds partitions 0 and
+1, the L5 bus partitions 2 and 3.
+
+The shared constants live in ``rtl/acq_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``MULTIPLIERS``
+     - 4
+     - real multipliers of the butterfly (2 to 4 accepted by the requirements)
+   * - ``SMP_START``
+     - 5,700
+     - cycle of the first sample-bus word after ``pass_start``
+   * - ``LEG_LATENCY``
+     - 16
+     - cycles from ``leg_req`` to the first Legendre pair
+   * - ``NRG_START``
+     - 64
+     - cycle of the first energy request of a readout after its start
+   * - ``NRG_LATENCY``
+     - 10
+     - cycles from an energy request to the energy at the partition's pins
+   * - ``TOP_LATENCY``
+     - 9
+     - cycles from the partitions' energy register to ``rpt_data``
+
+Cycle numbers in this document count core cycles, with cycle 0 the cycle in which ``pass_start`` is 1 at the
+partition's pins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+     - Reset
+   * - ``clk_core``
+     - 9.775 ns (102.3 MHz)
+     - partitions, FIFO read side, decimator, rings, scheduler, combiner, surface, report
+     - ``rst_core_n``
+   * - ``clk_axi``
+     - 19.55 ns
+     - AXI4-Lite slave and register file
+     - ``rst_axi_n``
+   * - ``clk_fe``
+     - 48.876 ns (20.46 MHz)
+     - sample input registers and the FIFO write side
+     - ``rst_fe_n``
+
+``clk_axi`` is divided by two from the core clock by the chip's clock controller and arrives on its own port
+with its rising edges on rising core edges. Paths between the two are timed as synchronous with a single core
+cycle. Because the core cannot tell which of its edges is also an AXI edge, no one-cycle strobe crosses between
+the two. Commands cross as a four-phase level handshake (request up, acknowledge up, request down, acknowledge
+down), and the core's status and result registers are read directly. ``clk_fe`` is asynchronous to both. Its
+only crossing is the Gray-pointer FIFO of eight entries.
+
+Every reset asserts asynchronously and is released through a two-flop synchroniser in its own domain. Each
+partition synchronises ``rst_core_n`` itself. The synchronisers may release a cycle apart, so the scheduler
+drives no partition input for four cycles after its own release. The FIFO write side takes both raw resets. The
+core side never takes ``rst_fe_n`` asynchronously. A synchronised copy of it flushes the read pointer, the
+decimator and both ring writers in one core cycle, so the two rings stay aligned to the sample. What each reset
+does to the other domains, and its minimum length, is in the interface specification.
+
+The ``func`` mode runs the three clocks as above. In the ``shift`` mode (scan at 20 MHz, 50 ns) ``test_mode`` is
+1 and a test clock mux in front of the AXI and sample domains selects ``clk_core``, so every flop runs on one
+clock and no lockup latch is needed. The reset synchronisers are bypassed by ``test_mode``. ``scan_en`` is left
+free in the timing of this mode, so both shift and capture paths are checked for setup and hold on the shared
+clock.
+
+Sample path
+-----------
+
+Samples are 8 bits, a 4-bit two's complement I in bits [3:0] and Q in bits [7:4]. The input registers sample
+``fe_l1c_i``, ``fe_l1c_q``, ``fe_l5_i`` and ``fe_l5_q`` on every rising ``clk_fe`` edge once the write side is out
+of reset. The first sample written after ``rst_fe_n`` rises is the one present at the third rising edge of
+``clk_fe``. Raw sample index *n* counts from that sample.
+
+L1C is decimated by 10. Sample *m* of the decimated stream sums raw samples 10\ *m* to 10\ *m* + 9 for I and Q
+separately (a range of -80 to 70), shifts the sum right arithmetically by two and saturates it to -8 to 7. L5
+keeps the raw samples.
+
+Each band writes a ring of 4,096 samples, four samples a 32-bit word with the oldest in bits [7:0]. A capture
+request unfreezes the rings if they are frozen, restarts both at word 0, and freezes them at the first instant
+when the L1C ring holds 4,096 samples and has just completed a word. L1C completes a word every 40 raw samples,
+and the L5 ring completes one at the same instant. Each ring then holds its last 4,096 samples, the oldest at the
+write address. ``SNAPSHOT_END`` gives the raw index after the snapshot's last sample. The first capture after
+reset takes 40,960 raw samples, 204,800 core cycles, and gives L1C samples 0 to 4,095 and L5 raw samples
+36,864 to 40,959.
+
+Sample *s* of a snapshot counts from its oldest sample. Pass *p* of a dwell (*p* = 0 to 6) reads samples
+512\ *p* to 512\ *p* + 1023, so a dwell holds at most seven passes.
+
+The first FFT stage pairs samples *n* and *n* + 512, so each bus word carries two such pairs. Word *w* of a pass
+(*w* = 0 to 255, *n* = 2\ *w*) holds sample 512\ *p* + *n* in bits [7:0], 512\ *p* + *n* + 512 in [15:8],
+512\ *p* + *n* + 1 in [23:16] and 512\ *p* + *n* + 513 in [31:24]. It is on the bus with ``smp_valid`` in cycle
+``SMP_START`` + 2\ *w*. Both buses carry word *w* in the same cycle, and neither has a pipeline register between
+the top's bus register and the partitions.
+
+Partition function
+------------------
+
+Replica
+~~~~~~~
+
+The replica of pass *p* is 512 real samples of +1024 or -1024 followed by 512 zeros. A chip bit of 0 gives
++1024. The chip of pass *p* at sample *n* is chip (*c*\ :sub:`p` + *n* div 2) mod 10,230, with
+*c*\ :sub:`p` = (*c*\ :sub:`0` + 256\ *p*) mod 10,230 and *c*\ :sub:`0` the CODE_CHIP register. So the replica
+moves on by 256 chips a pass, with the window, and a lag means the same code phase in every pass.
+
+In the L5 modes the chip is the I5 or Q5 code of IS-GPS-705, section 3.2.1, from the 13-stage registers XA
+(x\ :sup:`13` + x\ :sup:`12` + x\ :sup:`10` + x\ :sup:`9` + 1) and XB (x\ :sup:`13` + x\ :sup:`12` + x\ :sup:`8`
++ x\ :sup:`7` + x\ :sup:`6` + x\ :sup:`4` + x\ :sup:`3` + x + 1). The chip is the exclusive OR of both registers'
+stage 13. XA returns to all ones after chips 8,189 and 10,229, and XB to the PRN's initial state after chip
+10,229. Software gives the states at *c*\ :sub:`0` and the initial XB state, and the partition carries the states
+from pass to pass. Both samples of an L5 chip carry the chip.
+
+In the L1C modes the chip is the primary code of IS-GPS-800, section 3.2.2. With Weil index *w* and insertion
+index *ins*, chip *i* is the expansion bit E[*i* - *ins* + 1] of 0, 1, 1, 0, 1, 0, 0 for *ins* - 1 <= *i* <=
+*ins* + 5, and otherwise the Weil bit L(*t*) xor L((*t* + *w*) mod 10,223), with *t* = *i* below the expansion
+and *t* = *i* - 7 above it. L is the Legendre sequence held by the top. The first sample of a chip carries the
+chip and the second sample its negation, which is the BOC(1,1) subcarrier at two samples a chip. The BOC(6,1)
+chips of the pilot are not resolved at 2.046 Msps and are taken as BOC(1,1).
+
+The L1C partition asks the top for the Weil pairs of its pass in cycle 2, giving the Weil index of the first
+chip at or after *c*\ :sub:`p` that is not an expansion chip. The top then streams one pair every two cycles and
+does not pause for expansion chips, so the partition buffers the stream in a 16-entry FIFO.
+
+Carrier NCO
+~~~~~~~~~~~
+
+The DOPPLER register is a signed carrier step per L1C sample, 2\ :sup:`32` to a cycle. L1C partitions step by it.
+L5 has 115/154 of the carrier frequency at ten times the sample rate, so the L5 partitions step by
+(DOPPLER x 320,728,077) >> 32, that is DOPPLER x 23/308 with the product floored. They compute it once a dwell
+by a sequential multiply. Passes overlap by 512 samples, so pass *p* starts at phase 512\ *p*\ *f*. The partition
+keeps the phase reached at sample 512 as the start of the next pass, and a second accumulator runs 512 samples
+ahead for the upper sample of each pair.
+
+For a sample with phase φ, the carrier index is φ[31:27] (32 steps a cycle), with *c* = floor(15 cos(2π x/32) +
+0.5) and *s* = floor(15 sin(2π x/32) + 0.5). The wiped sample is y\ :sub:`I` = x\ :sub:`I` *c* + x\ :sub:`Q` *s*,
+y\ :sub:`Q` = x\ :sub:`Q` *c* - x\ :sub:`I` *s*, at most 240 in magnitude.
+
+Transform arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+Values are 16-bit two's complement pairs, I in bits [15:0] and Q in bits [31:16]. sat16 clips to -32,768 to
+32,767, ``>>>`` is an arithmetic shift, and rnd(*x*, *k*) = (*x* + 2\ :sup:`k-1`) >>> *k*.
+
+The twiddles come from a quarter-wave table Qt[*i*] = floor(32,767 cos(2π *i*/1024) + 0.5), *i* = 0 to 256. For
+*e* = 0 to 511, C[*e*] is Qt[*e*] up to 256 and -Qt[512 - *e*] above, and S[*e*] is Qt[256 - *e*] up to 256 and
+Qt[*e* - 256] above. A twiddle with *e* = 0 is taken as exactly one.
+
+The forward transform is decimation in frequency in natural order. Stage *s* (1 to 10) has span
+*h* = 512 >> (*s* - 1). Butterfly *j* (0 to 511, in that order) pairs position *a*, which is *j* with a 0 inserted
+at bit log2 *h*, with *b* = *a* + *h*, and uses *e* = (*a* mod *h*) << (*s* - 1). With *d* = A - B,
+
+- y\ :sub:`a` = sat16((A + B) >>> *k*),
+- y\ :sub:`b` = sat16(rnd(*d* W, 15 + *k*)), with Re = d\ :sub:`I` C + d\ :sub:`Q` S and Im = d\ :sub:`Q` C -
+  d\ :sub:`I` S, or sat16(*d* >>> *k*) for *e* = 0,
+
+where *k* is 1 in stages 1, 3, 5, 7 and 9 and 0 otherwise. Output position *k* holds bin bitrev(*k*).
+
+The replica's stage 10 runs at half rate and writes each position's value conjugated, as (R\ :sub:`I`,
+sat16(-R\ :sub:`Q`)), to the replica spectrum at the same address.
+
+The signal's stage 10 is fused with the product and the first inverse stage. For pair *m* (positions 2\ *m* and
+2\ *m* + 1), u = sat16(A + B) and v = sat16(A - B), each is multiplied by the stored conjugate spectrum and
+rounded, P = sat16(rnd(x R\ :sup:`*`, 10)), and the first inverse stage writes sat16((P\ :sub:`u` + P\ :sub:`v`)
+>>> 1) and sat16((P\ :sub:`u` - P\ :sub:`v`) >>> 1). The two products take two cycles a pair.
+
+The inverse transform is decimation in time from bit-reversed order. Stage *t* (1 to 10) has span *h* = 1 << (*t*
+- 1), pairs *a* (*j* with a 0 inserted at bit *t* - 1) with *b* = *a* + *h*, and uses *e* = (*a* mod *h*) << (10 -
+*t*). The product p = B W\ :sup:`*` is rounded per component, Re = rnd(B\ :sub:`I` C - B\ :sub:`Q` S, 15) and Im
+= rnd(B\ :sub:`Q` C + B\ :sub:`I` S, 15), and y\ :sub:`a` = sat16((A + p) >>> *k*), y\ :sub:`b` = sat16((A - p)
+>>> *k*) with the same *k* schedule. Stage 10 computes only y\ :sub:`a` for *a* = 0 to 511, which is lag *a*.
+Positions 512 to 1023 would hold the circular wrap of the zero-padded replica and are not needed.
+
+The scaling keeps the worst case inside 16 bits. A full-scale wiped input of 240 grows by at most 1,024 over ten
+stages and is divided by 32, giving 7,680. The replica of 512 samples of 1,024 gives at most 16,384. The product
+is divided by 2\ :sup:`10`, so a noise bin of about 30 against a replica bin of about 724 gives a product of about
+21, and the inverse transform, again divided by 32, leaves the noise near that level while a signal adds up
+coherently.
+
+Accumulator and energy
+~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator holds two 64-bit words a lag at address {lag, sel}: the sums S\ :sub:`a` (sel 0) of the passes
+before the block's boundary and S\ :sub:`b` (sel 1) of the passes from it on, with I in bits [31:0] and Q in
+[63:32]. With *q* the pass index within the block and *B* the BOUNDARY register, a pass adds to S\ :sub:`a` for *q*
+< *B* and to S\ :sub:`b` otherwise. Each lag takes two cycles:
+
+- *q* = 0 writes its own word with the lag value and the other word with zero, without reading,
+- *q* = *B* > 0 writes S\ :sub:`b` without reading,
+- any other pass reads its own word and writes back the sum.
+
+The two hypotheses are S\ :sub:`a` + S\ :sub:`b` and S\ :sub:`a` - S\ :sub:`b` (secondary-code chip on the pilots,
+data bit on the data channels). For a request with shift *sh*, u = (S\ :sub:`a` + S\ :sub:`b`) >>> *sh* and v =
+(S\ :sub:`a` - S\ :sub:`b`) >>> *sh* are saturated per component to 16 bits, and the energy is the larger of u\
+:sub:`I`\ :sup:`2` + u\ :sub:`Q`\ :sup:`2` and v\ :sub:`I`\ :sup:`2` + v\ :sub:`Q`\ :sup:`2`, at most 2\ :sup:`31`.
+A pass is 25 us of L5 but 250 us of L1C, so software sets each partition's boundary to put all four at the same
+transmit time.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A pass runs a fixed schedule from ``pass_start``, the same in every mode, so the four partitions stay in lockstep.
+With four multipliers a butterfly issues every cycle and the two work banks serve two reads and two writes a
+cycle. Position *x* lives in bank parity(*x*) at word *x*\ [8:0], so the two points of a butterfly, which differ in
+one bit, are always in different banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - replica stages 1 to 9 (stage 1 fed by the replica generator, upper half zero)
+     - 4,608
+   * - replica stage 10 at half rate into the replica spectrum
+     - 1,024
+   * - wait for the sample bus (``SMP_START`` = 5,700)
+     - up to the bus
+   * - signal stages 1 to 9 (stage 1 fed by the bus through the NCO)
+     - 4,608
+   * - signal stage 10, product and inverse stage 1, fused
+     - 1,024
+   * - inverse stages 2 to 9
+     - 4,096
+   * - inverse stage 10 at half rate into the accumulator
+     - 1,024
+   * - pipeline fill and drain
+     - under 200
+   * - total, against the goal of 16,600
+     - under 16,560
+
+Stages follow each other without a bubble. In stage *s* + 1 of either transform, butterfly *j* needs points that
+stage *s* wrote at butterfly *j* + 2\ :sup:`9-s` at the latest, so a point is written at least 256 cycles before
+it is read, which is far more than the butterfly's pipeline. After the last lag is written, the partition raises
+``pass_done``, and the top starts the next pass two cycles later.
+
+Energy readout
+~~~~~~~~~~~~~~
+
+Energy is read on request. A request with a lag and a shift at the partition's pins in cycle *T* gives the
+energy at its pins in cycle *T* + 10. Requests come at most every other cycle, and only while the accumulator is
+not being written. The top reads a block out during the next pass, from cycle ``NRG_START`` = 64 to 1,088, which
+lies in the replica phase.
+
+Top function
+------------
+
+Scheduler
+~~~~~~~~~
+
+A dwell runs PASSES passes (1 to 7) on the current snapshot, in coherent blocks of BLOCK passes (1 to 7, the last
+block may be shorter). The first pass of the dwell loads each partition's configuration, and the first pass of a
+block restarts its coherent sums. After a block's last pass, the block's 512 lags are read out during the next
+pass of the dwell, during the first pass of the next dwell if one is queued, or else in a readout window with no
+pass. Each readout uses the settings latched with its block (J0, R, shift, plane, first and last block, dwell
+number, block index), because the readout of a dwell's last block overlaps the next dwell. The scheduler checks
+that the four ``pass_done`` pulses come in one cycle and sets a sticky error otherwise.
+
+Combiner and surface
+~~~~~~~~~~~~~~~~~~~~
+
+One L1C lag is ten L5 lags. For L5 lag *k* the combiner asks the L5 partitions for lag *k* and both L1C
+partitions for lag *j* = (J0 + (*k* + R) div 10) mod 512, in the same cycle and with the same shift, once every
+two cycles. The four energies add to a 34-bit sum *E*.
+
+The surface SRAM holds two planes of 512 32-bit sums. The first block of a dwell writes min(*E*, 2\ :sup:`32` -
+1) without reading, which also covers the unknown contents after power-up. Later blocks read, add, saturate and
+write, one access a cycle. A clipped sum sets the sticky SATURATED flag. At the end of a dwell's final readout
+the accumulating plane becomes the readout plane, and its 512 sums are sent on the report stream in cycles when
+the surface is not in use.
+
+Peaks restart at the start of each block's readout. For each sum written, in lag order, a sum above the peak
+moves the peak to second place and becomes the peak, and a sum above only the second becomes the second. Equal
+sums do not move. Every change gives a peak-update record. After the last block of a dwell the final peak record
+carries the top two of the dwell's final sums, and the same values go to the PEAK registers.
+
+Report stream
+~~~~~~~~~~~~~
+
+The report words, their order and their priority are given in the interface specification. Peak-update records
+coalesce in one register while ``rpt_ready`` is low, so the partitions never stall. The final record has an entry
+of its own. The next dwell's final readout waits until the readout plane and the final record have been sent,
+and HOLD_CYCLES counts the wait. Since the wait falls between passes, a pass is never stretched.
+
+Fixed latency
+~~~~~~~~~~~~~
+
+From a lag's energy in the partitions' output registers (cycle 0) to its peak update on ``rpt_data`` is nine
+cycles with ``rpt_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - top input register of the four energies
+   * - 2
+     - two pairwise sums
+   * - 3
+     - 34-bit sum; the surface read address was issued a cycle earlier
+   * - 4
+     - surface read data register
+   * - 5
+     - sum with the old value, saturated
+   * - 6
+     - surface write, compare with peak and second
+   * - 7
+     - peak registers
+   * - 8
+     - report mux
+   * - 9
+     - port register, ``rpt_data``
+
+An assertion in the results RTL checks the nine cycles on every peak-update record.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that ties the delay select to 1, ties the BIST port off, writes all bits, and
+registers nothing. The slow-corner read access is 6.6 ns (two-port 512 x 32) to 7.4 ns (two-port 1024 x 32) of the
+9.775 ns period, so every read port drives a capture register at the macro's pin edge with no logic between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Use
+     - Macro
+     - Count
+   * - top
+     - capture ring, one per band
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 2
+   * - top
+     - Legendre sequence (10,223 bits), loaded over AXI
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 1
+   * - top
+     - energy surface, two planes of 512
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 1
+   * - partition
+     - FFT work banks
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2 each
+   * - partition
+     - replica spectrum
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 1 each
+   * - partition
+     - coherent accumulator
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 1 each
+
+This gives 4 + 4 x 4 = 20 SRAMs. The read budget is 9.775 - 7.4 = 2.4 ns for the capture register's setup, the
+clock tree's difference and the uncertainty of 0.3 ns at the worst macro. The SRAM clock pins are therefore
+clocked 0.5 to 1.0 ns before their capture registers, paid for by the address and write inputs, which have the
+setup margin.
+
+Floorplan
+---------
+
+The top's own logic is a band across the middle of the die, between two rows of partitions, so that samples
+enter at its west end and the report leaves at its east end. A spine between the two north partitions holds the
+AXI slave and register file under the AXI pins, and the two south partitions are separated by a plain channel.
+
+::
+
+                 north: AXI pins over the spine
+    +------------------------------+-------+------------------------------+
+    | NW u_chan_l1c_data (R0)      | AXI   | NE u_chan_l5_i (R0)          |
+    |              pins at the east end of the south edge                 |
+    +------------------------------+-------+------------------------------+
+    | fe, FIFO, decim | ring L1C | Legendre | scheduler, cfg | ring L5 |  |
+    |                                          surface | combiner, report |
+    +-------------------------------+--+----------------------------------+
+    | SW u_chan_l1c_pilot (MX)      |ch| SE u_chan_l5_q (MX)              |
+    +-------------------------------+--+----------------------------------+
+                 south: clk_core, scan and test pins over the channel
+
+The partition is about 1,500 x 960 um. Its two work banks (685 x 220 um each) sit side by side on the north edge,
+oriented R0. The replica spectrum (417 x 336 um) and the accumulator (784 x 336 um) sit flush west on the south
+edge, mirrored so that their pins face the logic, which leaves a gap of about 300 um at the east end of the south
+edge for the partition's pins. A logic band of about 400 um lies between the two rows of macros. The macros take
+705,000 um\ :sup:`2` of the partition's 1,440,000 um\ :sup:`2`.
+
+The top's band is about 450 um tall. From the west it holds the sample logic, ring L1C, the Legendre SRAM, the
+scheduler and configuration logic below the spine and the channel, ring L5, the surface SRAM, and the combiner,
+peak and report logic at the east edge. The SRAMs sit on the band's north side, oriented R0, away from the
+partitions' pin gaps. The spine is about 100 um wide and the channel at most 40 um. The die is about 3,160 x
+2,450 um (1.29:1).
+
+Utilisation is the standard-cell area over the core area less macros, partitions and their halos, 52% in the
+partition and 50% for the top's own logic at placement. The outline is set from the first synthesis's measured
+area at RTL freeze, keeping the aspect ratios within 5% of 1.3:1 and 1.5:1. The top cannot route over a partition,
+whose abstract blocks Metal1 to TopMetal1, so everything the top routes lies in the band, the spine, the channel
+and the edge margins. The L1C bus runs about 600 um, the L5 bus about 800 um and the west partitions' energy
+responses about 1,600 um, each inside one cycle with repeaters.
+
+Power grid
+----------
+
+The partition has Metal1 rails, Metal5 straps across the whole block, over the SRAMs too, where they cross the
+macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and TopMetal1 straps that carry its supply pins. The top has
+Metal1 rails in the band, TopMetal1 and TopMetal2 straps, local Metal5 straps over its own SRAMs, and reaches the
+partitions from TopMetal2 through a macro grid of vias only. The static drop of 3% is shared as 2.0% inside a
+partition and 1.0% at the top, since the two add.
+
+Clock tree
+----------
+
+Each tree is built with clusters of at most 8, the kit's fanout limit. The SRAM clock pins hang on a shorter
+branch. The partition's own insertion delay, read from its timing view, is allowed for at the top, so that
+partition and top registers meet within the port skew limit, and the insertion delays of ``clk_core`` and
+``clk_axi`` stay within 0.3 ns of each other. Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test
+enable on ``scan_en``, one gate for each unit enable.
+
+Scan
+----
+
+Flops are replaced by scan flops before the power grid is built and stitched by location after global
+placement, four chains in each partition and four at the top, with lengths within 10%. No chain ends on a
+synchroniser's first stage. The top's ``scan_in[3:0]`` and ``scan_out[3:0]`` are its own chains, and
+``scan_in[4i+7:4i+4]`` and ``scan_out[4i+7:4i+4]`` are partition *i*'s.
+
+Kit update by ECO
+-----------------
+
+The frozen design is built with the kit as installed. The ECO script derives the changed kit from it (delay
+gates and the smallest buffer and inverter banned, Metal2 to Metal5 capacitance 12% higher in the router's layer
+RC and in the extraction rules), swaps every banned instance and repairs the frozen database, changing at most 5%
+of the placed instances beyond the swaps. A 12% rise of the Metal2 to Metal5 capacitance costs about 3% of a
+wire-heavy path, about 0.25 ns, so the frozen design closes with at least 0.35 ns of setup slack at the slow
+corner.
+
+Sizing parameter
+----------------
+
+``MULTIPLIERS`` is 4. It is set after the first synthesis to bring the partition nearest 16,000 cells, and the
+throughput goal of 16,600 cycles a pass holds for 4. With 2 the same schedule would take about 30,900 cycles.
