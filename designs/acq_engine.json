@@ -1,0 +1,130 @@
+{
+  "top": "acq_engine",
+  "files": [
+    "rtl/acq_pkg.sv",
+    "rtl/acq_reset_sync.sv",
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_sram_2p_512x32.sv",
+    "rtl/acq_sram_1p_1024x32.sv",
+    "rtl/acq_sram_1p_1024x64.sv",
+    "rtl/acq_bank_address.sv",
+    "rtl/acq_complex_multiplier.sv",
+    "rtl/acq_butterfly.sv",
+    "rtl/acq_twiddle_rom.sv",
+    "rtl/acq_twiddle.sv",
+    "rtl/acq_fft_sequencer.sv",
+    "rtl/acq_fft_engine.sv",
+    "rtl/acq_channel_config.sv",
+    "rtl/acq_pass_control.sv",
+    "rtl/acq_replica_generator.sv",
+    "rtl/acq_carrier_nco.sv",
+    "rtl/acq_coherent_accumulator.sv",
+    "rtl/acq_energy_unit.sv",
+    "rtl/acq_channel.sv",
+    "rtl/acq_bit_sync.sv",
+    "rtl/acq_clock_mux.sv",
+    "rtl/acq_sram_1p_1024x16.sv",
+    "rtl/acq_sram_2p_1024x32.sv",
+    "rtl/acq_sample_fifo.sv",
+    "rtl/acq_decimator.sv",
+    "rtl/acq_ring_writer.sv",
+    "rtl/acq_ring_reader.sv",
+    "rtl/acq_legendre_stream.sv",
+    "rtl/acq_legendre_server.sv",
+    "rtl/acq_sample_path.sv",
+    "rtl/acq_combiner.sv",
+    "rtl/acq_surface.sv",
+    "rtl/acq_peak_tracker.sv",
+    "rtl/acq_readout_request.sv",
+    "rtl/acq_plane_reader.sv",
+    "rtl/acq_report.sv",
+    "rtl/acq_results.sv",
+    "rtl/acq_scheduler.sv",
+    "rtl/acq_axi_slave.sv",
+    "rtl/acq_register_file.sv",
+    "rtl/acq_command_request.sv",
+    "rtl/acq_command_decoder.sv",
+    "rtl/acq_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 9.775,
+      "target_ns": 9.775
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 19.55,
+      "target_ns": 19.55
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 48.876,
+      "target_ns": 48.876
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fe_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "acq_engine_tb",
+    "files": [
+      "tb/acq_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+case=workload",
+      "+case=back_to_back +ready=2 +seed=4",
+      "+case=boc +axi_phase=1 +fe_resets=4 +fe_period_ns=48.85 +fe_phase_ns=17.2",
+      "+case=boundary +axi_phase=1",
+      "+case=doppler",
+      "+case=peaks +fe_reset_in_dwell=1 +axi_phase=1",
+      "+case=saturation +fe_resets=2 +seed=7",
+      "+case=snapshot_seven +ready=2 +seed=5 +axi_phase=1",
+      "+case=stall",
+      "+test=resets +seed=1 +long=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=handshake_resets",
+      "+test=resets,handshake_resets +seed=2 +axi_phase=1 +fe_period_ns=48.9 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model/__init__.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
