@@ -1,7 +1,8 @@
 // Lag energy: max(|S_a + S_b|^2, |S_a - S_b|^2) after a shift and a 16-bit clip.
-// A request reads S_a and S_b in the two cycles after its port register, and the result leaves
-// the nrg_data port register exactly NRG_LATENCY cycles after the request was at the pins.
-// Each 16-bit square is split into 8-bit partial products over two register stages.
+// A request reads S_a and S_b in the two cycles after its port register, and one shift, clip and square
+// datapath then takes S_a + S_b in the first cycle and S_a - S_b in the second, which the two-cycle request
+// spacing allows. The larger energy leaves the nrg_data port register exactly NRG_LATENCY cycles after the
+// request was at the pins.
 module acq_energy_unit (
   input  logic clk,
   input  logic rst_n,
@@ -20,46 +21,31 @@ module acq_energy_unit (
   logic [8:1] stage_valid;
 
   logic [8:0] second_lag;
-  logic [3:0][4:0] shift_delay;
+  logic [4:0] request_shift_hold;
+  logic [4:0] shift_wait;
+  logic [4:0] shift;
   logic [63:0] first_word;
+  logic [32:0] operand_a [2];
+  logic [32:0] operand_b [2];
+  logic [32:0] hypothesis [2];
 
-  logic signed [32:0] plus_i;
-  logic signed [32:0] plus_q;
-  logic signed [32:0] minus_i;
-  logic signed [32:0] minus_q;
+  logic [31:0] folded [2];
+  logic [31:0] shift_16 [2];
+  logic [29:0] shift_8 [2];
+  logic [21:0] shift_4 [2];
+  logic [17:0] shift_2 [2];
+  logic [15:0] shift_1 [2];
+  logic over_16 [2];
+  logic over_8 [2];
+  logic over_4 [2];
+  logic over_2 [2];
+  logic clip [2];
 
-  logic signed [15:0] clip_plus_i;
-  logic signed [15:0] clip_plus_q;
-  logic signed [15:0] clip_minus_i;
-  logic signed [15:0] clip_minus_q;
-
-  logic signed [15:0] clip_value [4];
-  logic signed [7:0] clip_high [4];
-  logic signed [8:0] clip_low [4];
-  logic signed [15:0] product_high_high [4];
-  logic signed [16:0] product_high_low [4];
-  logic signed [17:0] product_low_low [4];
-  logic [14:0] high_high [4];
-  logic signed [16:0] high_low [4];
-  logic [15:0] low_low [4];
-  logic signed [31:0] high_low_wide [4];
-  logic [31:0] square_sum [4];
-  logic [30:0] square [4];
-  logic [31:0] energy_plus;
-  logic [31:0] energy_minus;
-
-  // arithmetic shift, then clip to 16 bits
-  function automatic logic signed [15:0] shift_clip(input logic signed [32:0] value, input logic [4:0] shift);
-    logic signed [32:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 33'sd32767) begin
-      shift_clip = 16'sh7FFF;
-    end else if (shifted < -33'sd32768) begin
-      shift_clip = 16'sh8000;
-    end else begin
-      shift_clip = shifted[15:0];
-    end
-  endfunction
+  logic [14:0] magnitude [2];
+  logic negative [2];
+  logic [31:0] energy_sum;
+  logic [31:0] energy;
+  logic [31:0] energy_best;
 
   acq_clock_gate u_gate (
     .clk(clk),
@@ -83,59 +69,85 @@ module acq_energy_unit (
   // read and capture
   always_ff @(posedge energy_clk) begin
     second_lag <= request_lag;
-    shift_delay <= {shift_delay[2:0], request_shift};
+    if (request) begin
+      request_shift_hold <= request_shift;
+    end
+    if (stage_valid[2]) begin
+      shift_wait <= request_shift_hold;
+    end
+    if (stage_valid[3]) begin
+      shift <= shift_wait;
+    end
     first_word <= read_data;
   end
 
-  // hypotheses, then shift and clip
-  always_ff @(posedge energy_clk) begin
-    plus_i <= $signed(first_word[31:0]) + $signed(read_data[31:0]);
-    plus_q <= $signed(first_word[63:32]) + $signed(read_data[63:32]);
-    minus_i <= $signed(first_word[31:0]) - $signed(read_data[31:0]);
-    minus_q <= $signed(first_word[63:32]) - $signed(read_data[63:32]);
-    clip_plus_i <= shift_clip(plus_i, shift_delay[3]);
-    clip_plus_q <= shift_clip(plus_q, shift_delay[3]);
-    clip_minus_i <= shift_clip(minus_i, shift_delay[3]);
-    clip_minus_q <= shift_clip(minus_q, shift_delay[3]);
-  end
-
-  // squares: x = 256 h + l with h signed and l unsigned
-  assign clip_value[0] = clip_plus_i;
-  assign clip_value[1] = clip_plus_q;
-  assign clip_value[2] = clip_minus_i;
-  assign clip_value[3] = clip_minus_q;
-
+  // S_a + S_b when S_b arrives. One cycle later first_word holds S_b, so the same adder forms S_a - S_b as
+  // (S_a + S_b) - 2 S_b.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      clip_high[k] = clip_value[k][15:8];
-      clip_low[k] = {1'b0, clip_value[k][7:0]};
-      product_high_high[k] = clip_high[k] * clip_high[k];
-      product_high_low[k] = clip_high[k] * clip_low[k];
-      product_low_low[k] = clip_low[k] * clip_low[k];
+    for (int c = 0; c < 2; c++) begin
+      operand_a[c] = stage_valid[4] ? hypothesis[c] : {first_word[32 * c + 31], first_word[32 * c +: 32]};
+      operand_b[c] = stage_valid[4] ? ~{first_word[32 * c +: 32], 1'b0} : {read_data[32 * c + 31], read_data[32 * c +: 32]};
     end
   end
 
   always_ff @(posedge energy_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      high_high[k] <= product_high_high[k][14:0];
-      high_low[k] <= product_high_low[k];
-      low_low[k] <= product_low_low[k][15:0];
+    for (int c = 0; c < 2; c++) begin
+      hypothesis[c] <= operand_a[c] + operand_b[c] + 33'(stage_valid[4]);
     end
   end
 
+  // Shift the ones' complement of a negative value, which is exact for a floor shift, so the clip and the
+  // square work on a magnitude. Each shift level drops the bits that can only land above the 15-bit window
+  // and folds them into the clip.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      high_low_wide[k] = {{15{high_low[k][16]}}, high_low[k]};
-      square_sum[k] = {1'b0, high_high[k], 16'd0} + (high_low_wide[k] <<< 9) + {16'd0, low_low[k]};
+    for (int c = 0; c < 2; c++) begin
+      folded[c] = hypothesis[c][31:0] ^ {32{hypothesis[c][32]}};
+
+      shift_16[c] = shift[4] ? {16'd0, folded[c][31:16]} : folded[c];
+      over_16[c] = |shift_16[c][31:30];
+
+      shift_8[c] = shift[3] ? {8'd0, shift_16[c][29:8]} : shift_16[c][29:0];
+      over_8[c] = over_16[c] | (|shift_8[c][29:22]);
+
+      shift_4[c] = shift[2] ? {4'd0, shift_8[c][21:4]} : shift_8[c][21:0];
+      over_4[c] = over_8[c] | (|shift_4[c][21:18]);
+
+      shift_2[c] = shift[1] ? {2'd0, shift_4[c][17:2]} : shift_4[c][17:0];
+      over_2[c] = over_4[c] | (|shift_2[c][17:16]);
+
+      shift_1[c] = shift[0] ? {1'b0, shift_2[c][15:1]} : shift_2[c][15:0];
+      clip[c] = over_2[c] | shift_1[c][15];
     end
   end
 
   always_ff @(posedge energy_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      square[k] <= square_sum[k][30:0];
+    for (int c = 0; c < 2; c++) begin
+      magnitude[c] <= shift_1[c][14:0] | {15{clip[c]}};
+      negative[c] <= hypothesis[c][32];
     end
-    energy_plus <= {1'b0, square[0]} + {1'b0, square[1]};
-    energy_minus <= {1'b0, square[2]} + {1'b0, square[3]};
+  end
+
+  // Both squares in one sum, with m + 1 for a negative value taken as m^2 + 2m + 1. Row k of m^2 holds
+  // m[k] at 2k and the products m[k] m[j] (j > k) at k + j + 1, so every product appears once.
+  always_comb begin
+    energy_sum = '0;
+    for (int c = 0; c < 2; c++) begin
+      energy_sum = energy_sum + ({16'd0, magnitude[c], 1'b1} & {32{negative[c]}});
+      for (int k = 0; k < 15; k++) begin
+        energy_sum = energy_sum + ((32'({magnitude[c] >> (k + 1), 2'b01}) << (2 * k)) & {32{magnitude[c][k]}});
+      end
+    end
+  end
+
+  always_ff @(posedge energy_clk) begin
+    energy <= energy_sum;
+  end
+
+  // larger of the two energies
+  always_ff @(posedge energy_clk) begin
+    if (!stage_valid[7] || energy > energy_best) begin
+      energy_best <= energy;
+    end
   end
 
   // nrg port registers
@@ -151,7 +163,7 @@ module acq_energy_unit (
     if (!rst_n) begin
       nrg_data <= '0;
     end else if (stage_valid[8]) begin
-      nrg_data <= (energy_plus >= energy_minus) ? energy_plus : energy_minus;
+      nrg_data <= energy_best;
     end
   end
 
