@@ -2,7 +2,9 @@
 // Operands arrive two cycles after issue, from the bank capture registers or from the delayed input streams. The
 // complex product takes the twiddle, the exact unity weight or the replica spectrum word, and is rounded, shifted
 // and saturated as the stage requires. The last step forms the forward outputs, the inverse outputs, or, in the
-// fused stage, the inverse stage-1 butterfly of two consecutive products.
+// fused stage, the inverse stage-1 butterfly of two consecutive products. With two multipliers every product takes
+// two cycles and one more of latency, except the replica stage-1 products, which scale a twiddle by +-1024 without the
+// multiplier, so that stage still runs one butterfly a cycle.
 module acq_butterfly (
   input  logic clk,
 
@@ -12,6 +14,7 @@ module acq_butterfly (
   input  logic [31:0] sig_high,
 
   // butterfly one cycle after issue
+  input  logic operand_valid,
   input  logic operand_signal,
   input  logic operand_inverse,
   input  logic [3:0] operand_stage,
@@ -26,16 +29,20 @@ module acq_butterfly (
   input  logic signed [15:0] weight_imag,
   input  logic unity,
 
-  // butterfly six cycles after issue
+  // butterfly six cycles after issue (seven with two multipliers)
   input  logic result_signal,
   input  logic result_inverse,
   input  logic [3:0] result_stage,
 
-  // eight cycles after issue
+  // eight cycles after issue (nine with two multipliers)
   output logic [31:0] out_a,
   output logic [31:0] out_b,
   output logic [31:0] spectrum_write_data
 );
+
+  // extra product latency of the two-multiplier schedule
+  localparam int EXTRA = (acq_pkg::MULTIPLIERS == 2) ? 1 : 0;
+  localparam int PRODUCT = 6 + EXTRA;
 
   function automatic logic signed [15:0] saturate(input logic signed [26:0] value);
     if (value > 27'sd32767) begin
@@ -117,8 +124,10 @@ module acq_butterfly (
   logic half_rate_difference;
   logic fused;
   logic forward_scale;
+  logic operand_live;
 
   always_ff @(posedge clk) begin
+    operand_live <= operand_valid;
     stream_signal <= !operand_inverse && operand_stage == 4'd1 && operand_signal;
     stream_replica <= !operand_inverse && operand_stage == 4'd1 && !operand_signal;
     swap <= operand_swap;
@@ -172,25 +181,44 @@ module acq_butterfly (
   logic signed [16:0] x_imag;
   logic signed [15:0] y_real;
   logic signed [15:0] y_imag;
-  logic signed [15:0] bypass_real [3:7];
-  logic signed [15:0] bypass_imag [3:7];
-  logic [1:0] shift_code [3:6];
-  logic round [3:6];
-  logic limit [3:6];
+  logic signed [15:0] bypass_real [3:PRODUCT+1];
+  logic signed [15:0] bypass_imag [3:PRODUCT+1];
+  logic [1:0] shift_code [3:PRODUCT];
+  logic round [3:PRODUCT];
+  logic limit [3:PRODUCT];
+  logic operand_load;
+  logic multiply_second;
+
+  // With two multipliers x and y hold for the second cycle of each product.
+  if (acq_pkg::MULTIPLIERS == 2) begin : g_hold
+    logic multiply_first;
+
+    always_ff @(posedge clk) begin
+      multiply_first <= operand_live && !stream_replica;
+      multiply_second <= multiply_first;
+    end
+
+    assign operand_load = !multiply_first;
+  end else begin : g_free
+    assign operand_load = 1'b1;
+    assign multiply_second = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
-    if (inverse) begin
-      x_real <= 17'(b_real);
-      x_imag <= 17'(b_imag);
-    end else if (half_rate_difference) begin
-      x_real <= 17'(clip17(difference_real));
-      x_imag <= 17'(clip17(difference_imag));
-    end else if (half_rate_sum) begin
-      x_real <= 17'(clip17(sum_real));
-      x_imag <= 17'(clip17(sum_imag));
-    end else begin
-      x_real <= difference_real;
-      x_imag <= difference_imag;
+    if (operand_load) begin
+      if (inverse) begin
+        x_real <= 17'(b_real);
+        x_imag <= 17'(b_imag);
+      end else if (half_rate_difference) begin
+        x_real <= 17'(clip17(difference_real));
+        x_imag <= 17'(clip17(difference_imag));
+      end else if (half_rate_sum) begin
+        x_real <= 17'(clip17(sum_real));
+        x_imag <= 17'(clip17(sum_imag));
+      end else begin
+        x_real <= difference_real;
+        x_imag <= difference_imag;
+      end
     end
 
     if (inverse) begin
@@ -204,8 +232,10 @@ module acq_butterfly (
       bypass_imag[3] <= clip17(sum_imag);
     end
 
-    y_real <= fused ? signed'(spectrum_data[15:0]) : weight_real;
-    y_imag <= fused ? signed'(spectrum_data[31:16]) : weight_imag;
+    if (operand_load) begin
+      y_real <= fused ? signed'(spectrum_data[15:0]) : weight_real;
+      y_imag <= fused ? signed'(spectrum_data[31:16]) : weight_imag;
+    end
 
     // the unity weight is 2^14 and drops its rounding
     if (fused) begin
@@ -225,6 +255,7 @@ module acq_butterfly (
 
   acq_complex_multiplier u_multiplier (
     .clk(clk),
+    .second(multiply_second),
     .x_real(x_real),
     .x_imag(x_imag),
     .y_real(y_real),
@@ -233,13 +264,42 @@ module acq_butterfly (
     .product_imag(product_imag)
   );
 
+  // replica stage-1 products, x = +-1024 and real, so the product is the signed twiddle times 2^10
+  logic signed [34:0] scaled_real;
+  logic signed [34:0] scaled_imag;
+
+  if (acq_pkg::MULTIPLIERS == 2) begin : g_replica
+    logic replica_operand;
+    logic replica_product [4:PRODUCT];
+    logic signed [16:0] twiddle_real [4:PRODUCT];
+    logic signed [16:0] twiddle_imag [4:PRODUCT];
+
+    always_ff @(posedge clk) begin
+      replica_operand <= stream_replica;
+      replica_product[4] <= replica_operand;
+      twiddle_real[4] <= x_real[16] ? -17'(y_real) : 17'(y_real);
+      twiddle_imag[4] <= x_real[16] ? -17'(y_imag) : 17'(y_imag);
+      for (int i = 5; i <= PRODUCT; i++) begin
+        replica_product[i] <= replica_product[i-1];
+        twiddle_real[i] <= twiddle_real[i-1];
+        twiddle_imag[i] <= twiddle_imag[i-1];
+      end
+    end
+
+    assign scaled_real = replica_product[PRODUCT] ? 35'(twiddle_real[PRODUCT]) <<< 10 : product_real;
+    assign scaled_imag = replica_product[PRODUCT] ? 35'(twiddle_imag[PRODUCT]) <<< 10 : product_imag;
+  end else begin : g_multiplied
+    assign scaled_real = product_real;
+    assign scaled_imag = product_imag;
+  end
+
   // alignment with the multiplier
   always_ff @(posedge clk) begin
-    for (int i = 4; i <= 7; i++) begin
+    for (int i = 4; i <= PRODUCT + 1; i++) begin
       bypass_real[i] <= bypass_real[i-1];
       bypass_imag[i] <= bypass_imag[i-1];
     end
-    for (int i = 4; i <= 6; i++) begin
+    for (int i = 4; i <= PRODUCT; i++) begin
       shift_code[i] <= shift_code[i-1];
       round[i] <= round[i-1];
       limit[i] <= limit[i-1];
@@ -253,10 +313,26 @@ module acq_butterfly (
   logic signed [15:0] previous_imag;
 
   always_ff @(posedge clk) begin
-    result_real <= scale(product_real, shift_code[6], round[6], limit[6]);
-    result_imag <= scale(product_imag, shift_code[6], round[6], limit[6]);
-    previous_real <= result_real[15:0];
-    previous_imag <= result_imag[15:0];
+    result_real <= scale(scaled_real, shift_code[PRODUCT], round[PRODUCT], limit[PRODUCT]);
+    result_imag <= scale(scaled_imag, shift_code[PRODUCT], round[PRODUCT], limit[PRODUCT]);
+  end
+
+  // The fused stage's two products are a slot apart, two cycles with two multipliers.
+  if (acq_pkg::MULTIPLIERS == 2) begin : g_previous_slot
+    logic signed [15:0] between_real;
+    logic signed [15:0] between_imag;
+
+    always_ff @(posedge clk) begin
+      between_real <= result_real[15:0];
+      between_imag <= result_imag[15:0];
+      previous_real <= between_real;
+      previous_imag <= between_imag;
+    end
+  end else begin : g_previous_cycle
+    always_ff @(posedge clk) begin
+      previous_real <= result_real[15:0];
+      previous_imag <= result_imag[15:0];
+    end
   end
 
   // output butterfly, decoded a cycle ahead
@@ -278,8 +354,8 @@ module acq_butterfly (
   logic signed [17:0] remainder_imag;
 
   always_comb begin
-    left_real = result_fused ? previous_real : bypass_real[7];
-    left_imag = result_fused ? previous_imag : bypass_imag[7];
+    left_real = result_fused ? previous_real : bypass_real[PRODUCT+1];
+    left_imag = result_fused ? previous_imag : bypass_imag[PRODUCT+1];
     total_real = (18'(left_real) + 18'(result_real)) >>> output_scale;
     total_imag = (18'(left_imag) + 18'(result_imag)) >>> output_scale;
     remainder_real = (18'(left_real) - 18'(result_real)) >>> output_scale;
@@ -288,7 +364,7 @@ module acq_butterfly (
 
   always_ff @(posedge clk) begin
     if (plain_forward) begin
-      out_a <= {bypass_imag[7], bypass_real[7]};
+      out_a <= {bypass_imag[PRODUCT+1], bypass_real[PRODUCT+1]};
       out_b <= {result_imag[15:0], result_real[15:0]};
     end else begin
       out_a <= {clip18(total_imag), clip18(total_real)};

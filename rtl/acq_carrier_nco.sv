@@ -1,8 +1,8 @@
 // Carrier NCO and wipe-off for the signal transform's first stage.
 // Two phase accumulators follow samples n and n + 512, so every bus word gives two consecutive
-// pairs (n, n + 512) and (n + 1, n + 513). The phase carries from pass to pass, so pass p starts
-// at 512 p f. In L5 modes the step is the Doppler word times L5_SCALE over 2^32, formed once a
-// dwell by a shift-add multiply, one multiplier bit a cycle.
+// pairs (n, n + 512) and (n + 1, n + 513), SMP_WORD_CYCLES / 2 cycles apart. The phase carries
+// from pass to pass, so pass p starts at 512 p f. In L5 modes the step is the Doppler word times
+// L5_SCALE over 2^32, formed once a dwell by a shift-add multiply, one multiplier bit a cycle.
 module acq_carrier_nco (
   input  logic clk,
   input  logic rst_n,
@@ -146,15 +146,22 @@ module acq_carrier_nco (
   assign select_low = smp_valid ? smp_data[7:0] : held_upper[7:0];
   assign select_high = smp_valid ? smp_data[15:8] : held_upper[15:8];
 
+  // the second pair follows the first by one butterfly slot
+  localparam int PAIR_DELAY = acq_pkg::SMP_WORD_CYCLES / 2;
+
+  logic [PAIR_DELAY-1:0] word_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_pending <= 1'b0;
+      word_delay <= '0;
       pair_valid <= 1'b0;
     end else begin
-      second_pending <= smp_valid;
+      word_delay <= PAIR_DELAY'({word_delay, smp_valid});
       pair_valid <= pair_step;
     end
   end
+
+  assign second_pending = word_delay[PAIR_DELAY-1];
 
   always_ff @(posedge nco_clk) begin
     if (smp_valid) begin

@@ -2,8 +2,9 @@
 // Each pass transforms the replica stream and stores its conjugated spectrum, then transforms the signal stream,
 // multiplies it by that spectrum and returns lags 0 to 511 of the inverse transform. The points live in two
 // two-port banks (bank = parity of the position, word = position[8:0]), read on port A and written on port B, so
-// every butterfly reads and writes both banks once. A butterfly is written back nine cycles after issue, and the next
-// stage reads no point earlier than 256 cycles after its butterfly was issued, so the stages follow without a gap.
+// every butterfly reads and writes both banks once. A butterfly is written back nine cycles after issue (ten with two
+// multipliers), and the next stage reads no point earlier than 256 butterflies after the one that wrote it, so the
+// stages follow without a gap.
 module acq_fft_engine (
   input  logic clk,
   input  logic rst_n,
@@ -20,8 +21,8 @@ module acq_fft_engine (
   output logic done
 );
 
-  // last pipeline step before the bank write
-  localparam int RESULT = 7;
+  // last pipeline step before the bank write, one later with two multipliers
+  localparam int RESULT = (acq_pkg::MULTIPLIERS == 2) ? 8 : 7;
 
   // sequencer
   logic issue_valid;
@@ -192,6 +193,7 @@ module acq_fft_engine (
     .weight_real(weight_real),
     .weight_imag(weight_imag),
     .unity(unity),
+    .operand_valid(pipe_valid[1]),
     .operand_signal(pipe_signal[1]),
     .operand_inverse(pipe_inverse[1]),
     .operand_stage(pipe_stage[1]),
@@ -254,13 +256,13 @@ module acq_fft_engine (
   assign lag_value = out_a;
 
   // the schedule never reads a word in the cycle it is written, nor reads and writes the spectrum together
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(bank_read && bank_write && bank0_read_address == bank0_write_address));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(bank_read && bank_write && bank1_read_address == bank1_write_address));
-  assert property (@(posedge clk) !(spectrum_read && spectrum_write));
+  assert property (@(posedge clk) disable iff (!rst_n) !(spectrum_read && spectrum_write));
 
-  // the schedule above assumes one butterfly a cycle
-  assert property (@(posedge clk) acq_pkg::MULTIPLIERS == 4);
+  // the schedule exists for four and two multipliers only
+  assert property (@(posedge clk) acq_pkg::MULTIPLIERS == 4 || acq_pkg::MULTIPLIERS == 2);
 
 endmodule

@@ -2,7 +2,9 @@
 // A pass runs 29 stages back to back in natural butterfly order: replica stages 1 to 10, signal stages 1 to 9, the
 // fused signal stage 10 with the product and inverse stage 1, and inverse stages 2 to 10. The two stream stages issue
 // a butterfly for each valid input, the stage-10 passes issue one butterfly every two cycles, and every other stage
-// issues one a cycle. Read addresses are registered together with the state so that they drive the banks directly.
+// issues one a cycle. With two multipliers a slot without a butterfly follows every multiplied butterfly, except in
+// the replica stage 1, whose products need no multiplier, and in the inverse stage 10, whose second slot is empty
+// already. Read addresses are registered together with the state so that they drive the banks directly.
 module acq_fft_sequencer (
   input  logic clk,
   input  logic rst_n,
@@ -34,6 +36,7 @@ module acq_fft_sequencer (
   logic [3:0] stage;
   logic [8:0] butterfly;
   logic phase;
+  logic wait_slot;
 
   // stage decode
   logic stream;
@@ -42,14 +45,18 @@ module acq_fft_sequencer (
   logic advance;
   logic slot_end;
   logic stage_end;
+  logic multiplied;
+  logic next_wait;
 
   always_comb begin
     stream = !inverse && stage == 4'd1;
     half_rate = stage == 4'd10;
     stream_valid = signal ? sig_valid : rep_valid;
-    advance = active && (!stream || stream_valid);
+    advance = active && !wait_slot && (!stream || stream_valid);
     slot_end = !half_rate || phase;
     stage_end = slot_end && butterfly == 9'd511;
+    multiplied = !(stream && !signal) && !(inverse && half_rate);
+    next_wait = acq_pkg::MULTIPLIERS == 2 && token_valid && multiplied;
   end
 
   // next state
@@ -126,6 +133,7 @@ module acq_fft_sequencer (
       stage <= 4'd0;
       butterfly <= 9'd0;
       phase <= 1'b0;
+      wait_slot <= 1'b0;
       bank_read <= 1'b0;
       spectrum_read <= 1'b0;
     end else begin
@@ -135,8 +143,9 @@ module acq_fft_sequencer (
       stage <= next_stage;
       butterfly <= next_butterfly;
       phase <= next_phase;
-      bank_read <= next_active && !next_stream && !next_phase;
-      spectrum_read <= next_active && next_fused;
+      wait_slot <= next_wait;
+      bank_read <= next_active && !next_stream && !next_phase && !next_wait;
+      spectrum_read <= next_active && next_fused && !next_wait;
     end
   end
 
@@ -147,7 +156,7 @@ module acq_fft_sequencer (
   end
 
   // issued butterfly; the second slot of an inverse stage-10 pair carries nothing
-  assign token_valid = active && (stream ? stream_valid : !(inverse && half_rate && phase));
+  assign token_valid = active && !wait_slot && (stream ? stream_valid : !(inverse && half_rate && phase));
   assign token_signal = signal;
   assign token_inverse = inverse;
   assign token_stage = stage;
@@ -155,8 +164,9 @@ module acq_fft_sequencer (
   assign token_phase = phase;
 
   // streams only while their stage waits for them, and no pass on top of a running one
-  assert property (@(posedge clk) !rep_valid || (active && stream && !signal));
-  assert property (@(posedge clk) !sig_valid || (active && stream && signal));
-  assert property (@(posedge clk) !(start && active));
+  assert property (@(posedge clk) disable iff (!rst_n) !rep_valid || (active && stream && !signal));
+  assert property (@(posedge clk) disable iff (!rst_n) !sig_valid || (active && stream && signal));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start && active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wait_slot && stream_valid));
 
 endmodule

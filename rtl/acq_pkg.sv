@@ -4,13 +4,19 @@ package acq_pkg;
   // sizing parameter: real multipliers per butterfly (2 to 4)
   localparam int MULTIPLIERS = 4;
 
+  // cycles per complex product, 1 with four multipliers and 2 with two
+  localparam int BUTTERFLY_CYCLES = 4 / MULTIPLIERS;
+
   // transform and surface sizes
   localparam int POINTS = 1024;
   localparam int LAGS = 512;
   localparam int PASS_MAX = 7;
 
   // pass schedule, in core cycles from pass_start at the partition pins
-  localparam int SMP_START = 5700;
+  // At half rate the replica stages 2 to 10 take 5,120 cycles more, and the bus word
+  // rate follows the signal stage-1 butterflies.
+  localparam int SMP_START = 5700 + (BUTTERFLY_CYCLES - 1) * 5120;
+  localparam int SMP_WORD_CYCLES = 2 * BUTTERFLY_CYCLES;
   localparam int LEG_LATENCY = 16;
   localparam int NRG_START = 64;
   localparam int NRG_LATENCY = 10;

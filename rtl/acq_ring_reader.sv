@@ -1,7 +1,8 @@
 // Readers of the two capture rings onto the L1C and L5 sample buses.
 // From pass_start a counter runs to the streaming window, where port B of each ring reads word i and word
-// i + 128 of the pass's window in two consecutive cycles, for i = 0..127. Each read pair gives two bus words,
-// driven from the bus registers in cycles SMP_START + 4i and SMP_START + 4i + 2. Both rings run on one schedule,
+// i + 128 of the pass's window in two consecutive cycles, for i = 0..127, one pair every 2 SMP_WORD_CYCLES. Each
+// read pair gives two bus words, driven from the bus registers in cycles SMP_START + 2 SMP_WORD_CYCLES i and
+// SMP_START + SMP_WORD_CYCLES (2i + 1). Both rings run on one schedule,
 // so both buses carry word w in the same cycle. The unit's clock is gated off between passes.
 module acq_ring_reader
   import acq_pkg::*;
@@ -29,7 +30,11 @@ module acq_ring_reader
   // address register by one cycle.
   localparam int READ_START = SMP_START - 4;
   localparam logic [13:0] LEAD_FIRST = 14'(2 - READ_START);
-  localparam logic [13:0] LEAD_LAST = 14'd515;
+
+  // read pair period, and the last count, three cycles after the last bus word
+  localparam int PERIOD = 2 * SMP_WORD_CYCLES;
+  localparam int PHASE_BITS = $clog2(PERIOD);
+  localparam logic [13:0] LEAD_LAST = 14'(127 * PERIOD + SMP_WORD_CYCLES + 5);
 
   logic active;
   logic [13:0] lead;
@@ -40,7 +45,7 @@ module acq_ring_reader
   logic read_first;
   logic read_second;
   logic [1:0] first_delay;
-  logic [3:0] second_delay;
+  logic [SMP_WORD_CYCLES+1:0] second_delay;
   logic hold_first;
   logic emit_even;
   logic emit_odd;
@@ -81,8 +86,8 @@ module acq_ring_reader
 
   // port B reads
   // Ring words i and i + 128 of the window, the second one cycle after the first.
-  assign in_window = (lead[13:9] == 5'd0);
-  assign window_offset = {lead[0], lead[8:2]};
+  assign in_window = lead < 14'(128 * PERIOD);
+  assign window_offset = {lead[0], lead[PHASE_BITS+6:PHASE_BITS]};
 
   always_ff @(posedge ring_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,14 +95,14 @@ module acq_ring_reader
       read_first <= 1'b0;
       read_second <= 1'b0;
     end else begin
-      read_enable <= in_window & ~lead[1];
-      read_first <= in_window & (lead[1:0] == 2'd0);
-      read_second <= in_window & (lead[1:0] == 2'd1);
+      read_enable <= in_window & (lead[PHASE_BITS-1:0] < PHASE_BITS'(2));
+      read_first <= in_window & (lead[PHASE_BITS-1:0] == PHASE_BITS'(0));
+      read_second <= in_window & (lead[PHASE_BITS-1:0] == PHASE_BITS'(1));
     end
   end
 
   always_ff @(posedge ring_clock) begin
-    if (in_window & ~lead[1]) begin
+    if (in_window & (lead[PHASE_BITS-1:0] < PHASE_BITS'(2))) begin
       l1c_read_address <= l1c_window + {2'd0, window_offset};
       l5_read_address <= l5_window + {2'd0, window_offset};
     end
@@ -110,21 +115,21 @@ module acq_ring_reader
   end
 
   // strobes after the reads
-  // The first word is held two cycles after its read. The bus words follow the second read by two and four
-  // cycles, while the port still shows the second word.
+  // The first word is held two cycles after its read. The bus words follow the second read by two and
+  // SMP_WORD_CYCLES + 2 cycles, while the port still shows the second word.
   always_ff @(posedge ring_clock or negedge rst_n) begin
     if (!rst_n) begin
       first_delay <= 2'd0;
-      second_delay <= 4'd0;
+      second_delay <= '0;
     end else begin
       first_delay <= {first_delay[0], read_first};
-      second_delay <= {second_delay[2:0], read_second};
+      second_delay <= {second_delay[SMP_WORD_CYCLES:0], read_second};
     end
   end
 
   assign hold_first = first_delay[1];
   assign emit_even = second_delay[1];
-  assign emit_odd = second_delay[3];
+  assign emit_odd = second_delay[SMP_WORD_CYCLES+1];
 
   always_ff @(posedge ring_clock) begin
     if (hold_first) begin

@@ -8,8 +8,10 @@ module acq_channel_tb;
   localparam int LEG_LATENCY = acq_pkg::LEG_LATENCY;
   localparam int NRG_START = acq_pkg::NRG_START;
   localparam int NRG_LATENCY = acq_pkg::NRG_LATENCY;
-  localparam int PASS_LIMIT = 16560;
-  localparam int WATCHDOG = 20000;
+  localparam int SMP_WORD_CYCLES = acq_pkg::SMP_WORD_CYCLES;
+  // two multipliers stretch the pass by 14,848 cycles
+  localparam int PASS_LIMIT = 16560 + (acq_pkg::BUTTERFLY_CYCLES - 1) * 14848;
+  localparam int WATCHDOG = 20000 * acq_pkg::BUTTERFLY_CYCLES;
   localparam int LEG_LENGTH = 10223;
 
   logic clk_core = 1'b0;
@@ -373,8 +375,9 @@ module acq_channel_tb;
     // sample bus, garbage between words
     smp_valid = 1'b0;
     smp_data = $urandom();
-    if (pass_cycle >= SMP_START && (pass_cycle - SMP_START) % 2 == 0 && (pass_cycle - SMP_START) / 2 < 256) begin
-      word = (pass_cycle - SMP_START) / 2;
+    if (pass_cycle >= SMP_START && (pass_cycle - SMP_START) % SMP_WORD_CYCLES == 0
+        && (pass_cycle - SMP_START) / SMP_WORD_CYCLES < 256) begin
+      word = (pass_cycle - SMP_START) / SMP_WORD_CYCLES;
       sample_index = 4096 * (dwell_field(dwell, 9) % 256) + 512 * pass_number + 2 * word;
       smp_valid = 1'b1;
       smp_data = {samples[sample_index + 513], samples[sample_index + 1], samples[sample_index + 512], samples[sample_index]};

@@ -6,9 +6,12 @@ module acq_fft_engine_tb;
   localparam real PERIOD_NS = 9.775;
   localparam int MAX_PASSES = 8;
   localparam int REPLICA_START = 24;
-  localparam int SIGNAL_START = 5700;
-  localparam int READY_LIMIT = 5700;
-  localparam int DONE_LIMIT = 16540;
+  localparam int SIGNAL_START = acq_pkg::SMP_START;
+  localparam int READY_LIMIT = acq_pkg::SMP_START;
+  // two multipliers stretch every multiplied stage but the inverse stage 10 by 14,848 cycles in all
+  localparam int DONE_LIMIT = 16540 + (acq_pkg::BUTTERFLY_CYCLES - 1) * 14848;
+  // signal pairs at most one a butterfly slot
+  localparam int PAIR_CYCLES = acq_pkg::BUTTERFLY_CYCLES;
   localparam int WATCHDOG = 40000;
 
   logic clk = 1'b0;
@@ -164,6 +167,7 @@ module acq_fft_engine_tb;
   task automatic run_pass(input int index);
     int pair = 0;
     int cycle = 0;
+    int last_pair_cycle = -PAIR_CYCLES;
     lags_seen = 0;
     done_seen = 1'b0;
     last_spectrum_write = -1;
@@ -177,8 +181,10 @@ module acq_fft_engine_tb;
       start = 1'b0;
       rep_valid = cycle >= REPLICA_START && cycle < REPLICA_START + 512;
       rep_negative = rep_valid ? replica[index * 512 + cycle - REPLICA_START] : 1'b0;
-      sig_valid = cycle >= SIGNAL_START && pair < 512 && !(gaps && $urandom_range(0, 9) < 3);
+      sig_valid = cycle >= SIGNAL_START && pair < 512 && cycle - last_pair_cycle >= PAIR_CYCLES
+                  && !(gaps && $urandom_range(0, 9) < 3);
       if (sig_valid) begin
+        last_pair_cycle = cycle;
         sig_low = signal[index * 512 + pair][31:0];
         sig_high = signal[index * 512 + pair][63:32];
         pair++;

@@ -7,7 +7,8 @@ module acq_sample_path_tb;
   localparam int RAW_SAMPLES = 65520;
   localparam int L1C_SAMPLES = RAW_SAMPLES / 10;
   localparam int SNAPSHOT = 4096;
-  localparam int SMP_START = 5700;
+  localparam int SMP_START = acq_pkg::SMP_START;
+  localparam int SMP_WORD_CYCLES = acq_pkg::SMP_WORD_CYCLES;
   localparam int LEG_LATENCY = 16;
   localparam int PRIME = 10223;
   localparam int WATCHDOG_CYCLES = 3_000_000;
@@ -200,18 +201,18 @@ module acq_sample_path_tb;
       pass_cycle = pass_cycle + 1;
     end
     offset = int'(pass_cycle) - SMP_START;
-    expect_valid = (pass_cycle >= SMP_START) && (offset % 2 == 0) && (offset / 2 < 256);
+    expect_valid = (pass_cycle >= SMP_START) && (offset % SMP_WORD_CYCLES == 0) && (offset / SMP_WORD_CYCLES < 256);
     if (l1c_smp_valid !== expect_valid || l5_smp_valid !== expect_valid) begin
       fail($sformatf("bus valid l1c %b l5 %b, expected %b in pass cycle %0d", l1c_smp_valid, l5_smp_valid,
                      expect_valid, pass_cycle));
     end else if (expect_valid) begin
-      if (l1c_smp_data !== bus_word(1'b0, monitored_pass, offset / 2)) begin
-        fail($sformatf("L1C pass %0d word %0d is %h, expected %h", monitored_pass, offset / 2, l1c_smp_data,
-                       bus_word(1'b0, monitored_pass, offset / 2)));
+      if (l1c_smp_data !== bus_word(1'b0, monitored_pass, offset / SMP_WORD_CYCLES)) begin
+        fail($sformatf("L1C pass %0d word %0d is %h, expected %h", monitored_pass, offset / SMP_WORD_CYCLES, l1c_smp_data,
+                       bus_word(1'b0, monitored_pass, offset / SMP_WORD_CYCLES)));
       end
-      if (l5_smp_data !== bus_word(1'b1, monitored_pass, offset / 2)) begin
-        fail($sformatf("L5 pass %0d word %0d is %h, expected %h", monitored_pass, offset / 2, l5_smp_data,
-                       bus_word(1'b1, monitored_pass, offset / 2)));
+      if (l5_smp_data !== bus_word(1'b1, monitored_pass, offset / SMP_WORD_CYCLES)) begin
+        fail($sformatf("L5 pass %0d word %0d is %h, expected %h", monitored_pass, offset / SMP_WORD_CYCLES, l5_smp_data,
+                       bus_word(1'b1, monitored_pass, offset / SMP_WORD_CYCLES)));
       end
       bus_words++;
     end
@@ -224,7 +225,7 @@ module acq_sample_path_tb;
     next_cycle();
     pass_start = 1'b0;
     pass_index = 3'(7 - p);
-    repeat (SMP_START + 520) @(posedge clk_core);
+    repeat (SMP_START + 256 * SMP_WORD_CYCLES + 8) @(posedge clk_core);
   endtask
 
   // Legendre store model
