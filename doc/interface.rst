@@ -270,6 +270,11 @@ two edges of its own clock.
        frozen snapshot stays valid and dwells go on.
      - 3 ``clk_fe`` cycles (147 ns)
 
+After ``rst_axi_n`` rises, the slave takes its first transfer by the twelfth ``clk_axi`` edge and holds its
+ready outputs low until then. After ``rst_core_n`` rises, core registers and commands answer SLVERR for at most
+32 core cycles (the present design takes about 21). The first FE sample after a reset is the one on the pins at
+the third rising ``clk_fe`` edge after the later of ``rst_fe_n`` and ``rst_core_n`` rises.
+
 The minimum lengths cover the synchronisers of every domain that must see the reset. A reset of one domain alone
 never leaves another domain waiting on a handshake and never creates or repeats a command.
 

@@ -117,8 +117,8 @@ Sample path
 
 Samples are 8 bits, a 4-bit two's complement I in bits [3:0] and Q in bits [7:4]. The input registers sample
 ``fe_l1c_i``, ``fe_l1c_q``, ``fe_l5_i`` and ``fe_l5_q`` on every rising ``clk_fe`` edge once the write side is out
-of reset. The first sample written after ``rst_fe_n`` rises is the one present at the third rising edge of
-``clk_fe``. Raw sample index *n* counts from that sample.
+of reset. The first sample written after a reset is the one present at the third rising edge of ``clk_fe``
+after the later of ``rst_fe_n`` and ``rst_core_n`` rises. Raw sample index *n* counts from that sample.
 
 L1C is decimated by 10. Sample *m* of the decimated stream sums raw samples 10\ *m* to 10\ *m* + 9 for I and Q
 separately (a range of -80 to 70), shifts the sum right arithmetically by two and saturates it to -8 to 7. L5
