@@ -71,14 +71,14 @@
     "instance": "dut.u_chan_l1c_data",
     "plusargs": [
       "+case=workload",
-      "+case=back_to_back +ready=2 +seed=4",
+      "+case=back_to_back +ready=2 +seed=4 +fe_period_ns=19.7",
       "+case=boc +axi_phase=1 +fe_resets=4 +fe_period_ns=48.85 +fe_phase_ns=17.2",
-      "+case=boundary +axi_phase=1",
+      "+case=boundary +axi_phase=1 +fe_period_ns=19.7",
       "+case=doppler",
-      "+case=peaks +fe_reset_in_dwell=1 +axi_phase=1",
-      "+case=saturation +fe_resets=2 +seed=7",
-      "+case=snapshot_seven +ready=2 +seed=5 +axi_phase=1",
-      "+case=stall",
+      "+case=peaks +fe_reset_in_dwell=1 +axi_phase=1 +fe_period_ns=19.7",
+      "+case=saturation +fe_resets=2 +seed=7 +fe_period_ns=19.7",
+      "+case=snapshot_seven +ready=2 +seed=5 +axi_phase=1 +fe_period_ns=19.7",
+      "+case=stall +fe_period_ns=19.7",
       "+test=resets +seed=1 +long=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=handshake_resets",
       "+test=resets,handshake_resets +seed=2 +axi_phase=1 +fe_period_ns=48.9 +verilator+rand+reset+2 +verilator+seed+12"

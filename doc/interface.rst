@@ -362,5 +362,5 @@ ports. All are on ``clk_core``.
      - [12:0] the PRN's XB state at chip 0
 
 A pass starts with ``pass_start`` in cycle 0. An L1C partition raises ``leg_req`` in cycle 2. Sample-bus word *w*
-arrives in cycle 5,700 + 2\ *w*. ``pass_done`` comes before cycle 16,560 and is the same cycle in every mode. Energy
+arrives in cycle 10,820 + 4\ *w*. ``pass_done`` comes in cycle 31,315, the same cycle in every mode. Energy
 requests come at most every other cycle and not between the last sample-bus word and ``pass_done``.

@@ -48,11 +48,17 @@ The shared constants live in ``rtl/acq_pkg.sv``.
      - Value
      - Meaning
    * - ``MULTIPLIERS``
-     - 4
+     - 2
      - real multipliers of the butterfly (2 to 4 accepted by the requirements)
+   * - ``BUTTERFLY_CYCLES``
+     - 2
+     - cycles of a multiplied butterfly, 4 / ``MULTIPLIERS``
    * - ``SMP_START``
-     - 5,700
-     - cycle of the first sample-bus word after ``pass_start``
+     - 10,820
+     - cycle of the first sample-bus word after ``pass_start``, 5,700 + 5,120 (``BUTTERFLY_CYCLES`` - 1)
+   * - ``SMP_WORD_CYCLES``
+     - 4
+     - cycles between sample-bus words, 2 ``BUTTERFLY_CYCLES``
    * - ``LEG_LATENCY``
      - 16
      - cycles from ``leg_req`` to the first Legendre pair
@@ -138,7 +144,7 @@ Sample *s* of a snapshot counts from its oldest sample. Pass *p* of a dwell (*p*
 The first FFT stage pairs samples *n* and *n* + 512, so each bus word carries two such pairs. Word *w* of a pass
 (*w* = 0 to 255, *n* = 2\ *w*) holds sample 512\ *p* + *n* in bits [7:0], 512\ *p* + *n* + 512 in [15:8],
 512\ *p* + *n* + 1 in [23:16] and 512\ *p* + *n* + 513 in [31:24]. It is on the bus with ``smp_valid`` in cycle
-``SMP_START`` + 2\ *w*. Both buses carry word *w* in the same cycle, and neither has a pipeline register between
+``SMP_START`` + ``SMP_WORD_CYCLES`` *w*, so in cycle 10,820 + 4\ *w*. Both buses carry word *w* in the same cycle, and neither has a pipeline register between
 the top's bus register and the partitions.
 
 Partition function
@@ -210,7 +216,7 @@ sat16(-R\ :sub:`Q`)), to the replica spectrum at the same address.
 The signal's stage 10 is fused with the product and the first inverse stage. For pair *m* (positions 2\ *m* and
 2\ *m* + 1), u = sat16(A + B) and v = sat16(A - B), each is multiplied by the stored conjugate spectrum and
 rounded, P = sat16(rnd(x R\ :sup:`*`, 10)), and the first inverse stage writes sat16((P\ :sub:`u` + P\ :sub:`v`)
->>> 1) and sat16((P\ :sub:`u` - P\ :sub:`v`) >>> 1). The two products take two cycles a pair.
+>>> 1) and sat16((P\ :sub:`u` - P\ :sub:`v`) >>> 1). The two products take four cycles a pair.
 
 The inverse transform is decimation in time from bit-reversed order. Stage *t* (1 to 10) has span *h* = 1 << (*t*
 - 1), pairs *a* (*j* with a 0 inserted at bit *t* - 1) with *b* = *a* + *h*, and uses *e* = (*a* mod *h*) << (10 -
@@ -248,38 +254,44 @@ Pass schedule
 ~~~~~~~~~~~~~
 
 A pass runs a fixed schedule from ``pass_start``, the same in every mode, so the four partitions stay in lockstep.
-With four multipliers a butterfly issues every cycle and the two work banks serve two reads and two writes a
-cycle. Position *x* lives in bank parity(*x*) at word *x*\ [8:0], so the two points of a butterfly, which differ in
-one bit, are always in different banks.
+The complex multiplier has two real multipliers, so a multiplied butterfly takes two cycles, and the two work
+banks serve at most two reads and two writes a cycle. Position *x* lives in bank parity(*x*) at word *x*\ [8:0],
+so the two points of a butterfly, which differ in one bit, are always in different banks. The first replica stage
+needs no multiplier, because its input is a real +1024 or -1024 and the product is the twiddle shifted by ten
+bits, so it runs at one butterfly a cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
      - Cycles
-   * - replica stages 1 to 9 (stage 1 fed by the replica generator, upper half zero)
-     - 4,608
-   * - replica stage 10 at half rate into the replica spectrum
-     - 1,024
-   * - wait for the sample bus (``SMP_START`` = 5,700)
+   * - replica stage 1, fed by the replica generator with the upper half zero
+     - 512
+   * - replica stages 2 to 9
+     - 8,192
+   * - replica stage 10, one pair every four cycles into the replica spectrum
+     - 2,048
+   * - wait for the sample bus (``SMP_START`` = 10,820)
      - up to the bus
    * - signal stages 1 to 9 (stage 1 fed by the bus through the NCO)
-     - 4,608
-   * - signal stage 10, product and inverse stage 1, fused
-     - 1,024
+     - 9,216
+   * - signal stage 10, product and inverse stage 1, fused, four cycles a pair
+     - 2,048
    * - inverse stages 2 to 9
-     - 4,096
-   * - inverse stage 10 at half rate into the accumulator
+     - 8,192
+   * - inverse stage 10, one lag every two cycles into the accumulator
      - 1,024
-   * - pipeline fill and drain
-     - under 200
-   * - total, against the goal of 16,600
-     - under 16,560
+   * - total, with fill and drain (``pass_done``)
+     - 31,315
+
+The throughput goal of the requirements, 16,600 cycles a pass, holds for four multipliers, where the same schedule
+runs every butterfly in one cycle and ends at cycle 16,466. The requirements give about 32,000 cycles a pass for
+two.
 
 Stages follow each other without a bubble. In stage *s* + 1 of either transform, butterfly *j* needs points that
-stage *s* wrote at butterfly *j* + 2\ :sup:`9-s` at the latest, so a point is written at least 256 cycles before
-it is read, which is far more than the butterfly's pipeline. After the last lag is written, the partition raises
-``pass_done``, and the top starts the next pass two cycles later.
+stage *s* wrote at butterfly *j* + 2\ :sup:`9-s` at the latest, so a point is written at least 256 butterflies
+before it is read, which is far more than the butterfly's pipeline. After the last lag is written, the partition
+raises ``pass_done``, and the top starts the next pass two cycles later.
 
 Energy readout
 ~~~~~~~~~~~~~~
@@ -484,5 +496,7 @@ corner.
 Sizing parameter
 ----------------
 
-``MULTIPLIERS`` is 4. It is set after the first synthesis to bring the partition nearest 16,000 cells, and the
-throughput goal of 16,600 cycles a pass holds for 4. With 2 the same schedule would take about 30,900 cycles.
+``MULTIPLIERS`` was set to 2 after the first synthesis, which brings the partition nearest the estimate of 16,000
+cells. The flow's synthesis of the partition gave 23,102 cells at 4 and 19,563 at 2, without buffers (record
+``runs/first_synthesis.rst``). The pass then takes 31,315 cycles, against 16,466 at 4, and the RTL builds and
+passes its benches at both values.

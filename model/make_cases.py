@@ -36,7 +36,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 L5_WINDOW = SNAPSHOT_RAW - RING_SAMPLES
 L1C_PERIOD_RAW = CODE_LENGTH * sky.L1C_SAMPLES_PER_CHIP
 L5_PERIOD_RAW = CODE_LENGTH * sky.L5_SAMPLES_PER_CHIP
-PASS_CYCLES = 16562
+# upper bound of a pass with two multipliers a butterfly (31,317 measured, plus the fill and drain margin)
+PASS_CYCLES = 31411
 FILL_CYCLES = 204800
 NOISE = 2.0
 
@@ -378,8 +379,8 @@ def case_stall():
     script.setup(partitions(doppler, l1c_chip, l5_chip), dwell_config(2, 1, 1), combine(432, 1))
     script.first_dwell_running()
     script.next_dwell(None, dwell_config(2, 1, 0), combine(431, 8))
-    # release about 78,000 cycles after the first pass_start, some 12,000 to 14,000 into the held window
-    script.idle(76000)
+    # release some 12,000 to 14,000 cycles into the held window, which opens four passes after the first pass_start
+    script.idle(4 * PASS_CYCLES + 9752)
     script.ready(0)
     words = script.model.run()
     final_block = [index for index, word in enumerate(words)

@@ -2,7 +2,7 @@
 package acq_pkg;
 
   // sizing parameter: real multipliers per butterfly (2 to 4)
-  localparam int MULTIPLIERS = 4;
+  localparam int MULTIPLIERS = 2;
 
   // cycles per complex product, 1 with four multipliers and 2 with two
   localparam int BUTTERFLY_CYCLES = 4 / MULTIPLIERS;
