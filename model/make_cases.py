@@ -273,6 +273,11 @@ def case_snapshot_seven():
     script.write(top.DWELL_CONFIG, dwell_config(8, 7, 1))
     script.write(top.CONTROL, 2)
     script.poll(top.STATUS, top.CONFIG_ERROR)
+    # a block of eight passes is refused as well
+    script.write(top.STATUS_CLEAR, top.STICKY)
+    script.write(top.DWELL_CONFIG, dwell_config(3, 8, 1))
+    script.write(top.CONTROL, 2)
+    script.poll(top.STATUS, top.CONFIG_ERROR)
     script.write(top.DWELL_CONFIG, dwell_config(1, 1, 1))
     script.write(top.CONTROL, 2)
     script.write(top.CONTROL, 2)
