@@ -5,8 +5,9 @@ ORFS := $(FLOW_HOME)
 FLOW_THREADS ?= 8
 LEVELS := acq_channel acq_engine
 
-.PHONY: all test cases model-test unit checks bench mutants early check-floorplan \
-        channel-place engine-floorplan signoff clean
+.PHONY: all test cases model-test unit checks bench mutants early ci-flow signoff clean
+
+include flow/flow.mk
 
 all: test
 
@@ -37,7 +38,17 @@ bench:
 mutants:
 	signoff run signoff/acq_engine.toml --only mutants --out build/signoff/ci_mutants_acq_engine
 
-test: model-test unit checks bench
+# Partition through global placement, held to the floorplan and scan targets
+ci-flow: channel-check
+
+# Constraints of each level before routing: the placed partition, the synthesised top
+early: channel-place engine-synth
+	signoff run signoff/acq_channel.toml --early $(FLOW_RESULTS)/acq_channel/$(FLOW_VARIANT)/3_place.odb \
+	  --out build/signoff/early_acq_channel
+	signoff run signoff/acq_engine.toml --early $(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT)/1_2_yosys.v \
+	  --out build/signoff/early_acq_engine
+
+test: model-test unit checks bench mutants ci-flow early
 
 clean:
 	rm -rf build/flow build/signoff

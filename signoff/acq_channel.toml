@@ -16,3 +16,39 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Port budgets: half the period on each side of the partition boundary
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.8875]
+output_ns = [0.0, 4.8875]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_channel_shift.sdc"]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/acq_channel/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/acq_channel/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acq_channel/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement"

@@ -1,0 +1,26 @@
+# acq_channel partition, hardened once and placed four times in acq_engine
+
+export DESIGN_NAME = acq_channel
+export DESIGN_NICKNAME = acq_channel
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Constraints
+export SDC_FILE = $(ACQ_ROOT)/constraints/acq_channel_flow.sdc
+export ACQ_FLOW_SDC = $(SDC_FILE)
+
+# Outline and core: 1,500 x 960 um, core on the site grid (0.48 um) and rows (3.78 um)
+export DIE_AREA = 0 0 1500.00 960.12
+export CORE_AREA = 4.80 3.78 1495.20 956.34
+
+# Floorplan
+export FOOTPRINT_TCL = $(ACQ_FLOW)/scripts/channel_floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(ACQ_FLOW)/scripts/channel_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Routing: signals on Metal1 to Metal5, supply straps on Metal5 and TopMetal1
+export MAX_ROUTING_LAYER = Metal5

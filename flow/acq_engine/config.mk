@@ -1,0 +1,45 @@
+# acq_engine top level: its own logic in the band, the spine and the channel, and four acq_channel placements
+
+export DESIGN_NAME = acq_engine
+export DESIGN_NICKNAME = acq_engine
+SRAM_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Partition views, from the partition's run of the same variant
+CHANNEL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/acq_channel/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS += $(CHANNEL_RESULTS)/acq_channel.lef
+export ADDITIONAL_GDS += $(CHANNEL_RESULTS)/6_final.gds
+export ADDITIONAL_LIBS += $(CHANNEL_RESULTS)/acq_channel_slow.lib
+BLOCK_SLOW_VIEWS = $(CHANNEL_RESULTS)/acq_channel_slow.lib
+BLOCK_FAST_VIEWS = $(CHANNEL_RESULTS)/acq_channel_fast.lib
+BLOCK_TYP_VIEWS = $(CHANNEL_RESULTS)/acq_channel_typ.lib
+
+# The partition enters synthesis as its Liberty cell, so its own source stays out
+export VERILOG_FILES := $(filter-out %/acq_channel.sv,$(VERILOG_FILES))
+
+# Constraints
+export SDC_FILE = $(ACQ_ROOT)/constraints/acq_engine_flow.sdc
+export ACQ_FLOW_SDC = $(SDC_FILE)
+
+# Outline and core: 3,160 x 2,450 um, core on the site grid (0.48 um) and rows (3.78 um)
+export DIE_AREA = 0 0 3160.00 2450.00
+export CORE_AREA = 9.60 11.34 3150.24 2438.10
+
+# Floorplan
+export FOOTPRINT_TCL = $(ACQ_FLOW)/scripts/engine_floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(ACQ_FLOW)/scripts/engine_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.58
+
+# Clock tree
+# The tree builder's own long-wire repair drops buffers deep inside the partitions, beyond the reach of
+# its legaliser (DPL-0036). The top builds its tree without it, and the clock step repairs the long
+# wires after the tree with a wider legalisation. CTS_ARGS replaces the cluster and distance settings.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
+
+# Routing: signals on Metal1 to TopMetal1, supply straps on TopMetal1 and TopMetal2
+export MAX_ROUTING_LAYER = TopMetal1

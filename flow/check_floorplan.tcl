@@ -1,0 +1,436 @@
+# Holds a placed database and the flow settings to the floorplan and scan targets.
+# CHECK_DESIGN=acq_channel CHECK_ODB=build/flow/results/.../3_place.odb openroad -exit flow/check_floorplan.tcl
+
+# Targets by level
+# Utilisation is standard-cell area over the core less macros, partitions and their halos, at placement.
+# The tolerance of 5 points is the margin between the 52% or 50% start and the placement density of 0.60,
+# into which the clock tree and repairs grow by 15 to 20% of the cell area.
+set targets {
+  acq_channel {
+    utilisation 52.0 width 1500.0 height 960.0 chains 4
+    pins {{* bottom gap}}
+  }
+  acq_engine {
+    utilisation 50.0 width 3160.0 height 2450.0 chains 4
+    pins {
+      {fe_* left band} {clk_fe left band} {rst_fe_n left band}
+      {axi_* top spine} {clk_axi top spine} {rst_axi_n top spine}
+      {rpt_* right band}
+      {scan_* bottom channel} {test_mode bottom channel} {clk_core bottom channel} {rst_core_n bottom channel}
+    }
+  }
+}
+set root [file dirname [file dirname [file normalize [info script]]]]
+set utilisation_tolerance 5.0
+set outline_tolerance 0.05
+set chain_balance 0.10
+set failures 0
+
+proc report {item passed detail} {
+  global failures
+  if {$passed} {
+    puts [format "PASS  %-14s %s" $item $detail]
+  } else {
+    puts [format "FAIL  %-14s %s" $item $detail]
+    incr failures
+  }
+}
+
+proc flow_setting {name} {
+  global design root
+  set config $root/flow/$design/config.mk
+  set line [exec make -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$config print-$name 2>/dev/null]
+  return [string trim [lindex [split $line :] 1]]
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Area of the union of rectangles {x0 y0 x1 y1}, clipped to a box
+proc union_area {rects clip} {
+  lassign $clip cx0 cy0 cx1 cy1
+  set clipped {}
+  set xs [list $cx0 $cx1]
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {max($x0, $cx0)}]
+    set y0 [expr {max($y0, $cy0)}]
+    set x1 [expr {min($x1, $cx1)}]
+    set y1 [expr {min($y1, $cy1)}]
+    if {$x1 > $x0 && $y1 > $y0} {
+      lappend clipped [list $x0 $y0 $x1 $y1]
+      lappend xs $x0 $x1
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs [expr {$i + 1}]]
+    set spans {}
+    foreach rect $clipped {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend spans [list $y0 $y1]
+      }
+    }
+    set covered 0.0
+    set top -1e30
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y1 <= $top} {
+        continue
+      }
+      set covered [expr {$covered + $y1 - max($y0, $top)}]
+      set top $y1
+    }
+    set area [expr {$area + $covered * ($right - $left)}]
+  }
+  return $area
+}
+
+if {![info exists ::env(CHECK_DESIGN)] || ![dict exists $targets $::env(CHECK_DESIGN)]} {
+  puts "FAIL  setup          CHECK_DESIGN must name acq_channel or acq_engine"
+  exit 1
+}
+if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
+  puts "FAIL  setup          CHECK_ODB must name a placed database"
+  exit 1
+}
+set design $::env(CHECK_DESIGN)
+set target [dict get $targets $design]
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+
+# Outline
+set width [um [$die dx]]
+set height [um [$die dy]]
+set wanted_width [dict get $target width]
+set wanted_height [dict get $target height]
+set outline_ok [expr {abs($width / $wanted_width - 1) <= $outline_tolerance
+  && abs($height / $wanted_height - 1) <= $outline_tolerance}]
+report outline $outline_ok [format "%.1f x %.1f um (plan %.0f x %.0f, within %.0f%%)" \
+  $width $height $wanted_width $wanted_height [expr {100 * $outline_tolerance}]]
+
+# Macros and their keep-out halos
+set halo [lindex [flow_setting MACRO_PLACE_HALO] 0]
+set macros {}
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+}
+report placed [expr {$unplaced == 0}] "$unplaced standard cells unplaced"
+
+set keepouts {}
+set missing {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] eq "NULL" || [[$blockage getInstance] getName] ne [$inst getName]} {
+      continue
+    }
+    set area [$blockage getBBox]
+    set margin [um [expr {min([$box xMin] - [$area xMin], [$area xMax] - [$box xMax],
+      [$box yMin] - [$area yMin], [$area yMax] - [$box yMax])}]]
+    if {$margin >= $halo - 0.001} {
+      set found 1
+      lappend keepouts [list [um [$area xMin]] [um [$area yMin]] [um [$area xMax]] [um [$area yMax]]]
+    }
+  }
+  if {!$found} {
+    lappend missing [$inst getName]
+  }
+}
+report halos [expr {[llength $missing] == 0 && [llength $macros] > 0}] \
+  "[llength $macros] macros, halo $halo um, missing on: [expr {[llength $missing] ? $missing : {none}}]"
+
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {[um [$box xMax]] > $x0 + 0.001 && [um [$box xMin]] < $x1 - 0.001
+        && [um [$box yMax]] > $y0 + 0.001 && [um [$box yMin]] < $y1 - 0.001} {
+      incr intruders
+      break
+    }
+  }
+}
+report keepouts [expr {$intruders == 0}] "$intruders standard cells inside a macro halo"
+
+# Utilisation
+set core_area [expr {([lindex $core_box 2] - [lindex $core_box 0]) * ([lindex $core_box 3] - [lindex $core_box 1])}]
+set free [expr {$core_area - [union_area $keepouts $core_box]}]
+set utilisation [expr {100.0 * $cell_area / $free}]
+set wanted [dict get $target utilisation]
+report utilisation [expr {abs($utilisation - $wanted) <= $utilisation_tolerance}] \
+  [format "%.1f%% of %.0f um2 free (target %.0f +- %.0f)" $utilisation $free $wanted $utilisation_tolerance]
+
+# Macro orientation: the edge that holds a macro's signal pins faces the logic, which lies toward the
+# die's horizontal centre line, and never lies on the core's boundary.
+set centre_y [expr {([um [$die yMin]] + [um [$die yMax]]) / 2}]
+set wrong {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  }
+  if {![llength $ys]} {
+    continue
+  }
+  set low [expr {[tcl::mathfunc::min {*}$ys] - [$box yMin]}]
+  set high [expr {[$box yMax] - [tcl::mathfunc::max {*}$ys]}]
+  set edge [expr {$low < $high ? "bottom" : "top"}]
+  set middle [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set facing [expr {($edge eq "bottom" && $middle > $centre_y) || ($edge eq "top" && $middle < $centre_y)}]
+  set pin_y [expr {$edge eq "bottom" ? [um [$box yMin]] : [um [$box yMax]]}]
+  set on_boundary [expr {abs($pin_y - [lindex $core_box 1]) < 1 || abs($pin_y - [lindex $core_box 3]) < 1}]
+  if {!$facing || $on_boundary} {
+    lappend wrong "[$inst getName]:[$inst getOrient]"
+  }
+}
+report orientation [expr {[llength $wrong] == 0}] \
+  "[llength $macros] macros, pins away from the logic: [expr {[llength $wrong] ? $wrong : {none}}]"
+
+# Pin sides and windows: the partition's gap east of its south macros; the top's band between the partition
+# rows, the AXI spine between the north partitions and the channel between the south ones
+set windows [dict create]
+set gap_west [lindex $core_box 0]
+set partitions {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "acq_channel"} {
+    set row [expr {[um [$box yMin]] + [um [$box yMax]] > [um [$die yMax]] ? "north" : "south"}]
+    set column [expr {[um [$box xMin]] + [um [$box xMax]] > [um [$die xMax]] ? "east" : "west"}]
+    dict set partitions ${row}_$column [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  } elseif {[um [$box yMin]] < [lindex $core_box 1] + 1} {
+    set gap_west [expr {max($gap_west, [um [$box xMax]] + $halo)}]
+  }
+}
+if {[dict size $partitions] == 0} {
+  dict set windows gap [list $gap_west [lindex $core_box 2]]
+}
+if {[dict size $partitions] == 4} {
+  dict set windows spine [list [lindex [dict get $partitions north_west] 2] [lindex [dict get $partitions north_east] 0]]
+  dict set windows channel [list [lindex [dict get $partitions south_west] 2] [lindex [dict get $partitions south_east] 0]]
+  dict set windows band [list [lindex [dict get $partitions south_west] 3] [lindex [dict get $partitions north_west] 1]]
+}
+
+set pin_rules [dict get $target pins]
+set misplaced {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins
+  set name [$bterm getName]
+  set rule ""
+  foreach candidate $pin_rules {
+    if {[string match [lindex $candidate 0] $name]} {
+      set rule $candidate
+      break
+    }
+  }
+  set bpins [$bterm getBPins]
+  if {$rule eq "" || ![llength $bpins]} {
+    lappend misplaced "$name:unplaced"
+    continue
+  }
+  lassign $rule pattern side window
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set actual ""
+  if {[$box yMin] == [$die yMin]} { set actual bottom }
+  if {[$box yMax] == [$die yMax]} { set actual top }
+  if {[$box xMin] == [$die xMin]} { set actual left }
+  if {[$box xMax] == [$die xMax]} { set actual right }
+  set along [expr {$side in {bottom top} ? [um [$box xMin]] : [um [$box yMin]]}]
+  if {$actual ne $side} {
+    lappend misplaced "$name:$actual"
+  } elseif {![dict exists $windows $window]} {
+    lappend misplaced "$name:no_$window"
+  } elseif {$along < [lindex [dict get $windows $window] 0] || $along > [lindex [dict get $windows $window] 1]} {
+    lappend misplaced "$name:outside_$window"
+  }
+}
+set window_text {}
+dict for {window span} $windows {
+  lappend window_text [format "%s %.0f-%.0f" $window {*}$span]
+}
+report pin_sides [expr {[llength $misplaced] == 0 && $pins > 0}] \
+  "$pins ports ([join $window_text {, }] um), misplaced: [expr {[llength $misplaced] ? [lrange $misplaced 0 9] : {none}}]"
+
+# Scan chains, traced from scan_in[k] through each flop's SCD and Q to scan_out[k]
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCE] ne "NULL" && [$master findMTerm SCD] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
+}
+
+# Scan inputs and the scan_out port reached from a net through buffers
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} {
+        lappend found $inst
+      } elseif {[is_buffer $inst] && [$iterm isInputSignal]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr flops
+  }
+}
+set lengths {}
+set chain_faults {}
+set chained 0
+set chains [dict get $target chains]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "$chain:no_scan_in"
+    lappend lengths 0
+    continue
+  }
+  set length 0
+  set last ""
+  set next [chain_loads [$bterm getNet]]
+  while {1} {
+    if {[llength $next] != 1} {
+      lappend chain_faults "$chain:forks_[llength $next]_after_$length"
+      break
+    }
+    set item [lindex $next 0]
+    if {[string match "*dbBTerm*" $item]} {
+      if {[$item getName] ne "scan_out\[$chain\]"} {
+        lappend chain_faults "$chain:reaches_[$item getName]"
+      }
+      break
+    }
+    incr length
+    set last [$item getName]
+    set next [chain_loads [[$item findITerm Q] getNet]]
+    if {$length > $flops} {
+      lappend chain_faults "$chain:loop"
+      break
+    }
+  }
+  if {[string match *first_stage* $last]} {
+    lappend chain_faults "$chain:ends_on_$last"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set balanced [expr {$longest > 0 && ($longest - $shortest) <= $chain_balance * $longest}]
+report scan_chains [expr {[llength $chain_faults] == 0 && $chained == $flops && $flops > 0}] \
+  "$chains chains of $lengths flops, $chained of $flops scan flops, faults: [expr {[llength $chain_faults] ? $chain_faults : {none}}]"
+report scan_balance $balanced "lengths $shortest to $longest, within [expr {round(100 * $chain_balance)}]%"
+
+# Routing layers: the flow's signal layers and the grid's layers against the limits
+set limits [read [open $root/signoff/$design.limits.toml]]
+regexp {top_layer = "([^"]+)"} $limits -> top_layer
+regexp {top_supply_layer = "([^"]+)"} $limits -> top_supply_layer
+set max_layer [flow_setting MAX_ROUTING_LAYER]
+set min_layer [flow_setting MIN_ROUTING_LAYER]
+report signal_layers [expr {$max_layer eq $top_layer && $min_layer eq "Metal2"}] \
+  "flow routes $min_layer to $max_layer, limit top layer $top_layer"
+
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+report pin_layers [expr {[llength $high_pins] == 0}] "signal pins above $top_layer: [expr {[llength $high_pins] ? $high_pins : {none}}]"
+
+set supply_layers {}
+set supply_pin_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict set supply_layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set supply_pin_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set grid_layers [lsort [dict keys $supply_layers]]
+set pin_layers [lsort [dict keys $supply_pin_layers]]
+set highest_level 0
+foreach layer $grid_layers {
+  set highest_level [expr {max($highest_level, [[$tech findLayer $layer] getRoutingLevel])}]
+}
+report grid_layers [expr {"Metal1" in $grid_layers && $highest_level == [[$tech findLayer $top_supply_layer] getRoutingLevel]}] \
+  "grid on $grid_layers, limit top supply layer $top_supply_layer"
+report supply_pins [expr {$pin_layers eq [list $top_supply_layer]}] "supply pins on $pin_layers"
+
+if {$failures} {
+  puts "check_floorplan: $failures item(s) failed"
+  exit 1
+}
+puts "check_floorplan: all items passed"
+exit 0
