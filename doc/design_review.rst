@@ -66,7 +66,9 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - serious
      - The partition's energy is at most 2\ :sup:`31`, the four-way add is 34 bits and the plane sum saturates
        at 2\ :sup:`32` - 1 with a sticky flag.
-     - ``+case=saturation``.
+     - The results unit bench (``tests/unit/results``) saturates a first and a later block. From the ports the
+       largest reachable plane sum is about 11% of 2\ :sup:`32`, because the transform scaling bounds each lag,
+       so ``+case=saturation`` checks only that the flag stays clear at full-scale input.
    * - 9
      - The core cannot tell which of its edges is also an AXI edge, so one-cycle strobes between the two clocks
        are lost or seen twice.
