@@ -42,6 +42,12 @@ not the sign-off extraction.
      - 0
      - 382,400 (no macros, no fill)
 
+The worst setup endpoints at placement are the accumulator's SRAM read into its capture register
+(``u_accumulator/read_data[33]``, arrival 7.67 ns, +1.47 ns) and the second multiplier stage
+(``u_fft/u_butterfly/u_multiplier/g_two.right_low[23]``, +1.48 ns). In the ``shift`` mode, with ``test_mode``
+held and ``scan_en`` free, the routed partition has +2.20 ns of setup (a recovery check in the NCO) and +0.015 ns
+of hold at the fast corner, on the input ports' zero minimum delay.
+
 The router's lines::
 
     [INFO GRT-0096] Final congestion report: Total 521059 128797 24.72% 0 / 0 / 0
@@ -54,6 +60,6 @@ four macros with their pins towards the logic. The clock tree and hold repair ad
 and 51 at global route. Metal2 and Metal3 carry half of their tracks, Metal4 and Metal5 about a tenth, so the
 partition has room to spare and its timing is set by logic depth, not by wires.
 
-Not yet looked at: the sign-off extraction and timing of this database, the shift mode, antenna repair (one
+Not yet looked at: the sign-off extraction and timing of this database, antenna repair (one
 antenna fault was left after routing), the grid's static drop, DRC and LVS with the kit's decks, and the
 hold-buffer share of the area.

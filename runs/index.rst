@@ -52,3 +52,14 @@ sign-off extraction). Area is standard-cell area without macros and fill.
      - 
      - 
      - ``mutants.rst``
+   * - top on the partition views
+     - c4438db
+     - top
+     - global route
+     - +1.33 ns (placement)
+     - 0
+     - -0.23 ns (before the tree)
+     - 0
+     - 
+     - 
+     - ``acq_engine_place.rst``
