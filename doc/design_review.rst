@@ -99,7 +99,8 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - serious
      - The band is reordered so that no SRAM faces a pin gap, the spine or the channel, and the partition pin
        gap is at the east end.
-     - Same top global route, no overflow.
+     - Same top global route, no overflow on any layer after placement (``runs/acq_engine_place.rst``); the
+       route at floorplan time is open.
    * - 14
      - The first outlines needed 55 to 61% utilisation for the planned cells.
      - serious
@@ -143,7 +144,8 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - serious
      - The shift mode holds only ``test_mode`` by case analysis, so shift and capture paths are both timed on
        the shared clock.
-     - Sign-off timing of the ``shift`` mode at both corners.
+     - Timing of the ``shift`` mode at both corners: the routed partition has +2.20 ns of setup and +0.015 ns of
+       hold (``runs/acq_channel_flow.rst``); sign-off timing of both levels is open.
    * - 21
      - A stalled report port loses a dwell's final peak record, because the next dwell's first block update
        coalesces over it.

@@ -16,7 +16,7 @@ end of the south edge.
 ## Status
 
 This is the trial netlist. The RTL, the reference model and the testbench are complete and pass, both levels have
-constraints by mode and a floorplan, and the partition runs through routing. Nothing is signed off yet: the full
+constraints by mode and a floorplan, and the partition runs through routing and the top through global route. Nothing is signed off yet: the full
 `signoff run` of either level has not been run, and the open items stand in `signoff/pending`. RTL freeze has not
 been declared.
 
@@ -29,6 +29,8 @@ been declared.
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 28 records | `tests/latency` |
 | Partition setup slack at global route, slow corner | within 5% of the period (-0.49 ns) | +0.60 ns | `runs/acq_channel_flow.rst` |
 | Partition global-route overflow | none | 0 | `runs/acq_channel_flow.rst` |
+| Top setup slack at placement, slow corner | within 5% of the period | +1.33 ns | `runs/acq_engine_place.rst` |
+| Top global-route overflow | none | 0 | `runs/acq_engine_place.rst` |
 | Partition utilisation at placement | 52% | 51.9% | floorplan check |
 | Scan chains per partition, balance | 4, within 10% | 4 of 630 flops | floorplan check |
 | Bench runs, total time | at most 12 runs, under 40 s | 12 runs, 38 s | `signoff run --only bench` |
