@@ -67,16 +67,12 @@ channel-kit-eco: channel-views kit-update
 engine-kit-eco: engine-views channel-kit-eco kit-update
 	+@$(call staged,acq_engine,kit-eco,$(MAKE) --no-print-directory engine-kit-eco-run)
 
-# Partition, then its timing views one corner a session, as channel-views makes them
+# Partition, then its timing views as channel-views makes them, on the updated rules
 channel-kit-eco-run:
 	$(call kit_eco,acq_channel,$(CHANNEL_KIT_ECO_ROUNDS),$(CHANNEL_KIT_ECO_MARGINS))
-	$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_channel/config.mk do-generate_abstract CORNERS=slow
-	$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_channel/config.mk do-generate_abstract CORNERS=fast
-	$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_channel/config.mk do-generate_abstract CORNERS=typ
+	$(call write_views,$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_channel/config.mk,$(KIT_ECO_RESULTS)/acq_channel/eco,$(KIT_UPDATE)/IHP_rcx_patterns.rules,$(KIT_ECO_WORK)/logs/ihp-sg13g2/acq_channel/eco)
 
 # Top, on the partition's views of the variant eco, which its configuration takes from FLOW_VARIANT
 engine-kit-eco-run:
 	$(call kit_eco,acq_engine,$(ENGINE_KIT_ECO_ROUNDS),$(ENGINE_KIT_ECO_MARGINS))
-	$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_engine/config.mk do-generate_abstract CORNERS=slow
-	$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_engine/config.mk do-generate_abstract CORNERS=fast
-	$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_engine/config.mk do-generate_abstract CORNERS=typ
+	$(call write_views,$(KIT_ECO_FLOW) DESIGN_CONFIG=$(ACQ_FLOW_DIR)/acq_engine/config.mk,$(KIT_ECO_RESULTS)/acq_engine/eco,$(KIT_UPDATE)/IHP_rcx_patterns.rules,$(KIT_ECO_WORK)/logs/ihp-sg13g2/acq_engine/eco)

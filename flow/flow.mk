@@ -39,10 +39,14 @@ channel-finish: channel-route
 $(addprefix channel-,$(FLOW_STAGES)):
 	+@$(call staged,acq_channel,$(@:channel-%=%),$(CHANNEL_FLOW) $(@:channel-%=%))
 
-# Timing views, one corner a session: with several loaded, every view gets the slow clock-to-output
+# Timing views (flow/views.mk)
+KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FLOW_LOGS = $(ACQ_FLOW_DIR)/../build/flow/logs/ihp-sg13g2
+.PHONY: channel-views-run engine-views-run
 channel-views: channel-finish
-	+@$(call staged,acq_channel,views,$(CHANNEL_FLOW) do-generate_abstract CORNERS=slow && \
-	  $(CHANNEL_FLOW) do-generate_abstract CORNERS=fast && $(CHANNEL_FLOW) do-generate_abstract CORNERS=typ)
+	+@$(call staged,acq_channel,views,$(MAKE) --no-print-directory channel-views-run)
+channel-views-run:
+	$(call write_views,$(CHANNEL_FLOW),$(FLOW_RESULTS)/acq_channel/$(FLOW_VARIANT),$(KIT_RCX_RULES),$(FLOW_LOGS)/acq_channel/$(FLOW_VARIANT))
 
 # Top, on the partition's views of the same variant
 $(addprefix engine-,$(FLOW_STAGES)): channel-views
@@ -123,10 +127,11 @@ engine-eco: engine-finish
 	  touch $(ENGINE_RESULTS)/6_final.eco; \
 	fi
 
-# The top's own views for chip integration, one corner a session as for the partition
+# The top's own views for chip integration, made as the partition's are
 engine-views:
-	+@$(call staged,acq_engine,views,$(ENGINE_FLOW) do-generate_abstract CORNERS=slow && \
-	  $(ENGINE_FLOW) do-generate_abstract CORNERS=fast && $(ENGINE_FLOW) do-generate_abstract CORNERS=typ)
+	+@$(call staged,acq_engine,views,$(MAKE) --no-print-directory engine-views-run)
+engine-views-run:
+	$(call write_views,$(ENGINE_FLOW),$(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT),$(KIT_RCX_RULES),$(FLOW_LOGS)/acq_engine/$(FLOW_VARIANT))
 
 # Floorplan and scan targets on the placed databases
 channel-check: channel-place
@@ -151,4 +156,5 @@ engine-layout-check:
 	  openroad -no_init -threads $(FLOW_THREADS) -exit $(ACQ_FLOW_DIR)/check_floorplan.tcl
 
 # Late kit update by ECO on the frozen databases
+include $(ACQ_FLOW_DIR)/views.mk
 include $(ACQ_FLOW_DIR)/eco.mk

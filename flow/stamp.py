@@ -49,7 +49,8 @@ INPUTS = {
     "cts": ["constraints/{level}_flow.sdc"],
     "grt-repair": ["flow/scripts/grt_repair.tcl", "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
     "eco": ["flow/scripts/eco_repair.tcl", "tests/scaled_rc/extract.tcl", "constraints/{level}_shift.sdc"],
-    "kit-eco": ["flow/eco.mk", "flow/scripts/kit_eco.tcl", "eco/**", "tests/scaled_rc/*.tcl",
+    "views": ["flow/views.mk", "tests/scaled_rc/extract.tcl"],
+    "kit-eco": ["flow/eco.mk", "flow/views.mk", "flow/scripts/kit_eco.tcl", "eco/**", "tests/scaled_rc/*.tcl",
                 "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
 }
 

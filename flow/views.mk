@@ -1,0 +1,28 @@
+# Timing views of a routed level, for flow/flow.mk and flow/eco.mk to include.
+# One corner a session: with several corners loaded, every view got the slow corner's clock-to-output.
+# Each corner's view is timed on that corner's own extraction, as sign-off extracts it (cap scaled by 1.12 at
+# slow and 0.88 at fast), where the flow's final SPEF is one nominal extraction for every corner.
+# The views are written from the final SDC without its driving cells: write_timing_model counts a driving
+# cell on the clock port into every arc, so that the top read hold from the partition better than flat
+# timing did. The SDC, database and SPEF go to the view writer under the stem 6_view (ABSTRACT_SOURCE).
+# $(call write_views,FLOW,RESULTS,RULES,LOGS)
+define write_views
+	@set -e; \
+	mkdir -p $(4); \
+	grep -v '^set_driving_cell' $(2)/6_final.sdc > $(2)/6_view.sdc; \
+	ln -sf 6_final.odb $(2)/6_view.odb; \
+	for corner in slow fast typ; do \
+	  case $$corner in slow) unit=1.12 ;; fast) unit=0.88 ;; *) unit=1.0 ;; esac; \
+	  EXTRACT_ODB=$(2)/6_final.odb EXTRACT_SPEF=$(2)/6_view_$$corner.spef EXTRACT_RULES=$(3) \
+	    EXTRACT_CAPACITANCE_UNIT=$$unit EXTRACT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    EXTRACT_VERILOG= openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -exit $(ACQ_FLOW_DIR)/../tests/scaled_rc/extract.tcl > $(4)/6_view_$${corner}_extract.log 2>&1 || true; \
+	  grep -q '^EXTRACT-DONE' $(4)/6_view_$${corner}_extract.log || \
+	    { echo "views: extraction at $$corner failed, see $(4)/6_view_$${corner}_extract.log"; exit 1; }; \
+	  ln -sf 6_view_$$corner.spef $(2)/6_view.spef; \
+	  $(1) do-generate_abstract ABSTRACT_SOURCE=6_view CORNERS=$$corner; \
+	  grep -q '^read_sdc .*/6_view.sdc' $(4)/generate_abstract.log && grep -q '^read_spef .*/6_view.spef' $(4)/generate_abstract.log || \
+	    { echo "views: the $$corner view was not timed on its extraction, see $(4)/generate_abstract.log"; exit 1; }; \
+	  cp $(4)/generate_abstract.log $(4)/generate_abstract_$$corner.log; \
+	done
+endef
