@@ -53,6 +53,10 @@ export SRAM_CLOCK_LEAD = 1.0
 # registers later than the mean miss hold at their inputs, whose budgets count from it
 export PORT_CLOCK_LEAD = 0.2
 export TEST_CLOCK_LEAD = 0.15
+# Top registers on the partitions' port paths later than the core registers' mean by more than this at the
+# tree stage get branches of their own at the mean: the tree left those beside the east partitions up to
+# 0.8 ns late at the slow corner, and the partitions' port budgets count from the mean
+export BOUNDARY_CLOCK_LATE = 0.25
 # Branch points of the top's tree fall over partitions and band SRAMs. Without obstruction awareness the
 # legaliser moved them up to 800 um, which left 1.5 mm branches and 1.2 ns of skew inside u_results.
 # CTS_ARGS replaces the cluster and distance settings, so they are repeated here.

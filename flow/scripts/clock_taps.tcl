@@ -27,8 +27,9 @@ proc tree_source {net} {
 
 # The net of the ungated tree below a clock port, driven by a clock buffer, whose driver's arrival plus an
 # allowance for the wire to a point (wire_ns_per_um) lies nearest the target, and which has room for one more
-# load; with the driver's arrival and the distance in um. Nets listed in skip are left out.
-proc tap_net_nearest {port x y target max_fanout wire_ns_per_um {skip {}}} {
+# load; with the driver's arrival and the distance in um. Nets listed in skip are left out. The port may also be
+# a clock gate's output pin, as tree_source names it, whose tree carries the named clock.
+proc tap_net_nearest {port x y target max_fanout wire_ns_per_um {skip {}} {clock ""}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set best ""
@@ -49,7 +50,9 @@ proc tap_net_nearest {port x y target max_fanout wire_ns_per_um {skip {}}} {
     }
     lassign [inst_centre [$driver getInst]] driver_x driver_y
     set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $units}]
-    set clock $port
+    if {$clock eq ""} {
+      set clock $port
+    }
     set pin [sta::find_pin "[[$driver getInst] getName]/X"]
     set clocks [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $clocks $clock]} {
@@ -88,7 +91,7 @@ proc iterm_mean_arrival {iterms} {
 # Connects a clock input to the tap that brings the measured pins nearest the target, after the long-wire
 # repair. The delay beyond the tap is taken as the wire allowance plus a fixed part, which each pass measures
 # again; the best pass is kept.
-proc connect_to_tap {input port x y target max_fanout wire_ns_per_um max_wire measured {skip {}}} {
+proc connect_to_tap {input port x y target max_fanout wire_ns_per_um max_wire measured {skip {}} {clock ""}} {
   set offset 0.0
   set best_tap ""
   set best_error 1e9
@@ -96,7 +99,7 @@ proc connect_to_tap {input port x y target max_fanout wire_ns_per_um max_wire me
     if {$pass == 3} {
       set tap $best_tap
     } else {
-      lassign [tap_net_nearest $port $x $y [expr {$target - $offset}] $max_fanout $wire_ns_per_um $skip] \
+      lassign [tap_net_nearest $port $x $y [expr {$target - $offset}] $max_fanout $wire_ns_per_um $skip $clock] \
         tap arrival distance
       if {$tap eq ""} {
         utl::error FLW 942 "no net of the $port tree with a free load for [[$input getInst] getName]"
@@ -133,4 +136,75 @@ proc connect_to_tap {input port x y target max_fanout wire_ns_per_um max_wire me
     set after [iterm_mean_arrival $measured]
   }
   return $after
+}
+
+proc place_clock_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A branch of its own over clock pins (dbITerm): leaf buffers at the centres of clusters of at most max_fanout
+# pins, taken in rows from south to north, and group buffers over the leaves, one level for each factor of
+# max_fanout. The pins leave their old nets. Names start with prefix. Returns the root buffer, whose input is
+# left open, and the number of leaves.
+proc build_branch {clock_pins prefix leaf_cell group_cell max_fanout} {
+  set ordered [lsort -command {apply {{a b} {
+    lassign [inst_centre [$a getInst]] ax ay
+    lassign [inst_centre [$b getInst]] bx by
+    expr {$ay == $by ? $ax - $bx : $ay - $by}
+  }}} $clock_pins]
+  set leaves {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
+    lappend leaves [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
+  }
+  set leaf_insts {}
+  set index 0
+  foreach cluster $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [inst_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $cluster]
+    set leaf [place_clock_buffer "${prefix}_leaf_$index" $leaf_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm X] getNet]
+    }
+    lappend leaf_insts $leaf
+    incr index
+  }
+  set level 0
+  set lower $leaf_insts
+  while {[llength $lower] > 1} {
+    set upper {}
+    for {set first 0} {$first < [llength $lower]} {incr first $max_fanout} {
+      set members [lrange $lower $first [expr {$first + $max_fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign [inst_centre $member] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $members]
+      set group [place_clock_buffer "${prefix}_group_${level}_[llength $upper]" $group_cell \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      foreach member $members {
+        [$member findITerm A] connect [[$group findITerm X] getNet]
+      }
+      lappend upper $group
+    }
+    set lower $upper
+    incr level
+  }
+  return [list [lindex $lower 0] [llength $leaf_insts]]
 }

@@ -5,7 +5,8 @@
 # clusters of at most eight registers, a group buffer over the leaves, and a tap on the core tree near the
 # group, chosen so that the registers arrive PORT_CLOCK_LEAD before the mean. The tap's delay is measured after
 # the long-wire repair, which the placement estimate would not see otherwise. Registers behind a clock gate
-# keep their branch. Needs the constraints read with the tree built.
+# keep their branch. Needs the constraints read with the tree built. The late registers on the partitions' port
+# paths follow (boundary_clock.tcl).
 
 source /opt/signoff/sdc.tcl
 source $::env(ACQ_FLOW)/scripts/clock_tree_util.tcl
@@ -56,75 +57,8 @@ set mean [dict get [register_means] clk_core]
 set target [expr {$mean - $lead}]
 set before [iterm_mean_arrival $clock_pins]
 
-# Leaf clusters: the registers in rows from south to north, eight to a leaf
-set ordered [lsort -command {apply {{a b} {
-  lassign [inst_centre [$a getInst]] ax ay
-  lassign [inst_centre [$b getInst]] bx by
-  expr {$ay == $by ? $ax - $bx : $ay - $by}
-}}} $clock_pins]
-set leaves {}
-for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
-  lappend leaves [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
-}
-
-proc place_buffer {name master_name x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Leaf buffers at the centres of their clusters
-set leaf_insts {}
-set index 0
-foreach cluster $leaves {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $cluster {
-    lassign [inst_centre [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $cluster]
-  set leaf [place_buffer "port_clock_leaf_$index" $leaf_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  foreach iterm $cluster {
-    $iterm disconnect
-    $iterm connect [[$leaf findITerm X] getNet]
-  }
-  lappend leaf_insts $leaf
-  incr index
-}
-
-# Group buffers over the leaves, one level for each factor of eight
-set level 0
-set lower $leaf_insts
-while {[llength $lower] > 1} {
-  set upper {}
-  for {set first 0} {$first < [llength $lower]} {incr first $max_fanout} {
-    set members [lrange $lower $first [expr {$first + $max_fanout - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign [inst_centre $member] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $members]
-    set group [place_buffer "port_clock_group_${level}_[llength $upper]" $group_cell \
-      [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    foreach member $members {
-      [$member findITerm A] connect [[$group findITerm X] getNet]
-    }
-    lappend upper $group
-  }
-  set lower $upper
-  incr level
-}
-set root [lindex $lower 0]
+# Leaves and group buffers over the registers
+lassign [build_branch $clock_pins port_clock $leaf_cell $group_cell $max_fanout] root leaf_count
 set root_input [$root findITerm A]
 lassign [inst_centre $root] root_x root_y
 set own_nets {}
@@ -140,5 +74,9 @@ set after [connect_to_tap $root_input clk_core $root_x $root_y $target $max_fano
 global_connect
 
 puts [format "Port clock: %d report registers on %d leaves, mean %.3f ns -> %.3f ns, target %.3f ns, clk_core mean %.3f ns" \
-  [llength $clock_pins] [llength $leaf_insts] $before $after $target $mean]
+  [llength $clock_pins] $leaf_count $before $after $target $mean]
 puts "Port clock: removed [remove_unloaded_buffers] clock buffers left without loads"
+
+# Then the late top registers on the partitions' port paths, on branches of their own
+estimate_parasitics -placement
+source $::env(ACQ_FLOW)/scripts/boundary_clock.tcl
