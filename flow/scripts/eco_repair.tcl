@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Setup at the slow corner, hold at the others, then slews and loads over their limit by a stronger driver
+# Setup at the slow corner, hold at the others, then slews and loads over their limit by a stronger driver, or
+# by a buffer after a driver that has none
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } else {
@@ -41,6 +42,8 @@ sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
 set violators [sta::redirect_string_end]
 set resized_names {}
+set slew_buffer sg13g2_buf_4
+set slew_count 0
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
   set pin [sta::find_pin $name]
   if {$pin eq "" || [$pin is_top_level_port]} {
@@ -64,15 +67,29 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
     continue
   }
   set cell [get_property [get_lib_cells -of_objects $inst] name]
+  set done 0
   if {[regexp {^(.*_)([0-9]+)$} $cell -> stem drive]} {
     foreach stronger [list [expr {$drive * 2}] [expr {$drive * 4}]] {
       if {[llength [get_lib_cells */$stem$stronger]]} {
         replace_cell $inst [lindex [get_lib_cells */$stem$stronger] 0]
         lappend resized_names [get_full_name $inst]
         puts "ECO: [get_full_name $inst] $cell -> $stem$stronger for $name"
+        set done 1
         break
       }
     }
+  }
+  # A driver with no stronger drive, such as a hold delay cell, gets a buffer beside it over all its loads
+  if {!$done} {
+    set net_name [[$driver getNet] getName]
+    lassign [[$driver getInst] getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_slew_${corner}_${mode}_$slew_count -net_name eco_slew_${corner}_${mode}_net_$slew_count
+    lappend resized_names [get_full_name $inst]
+    puts "ECO: eco_slew_${corner}_${mode}_$slew_count ($slew_buffer) after [get_full_name $inst] ($cell) for $name"
+    incr slew_count
   }
 }
 

@@ -206,8 +206,11 @@ if {![dict size $boundary_registers]} {
 set over 0
 set farthest ""
 set farthest_offset -1.0
+set listing [open $report_dir/boundary_registers.txt w]
+puts $listing "# Boundary and port registers: clk_core arrival (ns), offset from the flat mean [format %.3f $mean] ns, register"
 dict for {register arrival} $boundary_registers {
   set offset [expr {abs($arrival - $mean)}]
+  puts $listing [format "%.3f %+.3f %s" $arrival [expr {$arrival - $mean}] $register]
   if {$offset > $skew_limit} {
     incr over
   }
@@ -216,6 +219,7 @@ dict for {register arrival} $boundary_registers {
     set farthest $register
   }
 }
+close $listing
 puts [format "FLAT-PORT-SKEW %.4f %.4f %.4f %d %d %.4f %s" $mean $skew_limit $farthest_offset $over \
   [dict size $boundary_registers] [dict get $arrival_of $farthest] $farthest]
 puts "FLAT-DONE"
