@@ -118,7 +118,10 @@ signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 SUBMAKE = $(MAKE) --no-print-directory
 own_check = @if $(2); then echo "PASS  $(1)" >> build/signoff/summary.log; \
   else echo "FAIL  $(1)" >> build/signoff/summary.log; fi
-signoff_level = @signoff run signoff/$(1).toml > build/signoff/$(1).log 2>&1; \
+# Each run takes SIGNOFF_JOBS cores, so that two runs and a flow step fit the machine side by side, and writes
+# its figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+signoff_level = @signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml > build/signoff/$(1).log 2>&1; \
   echo "$$(tail -1 build/signoff/$(1).log)  $(1)" >> build/signoff/summary.log
 
 # Hand-off views of both levels, frozen and after the kit ECO, copied from the results that sign-off judged.

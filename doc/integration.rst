@@ -30,7 +30,9 @@ when a file is missing or the GDS is not the one that the level's sign-off run j
      - written from the final database
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - written from the final database, one corner a session
+     - written from the final database, one corner a session, each on that corner's own extraction (capacitance
+       scaled by 1.12 at slow and 0.88 at fast, as sign-off extracts) and from the final SDC without its driving
+       cells, so that no arc counts a driver on the clock port
    * - netlist
      - ``LEVEL.v``
      - the final netlist, without fill and other cells that have no signal pin

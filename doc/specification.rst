@@ -652,6 +652,19 @@ the mean (``PORT_CLOCK_LEAD``). In the built top the registers moved from a mean
 a ``clk_core`` mean of 3.97 ns (slow corner, placement estimate). The AXI and sample port registers keep the
 trees below their muxes, whose spread is below 0.15 ns.
 
+Partition-path registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets count from its own mean clock arrival, so the top registers that launch into a
+partition or capture from one must lie near the mean of all registers. The tree builder left the combiner and
+request registers beside the east partitions 0.27 to 0.82 ns after the ``clk_core`` mean at the tree stage, and
+0.5 to 0.76 ns after the flat mean once routed (46 of 987 boundary registers over the 0.5 ns bar of flat timing).
+After the report registers' branch, every top register on a partition's port path that arrives more than
+``BOUNDARY_CLOCK_LATE`` (0.25 ns) after the ``clk_core`` mean leaves its leaf, with synchroniser first stages and
+the report branch left out. The registers are grouped by the tree they come from (``clk_core``, or a clock gate's
+output, whose tree is tapped below the gate) and by place, within 400 um of a group's first register. Each group
+gets leaves and group buffers as the report registers do, and a tap on its own tree for an arrival at the mean.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -22,7 +22,7 @@ FLOW_RESULTS = $(ACQ_FLOW_DIR)/../build/flow/results/ihp-sg13g2
 # a signed-off layout. The recipe lines run under make -n as well, to check the stamps, so their commands
 # must be make calls only.
 # Settings on make's command line count as inputs, all but these, which change no result.
-STAMP_IGNORED = FLOW_THREADS FLOW_VARIANT TEST_JOBS ADOPT_LEVELS
+STAMP_IGNORED = FLOW_THREADS FLOW_VARIANT TEST_JOBS ADOPT_LEVELS SIGNOFF_JOBS
 STAMP = python3 $(ACQ_FLOW_DIR)/stamp.py --variant $(FLOW_VARIANT) \
   --overrides '$(filter-out $(patsubst %,%=%,$(STAMP_IGNORED)),$(MAKEOVERRIDES))' \
   --value grt-repair='$(ENGINE_REPAIR_STEPS)' --value eco='$(ENGINE_ECO_ROUNDS) $(ENGINE_ECO_SETUP_MARGIN)' \
