@@ -75,6 +75,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Metal4 and up carry no pin access at the top. At 0.15 the results logic beside the surface SRAM's pins
 # overflowed Metal5 by one track in four gcells.
 export UPPER_LAYER_ADJUSTMENT = 0.10
+# With the partition views on their own extractions and the partition-path branches, global route at the
+# stock 30 congestion iterations ended with one Metal3 overflow in the band beside u_results/u_peaks
+# (capacity 23, usage 24); 100 iterations ended with none, for 0.4% more wire
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ACQ_FLOW)/scripts/boundary_antennas.tcl
 
 # ECO on the routed database
