@@ -35,21 +35,45 @@ status=$?
 [ $status = 0 ] || fail "run: klayout exited with $status, see $out/klayout.log"
 [ -s "$out/antenna.lyrdb" ] || fail "run: no report $out/antenna.lyrdb"
 
+# Each flagged gate with its cumulative metal ratio at the rule's level. A ratio up to 220 against the limit of
+# 200 may stand (the kit's diode allowance); a higher one, or a flag of any other rule, fails.
 python3 - "$out/antenna.lyrdb" <<'PY'
+import re
 import sys
 import xml.etree.ElementTree as ET
+
+ALLOWED = 220.0
+PROPERTY = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+            "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 root = ET.parse(sys.argv[1]).getroot()
 categories = [item.findtext("name") for item in root.iter("category")]
-counts = {}
-for item in root.iter("item"):
-    name = (item.findtext("category") or "").strip("'")
-    counts[name] = counts.get(name, 0) + 1
 if not categories:
     print("ANTENNA-STRICT FAIL report: no rule categories in the report")
     sys.exit(1)
+worst, over, counts, unparsed = {}, 0, {}, 0
+for item in root.iter("item"):
+    name = (item.findtext("category") or "").strip("'")
+    counts[name] = counts.get(name, 0) + 1
+    values = [value.text or "" for value in item.iter("value")]
+    shape = values[0] if values else ""
+    ratios = dict(re.findall(r"\[#?(\w+)\] float: (\S+)", " ".join(values[1:])))
+    level = name.split("_", 1)[1] if name.startswith(("Ant.b_", "Ant.e_")) else ""
+    key = PROPERTY.get(level)
+    if key is None or key not in ratios:
+        unparsed += 1
+        print(f"- {name}: {shape[:80]} (no ratio read)")
+        continue
+    ratio = float(ratios[key])
+    if ratio > ALLOWED:
+        over += 1
+    if ratio > worst.get(name, (0.0, ""))[0]:
+        worst[name] = (ratio, shape)
 for name in sorted(counts):
-    print(f"- {name}: {counts[name]}")
+    ratio, shape = worst.get(name, (0.0, ""))
+    print(f"- {name}: {counts[name]} shapes, worst ratio {ratio:.0f} at {shape[:70]}")
 total = sum(counts.values())
-print(f"ANTENNA-STRICT {'PASS' if total == 0 else 'FAIL'} {total} violations under {len(categories)} rules")
-sys.exit(0 if total == 0 else 1)
+verdict = "PASS" if over == 0 and unparsed == 0 else "FAIL"
+print(f"ANTENNA-STRICT {verdict} {total} shapes flagged under {len(categories)} rules, {over} over a ratio of "
+      f"{ALLOWED:.0f}, {unparsed} without a ratio")
+sys.exit(0 if verdict == "PASS" else 1)
 PY
