@@ -6,8 +6,9 @@ KIT_ECO_WORK = $(if $(WORK_HOME),$(abspath $(WORK_HOME)),$(ACQ_FLOW_DIR)/../buil
 KIT_ECO_RESULTS = $(KIT_ECO_WORK)/results/ihp-sg13g2
 
 # The flow in the variant eco with the updated kit: the router's layer RC and the extraction rules of the
-# final report, from which the final SPEF and the timing views come
-KIT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_THREADS=$(FLOW_THREADS) FLOW_VARIANT=eco \
+# final report, from which the final SPEF and the timing views come. One ORFS step at a time: under make -j the
+# final report and the GDS merge of one call ran side by side, and the merge found no DEF.
+KIT_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_THREADS=$(FLOW_THREADS) FLOW_VARIANT=eco \
   LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl RCX_RULES=$(KIT_UPDATE)/IHP_rcx_patterns.rules
 
 # Rounds as corner:mode, each in a session of its own on parasitics extracted from the previous round's routing
