@@ -664,6 +664,11 @@ After the report registers' branch, every top register on a partition's port pat
 the report branch left out. The registers are grouped by the tree they come from (``clk_core``, or a clock gate's
 output, whose tree is tapped below the gate) and by place, within 400 um of a group's first register. Each group
 gets leaves and group buffers as the report registers do, and a tap on its own tree for an arrival at the mean.
+In the clean run of commit e81bbcc, 38 of 331 partition-path registers lay over the bar at the tree stage
+(slow corner, placement estimate), in three clusters: 11 below ``clk_core`` (4.40 ns to 3.82 ns), one below the
+Legendre server's gate (4.90 to 3.85 ns) and 26 below the results pipeline gate (4.08 to 3.71 ns), against a
+mean of 3.81 ns. Routed, no partition-path register lies more than 0.5 ns after the flat mean, but the early
+ones lie up to 0.85 ns before it (run record *Clean sign-off run*).
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -207,3 +207,36 @@ corner. Area is standard-cell area without macros and fill.
      - 
      - 
      - ``ir_drop.rst``
+   * - clean ``make signoff``, frozen partition (sign-off PASS)
+     - e81bbcc
+     - partition
+     - sign-off
+     - +1.098 ns
+     - 0
+     - +0.028 ns
+     - 0
+     - 0
+     - 386,489
+     - ``clean_signoff.rst``
+   * - clean ``make signoff``, frozen top (sign-off FAIL on hold)
+     - e81bbcc
+     - top
+     - sign-off
+     - +0.305 ns
+     - 0
+     - -0.061 ns
+     - 0
+     - 0
+     - 356,849
+     - ``clean_signoff.rst``
+   * - clean ``make signoff``, top after the kit ECO (sign-off PASS)
+     - e81bbcc
+     - top
+     - sign-off
+     - +0.959 ns
+     - 0
+     - +0.036 ns
+     - 0
+     - 0
+     - 357,970
+     - ``clean_signoff.rst``

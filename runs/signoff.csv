@@ -28,30 +28,30 @@ acq_channel_eco,synth_cells,20566
 acq_channel_eco,timed_endpoints,14195
 acq_channel_eco,wire_length_um,945125
 acq_engine,bench_pass_cycles,31317
-acq_engine,cell_area_um2,357644
+acq_engine,cell_area_um2,356849
 acq_engine,core_area_um2,7.62158e+06
 acq_engine,die_area_um2,7.742e+06
-acq_engine,excepted_endpoints,2628
+acq_engine,excepted_endpoints,2636
 acq_engine,exceptions,11
-acq_engine,hold_slack_ns,0.031902
+acq_engine,hold_slack_ns,-0.06082
 acq_engine,max_delays_ns,9.775
 acq_engine,period_ns,9.775
-acq_engine,power_mw,91.6939
-acq_engine,setup_slack_ns,0.10546
+acq_engine,power_mw,92.4147
+acq_engine,setup_slack_ns,0.30536
 acq_engine,synth_cells,13253
-acq_engine,timed_endpoints,17436
-acq_engine,wire_length_um,1.58058e+06
+acq_engine,timed_endpoints,17434
+acq_engine,wire_length_um,1.62862e+06
 acq_engine_eco,bench_pass_cycles,31317
-acq_engine_eco,cell_area_um2,354002
+acq_engine_eco,cell_area_um2,357970
 acq_engine_eco,core_area_um2,7.62158e+06
 acq_engine_eco,die_area_um2,7.742e+06
-acq_engine_eco,excepted_endpoints,2628
+acq_engine_eco,excepted_endpoints,2638
 acq_engine_eco,exceptions,11
-acq_engine_eco,hold_slack_ns,0.021355
+acq_engine_eco,hold_slack_ns,0.036048
 acq_engine_eco,max_delays_ns,9.775
 acq_engine_eco,period_ns,9.775
-acq_engine_eco,power_mw,93.4118
-acq_engine_eco,setup_slack_ns,1.44965
+acq_engine_eco,power_mw,94.16
+acq_engine_eco,setup_slack_ns,0.959298
 acq_engine_eco,synth_cells,13253
-acq_engine_eco,timed_endpoints,17436
-acq_engine_eco,wire_length_um,1.58022e+06
+acq_engine_eco,timed_endpoints,17435
+acq_engine_eco,wire_length_um,1.64385e+06
