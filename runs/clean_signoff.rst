@@ -205,6 +205,13 @@ above Metal3, which the kit's deck, and so sign-off, counts at every level. On t
 (2,971, 1,483) um, inside ``u_chan_l5_i`` near its south-east corner, on a partition input net. Run by hand, not by
 ``make signoff``. The repair, diodes joined on Metal2 beside the partition's inputs, is not done.
 
+Hand-off
+--------
+
+``make handoff`` in the clean run's checkout, after the run, wrote ``build/handoff/frozen/`` and
+``build/handoff/eco/`` with both levels, and exited with status 0. The frozen top's views are those of a
+database that does not sign off.
+
 Open
 ----
 
