@@ -31,10 +31,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Setup at the slow corner, hold at the others, then slews and loads over their limit by a stronger driver, or
-# by a buffer after a driver that has none
+# Setup and then hold at the slow corner, hold at the others, then slews and loads over their limit by a
+# stronger driver, or by a buffer after a driver that has none. Hold at the slow corner binds at the SRAM data
+# inputs, whose hold time grows with the input slew (0.85 ns at ring L5's A_DIN, which missed by 0.011 ns in
+# the clean sign-off run of commit e81bbcc, after the repair at global route had met it).
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
