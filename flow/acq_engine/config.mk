@@ -53,17 +53,10 @@ export SRAM_CLOCK_LEAD = 1.0
 # registers later than the mean miss hold at their inputs, whose budgets count from it
 export PORT_CLOCK_LEAD = 0.2
 export TEST_CLOCK_LEAD = 0.15
-# Top registers on the partitions' port paths get branches of their own at the flat mean as the tree stage sees
-# it (boundary_clock.tcl): the core registers' mean plus the offset by which the flat mean, partitions'
-# registers counted, lay after the top registers' mean in flat timing of the clean sign-off run of commit
-# e81bbcc (0.114 ns). Those later than that target by more than the late limit, or earlier by more than the
-# early limit, move. The tree left registers beside the east partitions up to 0.8 ns late and the configuration
-# registers near the clock root up to 0.87 ns early at the slow corner, and the partitions' port budgets count
-# from the mean. In that run, registers 0.1 to 0.2 ns early at the tree stage came out 0.40 to 0.48 ns early
-# in flat timing, so the early limit is the tighter one.
-export BOUNDARY_CLOCK_OFFSET = 0.11
+# Top registers on the partitions' port paths later than the core registers' mean by more than this at the
+# tree stage get branches of their own at the mean: the tree left those beside the east partitions up to
+# 0.8 ns late at the slow corner, and the partitions' port budgets count from the mean
 export BOUNDARY_CLOCK_LATE = 0.25
-export BOUNDARY_CLOCK_EARLY = 0.15
 # Branch points of the top's tree fall over partitions and band SRAMs. Without obstruction awareness the
 # legaliser moved them up to 800 um, which left 1.5 mm branches and 1.2 ns of skew inside u_results.
 # CTS_ARGS replaces the cluster and distance settings, so they are repeated here.

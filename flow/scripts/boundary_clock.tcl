@@ -2,15 +2,10 @@
 # The partition's port budgets count from its own mean clock arrival, and flat timing holds the top registers
 # that launch into a partition or capture from one within 0.5 ns of the mean arrival of all registers. The
 # tree built by the flow left the combiner and request registers beside the east partitions 0.5 to 0.8 ns late
-# at the slow corner, at the ends of its longest branches, and the command decoder's configuration registers,
-# the Legendre generator's start registers and the lag request registers, near the clock root, 0.5 to 0.87 ns
-# early (flat timing of the clean sign-off run of commit e81bbcc). The target is the flat mean as the tree
-# stage sees it: the top registers' mean plus BOUNDARY_CLOCK_OFFSET, since the partitions' registers (10,080 of
-# 12,408) count in the flat mean, and in that run it lay 0.114 ns after the top registers' own mean. Registers
-# later than the target by more than BOUNDARY_CLOCK_LATE, or earlier than it by more than BOUNDARY_CLOCK_EARLY,
-# are taken off the tree, in clusters by side, by the tree they come from (clk_core, or a clock gate's output)
-# and by place, and each cluster gets leaf and group buffers and a tap on its own tree that brings it to the
-# target. Synchroniser first stages and the report registers' branch stay as they are.
+# at the slow corner, at the ends of its longest branches. Registers later than the mean by more than
+# BOUNDARY_CLOCK_LATE are taken off the tree, in clusters by the tree they come from (clk_core, or a clock
+# gate's output) and by place, and each cluster gets leaf and group buffers and a tap on its own tree that
+# brings it to the mean. Synchroniser first stages and the report registers' branch stay as they are.
 # Needs the constraints read with the tree built.
 
 source /opt/signoff/sdc.tcl
@@ -18,8 +13,6 @@ source $::env(ACQ_FLOW)/scripts/clock_tree_util.tcl
 source $::env(ACQ_FLOW)/scripts/clock_taps.tcl
 
 set late $::env(BOUNDARY_CLOCK_LATE)
-set early $::env(BOUNDARY_CLOCK_EARLY)
-set offset $::env(BOUNDARY_CLOCK_OFFSET)
 # Registers farther than this from a cluster's first member start a cluster of their own (um)
 set cluster_reach 400
 # Allowance for a clock wire in the tap search, buffered at the long-wire limit, at the slow corner
@@ -54,7 +47,6 @@ foreach name $partitions {
 }
 
 set mean [dict get [register_means] clk_core]
-set target [expr {$mean + $offset}]
 set clusters {}
 set seen {}
 set moved 0
@@ -72,31 +64,22 @@ foreach cell $candidates {
     continue
   }
   set source [tree_source [$clock_pin getNet]]
-  if {$source eq ""} {
+  if {$source eq "" || [iterm_arrival $clock_pin] - $mean <= $late} {
     continue
   }
-  set error [expr {[iterm_arrival $clock_pin] - $target}]
-  if {$error > $late} {
-    set side late
-  } elseif {-$error > $early} {
-    set side early
-  } else {
-    continue
-  }
-  # The first cluster of the same side and tree within reach, else a new one
+  # The first cluster of the same tree within reach, else a new one
   lassign [inst_centre $inst] x y
   set found ""
   dict for {key cluster} $clusters {
-    lassign $key cluster_source cluster_side
+    lassign $key cluster_source
     lassign [dict get $cluster origin] cx cy
-    if {$cluster_source eq $source && $cluster_side eq $side &&
-        (abs($x - $cx) + abs($y - $cy)) / double($units) <= $cluster_reach} {
+    if {$cluster_source eq $source && (abs($x - $cx) + abs($y - $cy)) / double($units) <= $cluster_reach} {
       set found $key
       break
     }
   }
   if {$found eq ""} {
-    set found [list $source $side [dict size $clusters]]
+    set found [list $source [dict size $clusters]]
     dict set clusters $found [dict create origin [list $x $y] pins {}]
   }
   dict with clusters $found {
@@ -104,12 +87,12 @@ foreach cell $candidates {
   }
   incr moved
 }
-puts [format "Boundary clock: %d of %d partition-path registers later than the target %.3f ns (clk_core mean %.3f ns + %.3f ns) by over %.3f ns or earlier by over %.3f ns, in %d clusters" \
-  $moved [dict size $seen] $target $mean $offset $late $early [dict size $clusters]]
+puts [format "Boundary clock: %d of %d partition-path registers later than the clk_core mean %.3f ns by over %.3f ns, in %d clusters" \
+  $moved [dict size $seen] $mean $late [dict size $clusters]]
 
 set index 0
 dict for {key cluster} $clusters {
-  lassign $key source side
+  lassign $key source
   set clock_pins [dict get $cluster pins]
   set before [iterm_mean_arrival $clock_pins]
   lassign [build_branch $clock_pins boundary_clock_$index $leaf_cell $group_cell $max_fanout] root leaf_count
@@ -120,10 +103,10 @@ dict for {key cluster} $clusters {
       lappend own_nets [$net getName]
     }
   }
-  set after [connect_to_tap [$root findITerm A] $source $root_x $root_y $target $max_fanout $wire_ns_per_um \
+  set after [connect_to_tap [$root findITerm A] $source $root_x $root_y $mean $max_fanout $wire_ns_per_um \
     $::env(CLOCK_MAX_WIRE_LENGTH) $clock_pins $own_nets clk_core]
-  puts [format "Boundary clock: cluster %d (%s) below %s, %d registers on %d leaves, mean %.3f ns -> %.3f ns, target %.3f ns" \
-    $index $side $source [llength $clock_pins] $leaf_count $before $after $target]
+  puts [format "Boundary clock: cluster %d below %s, %d registers on %d leaves, mean %.3f ns -> %.3f ns, target %.3f ns" \
+    $index $source [llength $clock_pins] $leaf_count $before $after $mean]
   incr index
 }
 global_connect

@@ -88,62 +88,23 @@ proc iterm_mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Names of the clock buffers in the block
-proc clock_buffer_names {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_clock_buffer $inst]} {
-      dict set names [$inst getName] 1
-    }
-  }
-  return $names
-}
-
-# Removes the clock buffers that are not named in before, each with its output net, and hangs their loads on
-# their input nets. Returns how many were removed.
-proc remove_new_clock_buffers {before} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![is_clock_buffer $inst] || [dict exists $before [$inst getName]]} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL"} {
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm disconnect
-          if {$input ne "NULL"} {
-            $iterm connect $input
-          }
-        }
-      }
-      odb::dbNet_destroy $output
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  return $removed
-}
-
 # Connects a clock input to the tap that brings the measured pins nearest the target, after the long-wire
 # repair. The delay beyond the tap is taken as the wire allowance plus a fixed part, which each pass measures
-# again. Each trial pass is undone, with the buffers that its long-wire repair added: that repair can put its
-# buffers ahead of the tap net's other loads too, and trials left in place stacked them on the trunk (16 in
-# series, 1.3 ns, ahead of the report registers in a trial build). The best tap is then connected once.
+# again; the best pass is kept.
 proc connect_to_tap {input port x y target max_fanout wire_ns_per_um max_wire measured {skip {}} {clock ""}} {
   set offset 0.0
   set best_tap ""
   set best_error 1e9
-  set original [$input getNet]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    lassign [tap_net_nearest $port $x $y [expr {$target - $offset}] $max_fanout $wire_ns_per_um $skip $clock] \
-      tap arrival distance
-    if {$tap eq ""} {
-      utl::error FLW 942 "no net of the $port tree with a free load for [[$input getInst] getName]"
+  for {set pass 0} {$pass < 4} {incr pass} {
+    if {$pass == 3} {
+      set tap $best_tap
+    } else {
+      lassign [tap_net_nearest $port $x $y [expr {$target - $offset}] $max_fanout $wire_ns_per_um $skip $clock] \
+        tap arrival distance
+      if {$tap eq ""} {
+        utl::error FLW 942 "no net of the $port tree with a free load for [[$input getInst] getName]"
+      }
     }
-    set before [clock_buffer_names]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -152,32 +113,29 @@ proc connect_to_tap {input port x y target max_fanout wire_ns_per_um max_wire me
     repair_clock_nets -max_wire_length $max_wire
     estimate_parasitics -placement
     set after [iterm_mean_arrival $measured]
+    if {$pass == 3} {
+      break
+    }
     set offset [expr {$after - $arrival - $wire_ns_per_um * $distance}]
     puts [format "Clock tap: pass %d, %s at %.3f ns, %.0f um away, pins at %.3f ns, target %.3f ns" \
       $pass [$tap getName] $arrival $distance $after $target]
-    set error [expr {abs($after - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
+    if {abs($after - $target) < $best_error} {
+      set best_error [expr {abs($after - $target)}]
       set best_tap $tap
-    }
-    # The trial is undone; the input goes back to its own net
-    remove_new_clock_buffers $before
-    $input disconnect
-    if {$original ne "NULL"} {
-      $input connect $original
     }
     if {$best_error < 0.03} {
       break
     }
   }
-  if {[$input getNet] ne "NULL"} {
+  if {$tap ne $best_tap} {
     $input disconnect
+    $input connect $best_tap
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $max_wire
+    estimate_parasitics -placement
+    set after [iterm_mean_arrival $measured]
   }
-  $input connect $best_tap
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $max_wire
-  estimate_parasitics -placement
-  return [iterm_mean_arrival $measured]
+  return $after
 }
 
 proc place_clock_buffer {name master_name x y} {
