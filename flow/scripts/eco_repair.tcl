@@ -36,7 +36,8 @@ global_route -start_incremental
 # inputs, whose hold time grows with the input slew (0.85 ns at ring L5's A_DIN, which missed by 0.011 ns in
 # the clean sign-off run of commit e81bbcc, after the repair at global route had met it).
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # Buffers stay, so that the hold cells of the fast rounds are kept
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
