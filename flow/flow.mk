@@ -100,11 +100,12 @@ engine-route engine-finish: engine-grt-repair
 
 # ECO on the routed top, a round for each corner and mode listed: each round's result becomes
 # 6_1_fill.odb, from which the flow writes 6_final and the GDS again
-# Setup, hold and slews at the slow corner, hold in func and then shift mode at the fast one, and the slow corner
-# once more: a fast round sees no slow-corner setup, and in the clean run of commit 33b04ba its hold cell
-# u_results/hold8413 (0.82 ns at the slow corner) on a net shared with a long u_plane_reader path left that
-# path 0.309 ns short at sign-off
-ENGINE_ECO_ROUNDS = slow:func fast:func fast:shift slow:func
+# Setup, hold and slews at the slow corner, hold in func and then shift mode at the fast one, then the slow and
+# the fast corner once more. A fast round sees no slow-corner setup: in the clean run of commit 33b04ba its hold
+# cell u_results/hold8413 (0.82 ns at the slow corner), on a net shared with a long u_plane_reader path, left
+# that path 0.309 ns short at sign-off. The second slow round mended it by a resize and a pin swap, which left
+# one u_plane_reader hold path 0.042 ns short at the fast corner, and the last fast round mended that.
+ENGINE_ECO_ROUNDS = slow:func fast:func fast:shift slow:func fast:func
 ENGINE_ECO_SETUP_MARGIN = 0.05
 .PHONY: engine-eco
 engine-eco: engine-finish
