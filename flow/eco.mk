@@ -13,7 +13,9 @@ KIT_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_TH
 
 # Rounds as corner:mode, each in a session of its own on parasitics extracted from the previous round's routing
 CHANNEL_KIT_ECO_ROUNDS = slow:func fast:func fast:shift slow:func
-ENGINE_KIT_ECO_ROUNDS = slow:func fast:func fast:shift slow:shift
+# The top ends with a fast round: in the clean run of commit 33b04ba its last slow round left one scan data input
+# in u_results/u_peaks 0.058 ns short of hold at the fast corner, in both modes, which that round cannot see
+ENGINE_KIT_ECO_ROUNDS = slow:func fast:func fast:shift slow:shift fast:func
 
 # Hold margin in ns, and the share of each slew and load limit kept spare, in percent
 CHANNEL_KIT_ECO_MARGINS = KIT_ECO_HOLD_MARGIN=0.05 KIT_ECO_LOAD_MARGIN=5
