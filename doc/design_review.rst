@@ -149,8 +149,10 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - serious
      - The shift mode holds only ``test_mode`` by case analysis, so shift and capture paths are both timed on
        the shared clock.
-     - Timing of the ``shift`` mode at both corners: the routed partition has +2.20 ns of setup and +0.015 ns of
-       hold (``runs/acq_channel_flow.rst``); sign-off timing of both levels is open.
+     - Timing of the ``shift`` mode at every corner, by sign-off. The partition passes (``runs/clean_signoff.rst``).
+       At the top the capture paths out of the test-clocked domains missed hold by 0.061 ns at the fast corner in
+       the first clean run; the shift-mode hold repair now takes them, and in the second clean run shift-mode hold
+       passes at every corner (+0.039 ns at the fast one, ``runs/second_clean_signoff.rst``).
    * - 21
      - A stalled report port loses a dwell's final peak record, because the next dwell's first block update
        coalesces over it.

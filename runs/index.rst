@@ -240,3 +240,47 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 357,970
      - ``clean_signoff.rst``
+   * - top tree with partition-path branches on both sides (work build, stopped)
+     - 64d7670
+     - top
+     - global route repair
+     - -3.6 ns
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``second_clean_signoff.rst``
+   * - second clean ``make signoff``, frozen top (sign-off OPEN on setup)
+     - 33b04ba
+     - top
+     - sign-off
+     - -0.309 ns
+     - -0.386 ns
+     - +0.039 ns
+     - 0
+     - 0
+     - 357,750
+     - ``second_clean_signoff.rst``
+   * - second clean ``make signoff``, top after the kit ECO (sign-off FAIL on hold)
+     - 33b04ba
+     - top
+     - sign-off
+     - +1.249 ns
+     - 0
+     - -0.058 ns
+     - 0
+     - 0
+     - 359,170
+     - ``second_clean_signoff.rst``
+   * - ECO with a second slow and a last fast round, on that run's routed top (timing only)
+     - 55b06cd
+     - top
+     - sign-off timing
+     - +0.283 ns
+     - 0
+     - +0.039 ns
+     - 
+     - 
+     - 
+     - ``second_clean_signoff.rst``

@@ -28,30 +28,30 @@ acq_channel_eco,synth_cells,20566
 acq_channel_eco,timed_endpoints,14195
 acq_channel_eco,wire_length_um,945125
 acq_engine,bench_pass_cycles,31317
-acq_engine,cell_area_um2,356849
+acq_engine,cell_area_um2,357753
 acq_engine,core_area_um2,7.62158e+06
 acq_engine,die_area_um2,7.742e+06
-acq_engine,excepted_endpoints,2636
+acq_engine,excepted_endpoints,2632
 acq_engine,exceptions,11
-acq_engine,hold_slack_ns,-0.06082
+acq_engine,hold_slack_ns,0.039401
 acq_engine,max_delays_ns,9.775
 acq_engine,period_ns,9.775
-acq_engine,power_mw,92.4147
-acq_engine,setup_slack_ns,0.30536
+acq_engine,power_mw,92.4739
+acq_engine,setup_slack_ns,-0.309133
 acq_engine,synth_cells,13253
-acq_engine,timed_endpoints,17434
-acq_engine,wire_length_um,1.62862e+06
+acq_engine,timed_endpoints,17432
+acq_engine,wire_length_um,1.62245e+06
 acq_engine_eco,bench_pass_cycles,31317
-acq_engine_eco,cell_area_um2,357970
+acq_engine_eco,cell_area_um2,359173
 acq_engine_eco,core_area_um2,7.62158e+06
 acq_engine_eco,die_area_um2,7.742e+06
-acq_engine_eco,excepted_endpoints,2638
+acq_engine_eco,excepted_endpoints,2650
 acq_engine_eco,exceptions,11
-acq_engine_eco,hold_slack_ns,0.036048
+acq_engine_eco,hold_slack_ns,-0.058
 acq_engine_eco,max_delays_ns,9.775
 acq_engine_eco,period_ns,9.775
-acq_engine_eco,power_mw,94.16
-acq_engine_eco,setup_slack_ns,0.959298
+acq_engine_eco,power_mw,94.1943
+acq_engine_eco,setup_slack_ns,1.24915
 acq_engine_eco,synth_cells,13253
-acq_engine_eco,timed_endpoints,17435
-acq_engine_eco,wire_length_um,1.64385e+06
+acq_engine_eco,timed_endpoints,17441
+acq_engine_eco,wire_length_um,1.63581e+06

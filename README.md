@@ -15,31 +15,39 @@ plain channel between the south ones. The picture is the flow's final report ima
 
 ## Status
 
-Figures are from one `make -j3 signoff FLOW_THREADS=8` from a clean checkout of commit e81bbcc with an empty
-build folder (`runs/clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded.
+Figures are from one `make -j3 signoff FLOW_THREADS=8` from a clean checkout of commit 33b04ba with an empty
+build folder (`runs/second_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded.
+The run was stopped by mistake during its last own checks, which were then run by hand on its results.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 28 passed`. Its layout check, scan shift and
-  scaled-RC check pass. `signoff run --release` on it gave `SIGNOFF PASS acq_channel: 29 passed`.
+  scaled-RC check pass. The partition is the same database as in the first clean run (commit e81bbcc), where
+  `signoff run --release` on it gave `SIGNOFF PASS acq_channel: 29 passed`.
 - **`acq_channel` after the kit ECO is signed off:** `SIGNOFF PASS acq_channel_eco: 29 passed`, with no banned
   cell left and 0.01% of its instances changed beyond the replacements.
-- **`acq_engine` is not signed off:** `SIGNOFF FAIL acq_engine: 27 passed; failed: slack, electrical`.
-  - Hold misses: -0.061 ns at the fast corner in shift mode on 5 endpoints (`u_fifo` memory to `sample_data`),
-    and -0.011 ns at the slow corner at one SRAM data pin. Setup passes at +0.305 ns.
-  - `electrical` failed only because the pending row of the last build's slew miss was still listed: the slew
-    itself passes. The row is now removed, and the hold misses have a row of their own.
-  - Port skew (0.34 ns), DRC, LVS, IR drop (0.31%) and the rest pass.
-- **`acq_engine` after the kit ECO:** `SIGNOFF PASS acq_engine_eco: 30 passed`, on the partition's ECO views, with
-  no banned cell left and 1.26% of its instances changed beyond the replacements. Setup +0.959 ns, hold +0.036 ns.
-  Its flat timing misses hold by 0.025 ns on 9 endpoints from the early `cfg_data` registers into a partition.
-- **Flat timing fails:** shift-mode hold -0.061 ns as above, and 86 of 985 boundary registers lie more than
-  0.5 ns from the flat mean at the slow corner, now all early (the command decoder's `cfg_data` up to 0.85 ns).
-  Functional hold across the hierarchy passes (+0.022 ns): on the new views the top repairs the partition outputs.
+- **`acq_engine` is not signed off:** `SIGNOFF OPEN acq_engine: 28 passed; open: slack`.
+  - Hold now passes in every mode and corner (+0.039 ns, shift mode, fast corner): the shift-mode hold repair
+    takes the paths out of the test-clocked domains, and the ECO's slow round repairs hold.
+  - Setup misses by 0.309 ns at the slow corner on 2 endpoints in `u_results/u_plane_reader`, after a fast ECO
+    round put a delay cell on a net shared with that long path.
+  - The ECO now ends with a second slow round and a last fast one (commit 55b06cd). On this run's routed top
+    they gave setup +0.283 ns and hold +0.039 ns in sign-off's timing (`--only slack,clocks,electrical`); no
+    clean run of that commit was made.
+  - Port skew, DRC, LVS, IR drop (0.31%) and the rest pass.
+- **`acq_engine` after the kit ECO is not signed off:** `SIGNOFF FAIL acq_engine_eco: 29 passed; failed: slack`,
+  hold -0.058 ns at the fast corner at one scan data input, left by the kit ECO's last (slow) round. Setup +1.249
+  ns, no banned cell left, 1.29% of its instances changed beyond the replacements. The top's kit ECO now ends with
+  a fast round (commit 6d268e9), not yet judged.
+- **Flat timing fails** on both sets of databases: 86 of 985 boundary registers lie more than 0.5 ns before the
+  flat mean at the slow corner (the command decoder's `cfg_data` up to 0.85 ns), with the sign-off misses above,
+  a shift-mode hold miss of 0.0045 ns at the output port `axi_rvalid`, and on the ECO databases -0.017 ns from
+  `cfg_data` into `u_chan_l1c_data`. Four attempts at the spread are recorded; its cause is the top's trunk
+  (`runs/second_clean_signoff.rst`).
 - **Own checks that pass:** layout checks, scan shift, scaled RC, reset X-check, latency, the top's
-  floorplan-time global route and the ECO's timing against sign-off.
-- **Not made:** release 1.0. The frozen top does not sign off. `signoff run --release` passed on
-  `acq_channel` (29 passed) and `acq_channel_eco` (30 passed), and was not run on the top's configurations.
-- **Stricter antenna deck** (`tests/antenna_strict`, run by hand): the partition passes; the clean run's frozen
-  top fails, 68 gates over a ratio of 220 (worst 2,455) on partition input nets whose diodes join above Metal3.
+  floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
+- **Not made:** release 1.0. Neither top configuration signs off, and `signoff run --release` was not run on them.
+- **Stricter antenna deck** (`tests/antenna_strict`, run by hand on the first clean run): the partition passes;
+  the frozen top fails, 68 gates over a ratio of 220 (worst 2,455) on partition input nets whose diodes join above
+  Metal3.
 
 **RTL freeze** is declared at commit c4438db.
 
@@ -50,20 +58,20 @@ build folder (`runs/clean_signoff.rst`); `runs/signoff.csv` holds the sign-off f
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
 | Top cells of its own, synthesis | 14,000 estimate | 13,253 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top +0.305 ns | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.028 ns, top -0.061 ns, missed | sign-off |
-| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.34 ns | sign-off |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top -0.309 ns, missed | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.028 ns, top +0.039 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.35 ns | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at both levels | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.31% | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.29% | sign-off |
 | DRC, LVS, router violations | none | none at both levels | sign-off |
-| Power on the workload | | partition 17.8 mW, top 92.4 mW in all | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top +0.027 ns | `tests/scaled_rc` |
+| Power on the workload | | partition 17.8 mW, top 92.5 mW in all | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top -0.461 ns on the 2 endpoints that miss with the kit's rules too | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.01%, top 1.26% | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.383 ns and +0.039 ns, top +0.959 ns and +0.036 ns | sign-off of the ECO |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.01%, top 1.29% | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.383 ns and +0.039 ns, top +1.249 ns and -0.058 ns, missed | sign-off of the ECO |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 51.9%, 45.4% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level | frozen 1.83% and 5.79%, ECO 0.46% and 4.33% | layout check, counts |
+| Hold buffers | under 8% of cell area at each level | frozen 1.83% and 6.09%, ECO 0.46% and 4.72% | layout check, counts |
 | Scan chains, balance | 4 a level, within 10% | 4 x 630 a partition, 677 to 678 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 28 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | sign-off |
@@ -108,7 +116,7 @@ scripts (layout checks, scan shift, flat timing, scaled RC, reset X-check, laten
 `build/signoff/summary.log`. It then runs the kit ECO stages (`channel-kit-eco`, `engine-kit-eco`),
 `signoff run` on `signoff/acq_channel_eco.toml` and `signoff/acq_engine_eco.toml`, and the layout checks, scan
 shift, flat timing and ECO counts on the ECO databases. From a clean checkout it took 183 minutes on 15 cores
-(`runs/clean_signoff.rst`). It fails unless every line passes.
+(`runs/clean_signoff.rst`), and 181 minutes up to its last own checks in the second clean run. It fails unless every line passes.
 
 `tests/antenna_strict/run.sh GDS TOPCELL OUT` runs the kit's antenna deck made stricter, in which a diode counts
 only where it joins the gate's net at the metal level judged or below. It takes about 15 minutes on the top and
