@@ -636,8 +636,8 @@ brings its registers 0.15 ns ahead of the mean (``TEST_CLOCK_LEAD``). The tap is
 a free load, by the arrival at the tap plus an allowance of 0.35 ns/mm for the wire. The long-wire repair then
 buffers the new wire, and the delay from the tap to the mux is measured again. A second pass corrects the choice,
 and the best pass is kept. A pass that is not kept is not undone: the buffers that its long-wire repair put ahead
-of the tap net's other loads stay in place, as on the sample mux's test path, which carries seven of them in
-series. A form that undoes each trial was built and taken back with the partition-path change that it came
+of the tap net's other loads stay in place. In a trial build with seven partition-path clusters they stacked 16
+buffers in series, 1.3 ns, ahead of the report registers; how many the built top carries was not counted. A form that undoes each trial was built and taken back with the partition-path change that it came
 with (run record *Second clean sign-off run*). The earlier form of this step moved the test input up its own branch and ignored the
 repair buffers, and the AXI registers then came out 0.48 ns after the mean at the fast corner once routed, where
 six AXI inputs missed hold by up to 14 ps.
