@@ -197,3 +197,31 @@ slack,clocks,electrical`` judged the result:
 The fifth round was run by hand with the commands of the ECO recipe; the committed recipe (commit 55b06cd) runs
 the same five rounds. No other check was run on that database, and the kit ECO with its added round (commit
 6d268e9) was not run in this session at the time of this record.
+
+Rerun of the top with the added ECO rounds
+------------------------------------------
+
+``make -j3 signoff FLOW_THREADS=8`` ran at commit 6d268e9 in a copy of this run's build folder, so that make took
+every stage up to the top's routing as current by its stamps and redid the top's final stage, its ECO (five
+rounds), its views, the partition's kit ECO (its stamp covers ``flow/eco.mk`` whole, so the change to the top's
+rounds made it run again) and the top's kit ECO (five rounds). This is not a clean run. To fit the session, the
+sign-off runs of ``acq_channel`` and ``acq_channel_eco`` were stopped (their databases are this run's, which
+signed off), and ``signoff run signoff/acq_engine_eco.toml`` was started by hand beside make, with an output
+folder of its own.
+
+- **Frozen top:** ``SIGNOFF FAIL acq_engine: 26 passed; failed: drc, lvs, levels``. ``slack`` passes, with every
+  mode and corner met, and so do ``clocks``, ``electrical``, ``ir``, ``power``, ``routing``, ``antenna`` and the
+  rest that ran to their end. The three failures come from how the rerun was run, not from the layout: the
+  DRC's KLayout runs were killed by the kernel for want of memory (47 GB, with the ECO top's DRC beside them),
+  and ``lvs`` and ``levels`` found no completed sign-off run of the partition, which had been stopped. None of
+  the three was run again.
+- **Top after the kit ECO:** ``slack`` fails: hold -0.109 ns at the slow corner, -0.102 ns at the typical and
+  -0.097 ns at the fast one, in both modes, at ``u_results/u_peaks/peak_value[15]`` (SCD), which
+  ``u_results/request_delay[9]`` drives with no delay cell between them. ``electrical`` and ``clocks`` pass. The ECO
+  counts pass: 0 banned cells left of 4,523, other changes 247 (1.22%), hold cells 4.74% of cell area. Why no
+  round repaired this endpoint was not traced. The run was stopped in its DRC after that, and the own checks of
+  both top databases (flat timing among them) were not run on the rerun's results.
+
+So the frozen top's timing closes with the five ECO rounds of commit 55b06cd on the databases that make rebuilds,
+and the kit ECO of the top still misses hold, by 0.109 ns, with its added fast round. Neither is judged by a
+complete sign-off run from a clean checkout.

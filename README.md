@@ -29,14 +29,16 @@ The run was stopped by mistake during its last own checks, which were then run b
     takes the paths out of the test-clocked domains, and the ECO's slow round repairs hold.
   - Setup misses by 0.309 ns at the slow corner on 2 endpoints in `u_results/u_plane_reader`, after a fast ECO
     round put a delay cell on a net shared with that long path.
-  - The ECO now ends with a second slow round and a last fast one (commit 55b06cd). On this run's routed top
-    they gave setup +0.283 ns and hold +0.039 ns in sign-off's timing (`--only slack,clocks,electrical`); no
-    clean run of that commit was made.
-  - Port skew, DRC, LVS, IR drop (0.31%) and the rest pass.
+  - The ECO now ends with a second slow round and a last fast one (commit 55b06cd). In a rerun of the top at
+    commit 6d268e9 in a copy of the run's build folder (not a clean run), sign-off of the frozen top passed
+    `slack` in every mode and corner, with `clocks`, `electrical`, `ir` and the rest that ran to their end; its
+    DRC was killed for want of memory and its LVS and `levels` lacked the partition's stopped sign-off run.
+  - In the clean run, port skew, DRC, LVS, IR drop (0.29%) and the rest pass.
 - **`acq_engine` after the kit ECO is not signed off:** `SIGNOFF FAIL acq_engine_eco: 29 passed; failed: slack`,
   hold -0.058 ns at the fast corner at one scan data input, left by the kit ECO's last (slow) round. Setup +1.249
   ns, no banned cell left, 1.29% of its instances changed beyond the replacements. The top's kit ECO now ends with
-  a fast round (commit 6d268e9), not yet judged.
+  a fast round (commit 6d268e9); in the rerun above the top after the kit ECO still missed hold, by 0.109 ns at
+  another scan data input (`u_results/u_peaks/peak_value[15]`), at every corner.
 - **Flat timing fails** on both sets of databases: 86 of 985 boundary registers lie more than 0.5 ns before the
   flat mean at the slow corner (the command decoder's `cfg_data` up to 0.85 ns), with the sign-off misses above,
   a shift-mode hold miss of 0.0045 ns at the output port `axi_rvalid`, and on the ECO databases -0.017 ns from
