@@ -284,3 +284,14 @@ corner. Area is standard-cell area without macros and fill.
      - 
      - 
      - ``second_clean_signoff.rst``
+   * - top rerun with the added ECO rounds, stamped copy of the second clean run's build (not clean)
+     - 6d268e9
+     - top
+     - sign-off (frozen: DRC killed for memory; ECO: stopped after slack)
+     - frozen +0.283 ns
+     - 0
+     - frozen +0.039 ns, ECO -0.109 ns
+     - 0
+     - 
+     - 
+     - ``second_clean_signoff.rst``
