@@ -17,9 +17,11 @@ CHANNEL_KIT_ECO_ROUNDS = slow:func fast:func fast:shift slow:func
 # in u_results/u_peaks 0.058 ns short of hold at the fast corner, in both modes, which that round cannot see
 ENGINE_KIT_ECO_ROUNDS = slow:func fast:func fast:shift slow:shift fast:func
 
-# Hold margin in ns, and the share of each slew and load limit kept spare, in percent
-CHANNEL_KIT_ECO_MARGINS = KIT_ECO_HOLD_MARGIN=0.05 KIT_ECO_LOAD_MARGIN=5
-ENGINE_KIT_ECO_MARGINS = KIT_ECO_HOLD_MARGIN=0.05 KIT_ECO_LOAD_MARGIN=5
+# Hold margin in ns, and the share of each slew and load limit kept spare, in percent; then the passes of
+# buffers at the pins that are still short of hold on the extraction after the repair, and the setup slack in
+# ns below which such a pin is left (flow/scripts/kit_eco.tcl)
+CHANNEL_KIT_ECO_MARGINS = KIT_ECO_HOLD_MARGIN=0.05 KIT_ECO_LOAD_MARGIN=5 KIT_ECO_HOLD_PASSES=6 KIT_ECO_HOLD_SETUP_GUARD=0.3
+ENGINE_KIT_ECO_MARGINS = KIT_ECO_HOLD_MARGIN=0.05 KIT_ECO_LOAD_MARGIN=5 KIT_ECO_HOLD_PASSES=6 KIT_ECO_HOLD_SETUP_GUARD=0.3
 
 .PHONY: kit-update channel-kit-eco engine-kit-eco channel-kit-eco-run engine-kit-eco-run
 kit-update:

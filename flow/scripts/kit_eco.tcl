@@ -155,6 +155,57 @@ repair_design -slew_margin $::env(KIT_ECO_LOAD_MARGIN) -cap_margin $::env(KIT_EC
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(KIT_ECO_HOLD_MARGIN) -verbose
 
+# Hold on the extraction again
+# repair_timing estimates from placement every net that it tries and takes back. In the top's ECO (a copy of
+# the clean run's build at commit 33b04ba, round 5, fast corner), the estimate gave the scan data net
+# u_results/request_delay[9] 0.237 pF against its extracted 0.103 pF, and its load
+# u_results/u_peaks/peak_value[15]/SCD then read +0.215 ns after the repair and -0.097 ns in sign-off. The
+# SPEF is read again after the repair, so that every net that it has gets its extracted wires back (a net that
+# a new cell split keeps its wires whole); each endpoint still short of the margin then gets a buffer at its
+# pin, one a pass, and the SPEF is read again before the next pass. An endpoint with less setup slack than
+# KIT_ECO_HOLD_SETUP_GUARD ns, or a port, is left and printed.
+proc read_extracted {} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(KIT_ECO_SPEF)] 1]
+  read_spef $::env(KIT_ECO_SPEF)
+  sta::set_path_divider /
+}
+set hold_buffer $port_buffer
+set hold_added 0
+for {set pass 1} {$pass <= $::env(KIT_ECO_HOLD_PASSES)} {incr pass} {
+  read_extracted
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max $::env(KIT_ECO_HOLD_MARGIN)] {
+    lappend short [get_full_name [$end pin]] [sta::format_time [$end slack] 4]
+  }
+  puts "KIT-ECO hold pass $pass: [expr {[llength $short] / 2}] endpoints under the margin on the extraction"
+  if {![llength $short]} {
+    break
+  }
+  foreach {name slack} $short {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "KIT-ECO hold left at port $name ($slack ns)"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[sta::format_time $setup 4] < $::env(KIT_ECO_HOLD_SETUP_GUARD)} {
+      puts "KIT-ECO hold left at $name ($slack ns): setup slack [sta::format_time $setup 4] ns"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    incr hold_added
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name kit_hold_${corner}_$hold_added -net_name kit_hold_${corner}_net_$hold_added
+    puts "KIT-ECO hold buffer kit_hold_${corner}_$hold_added ($hold_buffer) at $name ($slack ns)"
+  }
+}
+read_extracted
+puts "KIT-ECO hold buffers at pins $hold_added"
+
 # Slew and load misses that repair_design leaves, by a stronger driver
 # repair_design judges a net by its own route estimate, which gives a long Metal5 net about a third of its
 # extracted capacitance, so it passes extracted nets that are over their limit.
