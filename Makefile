@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 
 .PHONY: all test test-parts cases model-test unit checks mutant-proofs bench bench-channel bench-engine mutants early \
   early-channel early-engine ci-flow signoff signoff-start signoff-channel signoff-engine signoff-eco-channel \
-  signoff-eco-engine handoff clean
+  signoff-eco-engine release release-channel release-eco-channel release-engine release-eco-engine handoff clean
 
 include flow/flow.mk
 
@@ -72,7 +72,22 @@ test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs
 # With make -j2 the partition's sign-off runs while the top is built.
 signoff: signoff-engine signoff-eco-engine
 	@cat build/signoff/summary.log
-	@! grep -v -q '^PASS\|^SIGNOFF PASS' build/signoff/summary.log
+	@! grep -v '^RELEASE ' build/signoff/summary.log | grep -v -q '^PASS\|^SIGNOFF PASS'
+
+# Release: the command's release bars on each configuration, each after its sign-off run and in a folder of its
+# own (make -j3 signoff release). The tops' runs follow both tops' sign-off runs and each other, since two DRC
+# runs of the top side by side ran out of memory. Fails unless every release run passes.
+release: release-channel release-eco-channel release-engine release-eco-engine
+	@grep '^RELEASE ' build/signoff/summary.log
+	@! grep '^RELEASE ' build/signoff/summary.log | grep -v -q '^RELEASE SIGNOFF PASS'
+release-channel: signoff-channel
+	$(call release_level,acq_channel)
+release-eco-channel: signoff-eco-channel
+	$(call release_level,acq_channel_eco)
+release-engine: signoff-eco-engine
+	$(call release_level,acq_engine)
+release-eco-engine: release-engine
+	$(call release_level,acq_engine_eco)
 
 signoff-start:
 	@mkdir -p build/signoff
@@ -123,6 +138,8 @@ own_check = @if $(2); then echo "PASS  $(1)" >> build/signoff/summary.log; \
 SIGNOFF_JOBS ?= 4
 signoff_level = @signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml > build/signoff/$(1).log 2>&1; \
   echo "$$(tail -1 build/signoff/$(1).log)  $(1)" >> build/signoff/summary.log
+release_level = @signoff run -j $(SIGNOFF_JOBS) --release signoff/$(1).toml --out build/signoff/release_$(1) \
+  > build/signoff/release_$(1).log 2>&1; echo "RELEASE $$(tail -1 build/signoff/release_$(1).log)  $(1)" >> build/signoff/summary.log
 
 # Hand-off views of both levels, frozen and after the kit ECO, copied from the results that sign-off judged.
 # No flow target runs here, and a missing file stops it.
