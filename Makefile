@@ -75,19 +75,20 @@ signoff: signoff-engine signoff-eco-engine
 	@! grep -v '^RELEASE ' build/signoff/summary.log | grep -v -q '^PASS\|^SIGNOFF PASS'
 
 # Release: the command's release bars on each configuration, each after its sign-off run and in a folder of its
-# own (make -j3 signoff release). The tops' runs follow both tops' sign-off runs and each other, since two DRC
-# runs of the top side by side ran out of memory. Fails unless every release run passes.
+# own (make -k -j3 signoff release: -k, so that a failed summary of the sign-off runs stops no release run). The
+# tops' runs follow both tops' sign-off runs and each other, since two DRC runs of the top side by side ran out of
+# memory; with nothing else left to run they take RELEASE_JOBS cores. Fails unless every release run passes.
 release: release-channel release-eco-channel release-engine release-eco-engine
 	@grep '^RELEASE ' build/signoff/summary.log
 	@! grep '^RELEASE ' build/signoff/summary.log | grep -v -q '^RELEASE SIGNOFF PASS'
 release-channel: signoff-channel
-	$(call release_level,acq_channel)
+	$(call release_level,acq_channel,$(SIGNOFF_JOBS))
 release-eco-channel: signoff-eco-channel
-	$(call release_level,acq_channel_eco)
+	$(call release_level,acq_channel_eco,$(SIGNOFF_JOBS))
 release-engine: signoff-eco-engine
-	$(call release_level,acq_engine)
+	$(call release_level,acq_engine,$(RELEASE_JOBS))
 release-eco-engine: release-engine
-	$(call release_level,acq_engine_eco)
+	$(call release_level,acq_engine_eco,$(RELEASE_JOBS))
 
 signoff-start:
 	@mkdir -p build/signoff
@@ -138,7 +139,8 @@ own_check = @if $(2); then echo "PASS  $(1)" >> build/signoff/summary.log; \
 SIGNOFF_JOBS ?= 4
 signoff_level = @signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml > build/signoff/$(1).log 2>&1; \
   echo "$$(tail -1 build/signoff/$(1).log)  $(1)" >> build/signoff/summary.log
-release_level = @signoff run -j $(SIGNOFF_JOBS) --release signoff/$(1).toml --out build/signoff/release_$(1) \
+RELEASE_JOBS ?= 12
+release_level = @signoff run -j $(2) --release signoff/$(1).toml --out build/signoff/release_$(1) \
   > build/signoff/release_$(1).log 2>&1; echo "RELEASE $$(tail -1 build/signoff/release_$(1).log)  $(1)" >> build/signoff/summary.log
 
 # Hand-off views of both levels, frozen and after the kit ECO, copied from the results that sign-off judged.

@@ -727,6 +727,17 @@ instance that is added, removed, resized or moved is a change, and changes may r
 database's placed instances at each level, fill, decap and tap cells left out. ``eco/eco_counts.py`` reports
 the banned instances left, the replacements and the changes. Hold buffers stay under 8% of the cell area.
 
+The ECO runs in rounds, each with one corner and one mode loaded, on the extraction of the previous round's
+routing at that corner: at the partition slow and fast in func mode, fast in shift mode, then slow in func mode;
+at the top slow and fast in func mode, fast and slow in shift mode, then fast in func mode. A round repairs
+loads, setup and hold, legalises the new and resized cells with every other cell locked, and routes again only
+the nets whose pins changed. The hold repair estimates from placement every net that it tries and takes back,
+and keeps that estimate: at the top it gave one scan data net 0.237 pF against its extracted 0.103 pF, so that an
+endpoint 0.097 ns short of hold read as met. Each round therefore reads the extraction again after the repair,
+and every endpoint still under the hold margin of 0.05 ns gets a buffer (``sg13g2_buf_2``, the smallest legal
+one) at its pin, one a pass for up to six passes, with the extraction read again before each pass. An endpoint
+with less than 0.3 ns of setup slack at the round's corner is left, and printed.
+
 Sizing parameter
 ----------------
 
