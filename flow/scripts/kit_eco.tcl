@@ -169,6 +169,28 @@ proc read_extracted {} {
   read_spef $::env(KIT_ECO_SPEF)
   sta::set_path_divider /
 }
+# A buffer goes beside its pin, in um. At a macro's pin that is just outside the macro's nearest edge: placed at
+# the macro's origin, in the partition's trial at commit af0e004, the buffer made insert_buffer legalise the
+# whole level, which moved 875 cells.
+proc hold_buffer_location {block iterm} {
+  set units [$block getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set gap [expr {2 * $units}]
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
 set hold_buffer $port_buffer
 set hold_added 0
 for {set pass 1} {$pass <= $::env(KIT_ECO_HOLD_PASSES)} {incr pass} {
@@ -193,12 +215,9 @@ for {set pass 1} {$pass <= $::env(KIT_ECO_HOLD_PASSES)} {incr pass} {
       puts "KIT-ECO hold left at $name ($slack ns): setup slack [sta::format_time $setup 4] ns"
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
-    set units [$block getDbUnitsPerMicron]
+    lassign [hold_buffer_location $block [sta::sta_to_db_pin $pin]] x y
     incr hold_added
-    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -location [list $x $y] \
       -buffer_name kit_hold_${corner}_$hold_added -net_name kit_hold_${corner}_net_$hold_added
     puts "KIT-ECO hold buffer kit_hold_${corner}_$hold_added ($hold_buffer) at $name ($slack ns)"
   }
