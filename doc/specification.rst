@@ -735,8 +735,9 @@ the nets whose pins changed. The hold repair estimates from placement every net 
 and keeps that estimate: at the top it gave one scan data net 0.237 pF against its extracted 0.103 pF, so that an
 endpoint 0.097 ns short of hold read as met. Each round therefore reads the extraction again after the repair,
 and every endpoint still under the hold margin of 0.05 ns gets a buffer (``sg13g2_buf_2``, the smallest legal
-one) at its pin, one a pass for up to six passes, with the extraction read again before each pass. An endpoint
-with less than 0.3 ns of setup slack at the round's corner is left, and printed.
+one) beside its pin, or just outside the nearest edge of a macro whose pin it is, one a pass for up to six
+passes, with the extraction read again before each pass. An endpoint with less than 0.3 ns of setup slack at the
+round's corner is left, and printed.
 
 Sizing parameter
 ----------------
