@@ -120,7 +120,9 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - minor
      - The frozen design closes with 0.35 ns or more, and is timed once with the scaled layer RC before freeze.
      - ``tests/scaled_rc`` times each routed database with Metal2 to Metal5 capacitance 12% higher
-       (``runs/first_full_pass.rst``).
+       (``runs/first_full_pass.rst``). In the third clean run the partition closed at +1.098 ns, but the top at
+       +0.283 ns, 0.067 ns short of the 0.35 ns aimed at; with the higher capacitance it kept +0.029 ns, and after
+       the kit ECO it signs off at +1.201 ns (run record *Third clean sign-off run*).
    * - 17
      - Passes overlap by 512 samples. A free-running NCO starts pass *p* at 1,024\ *p* steps and a restarted one
        at 0, so at 1 kHz of L1C Doppler four passes add as 1, j, -1, -j and cancel.
@@ -152,7 +154,9 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - Timing of the ``shift`` mode at every corner, by sign-off. The partition passes (``runs/clean_signoff.rst``).
        At the top the capture paths out of the test-clocked domains missed hold by 0.061 ns at the fast corner in
        the first clean run; the shift-mode hold repair now takes them, and in the second clean run shift-mode hold
-       passes at every corner (+0.039 ns at the fast one, ``runs/second_clean_signoff.rst``).
+       passes at every corner (+0.039 ns at the fast one, ``runs/second_clean_signoff.rst``), as it does in the
+       third clean run, where the top signs off (+0.039 ns, and +0.040 ns after the kit ECO; run record *Third clean
+       sign-off run*).
    * - 21
      - A stalled report port loses a dwell's final peak record, because the next dwell's first block update
        coalesces over it.

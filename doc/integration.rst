@@ -6,8 +6,9 @@ placements inside. The chip sees only the top's pins, its supply straps and its 
 the top's Liberty views. The partition's views come along for flat timing, extraction and LVS of the whole block.
 What happens at the ports is in the interface specification, and the floorplan behind them in the specification.
 
-The figures below were read from the frozen databases and views of the first full pass (run record *First full
-pass*), on which ``make handoff`` had not been run yet.
+The figures below come from the sign-off runs of the third clean run at commit af0e004 (run record *Third
+clean sign-off run*), whose views ``make handoff`` copied; the partition's view ranges were read from its
+Liberty views, which are those of the earlier clean runs.
 
 Views
 -----
@@ -114,10 +115,11 @@ Clocks
      - 48.876 ns
      - asynchronous to both, from the RF front end
 
-The block is timed with ``clk_core`` and ``clk_axi`` aligned at their pins, and its two trees lie within 0.12 ns
-of each other at every corner (0.3 ns allowed). Skew between the two pins in the chip adds to every path between the domains. The
-top's smallest hold slack in ``func`` mode is 0.073 ns (fast corner, sign-off after the ECO on the routed top),
-so that is the most the chip's skew between the two pins may take away.
+The block is timed with ``clk_core`` and ``clk_axi`` aligned at their pins, and the means of its two trees lie
+within 0.19 ns of each other at every corner (0.3 ns allowed; 0.18 ns at the slow corner, 0.05 at the typical and
+0.01 at the fast one). Skew between the two pins in the chip adds to every path between the domains. The top's
+smallest hold slack in ``func`` mode is 0.041 ns (fast corner, frozen top) and 0.050 ns after the kit ECO, so that
+is the most the chip's skew between the two pins may take away.
 
 The port budgets of the interface specification count from the mean clock arrival at the block's registers, not
 from the clock pin. In the stand-alone SDC each port delay therefore names a ``-reference_pin``, the register
@@ -132,16 +134,16 @@ timing on the views needs nothing more. The table gives the insertion delay for 
      - Typical
      - Fast
    * - ``acq_engine``, ``clk_core``, mean
-     - 3.79
-     - 2.41
-     - 1.67
+     - 3.71
+     - 2.37
+     - 1.64
    * - ``acq_engine``, ``clk_axi``, mean
-     - 3.68
-     - 2.31
-     - 1.57
+     - 3.90
+     - 2.42
+     - 1.63
    * - ``acq_engine``, ``clk_fe``, mean
-     - 0.78
-     - 0.49
+     - 0.79
+     - 0.50
      - 0.33
    * - ``acq_channel``, ``clk_core``, mean
      - 2.15
@@ -152,7 +154,8 @@ timing on the views needs nothing more. The table gives the insertion delay for 
      - 0.90 to 1.46
      - 0.64 to 1.03
 
-The means are sign-off's (``func`` mode; the top after its ECO, the partition as signed off). The partition's
+The means are sign-off's (``func`` mode, frozen databases). After the kit ECO the top's ``clk_core`` mean is
+3.80, 2.42 and 1.67 ns and the partition's 2.20, 1.41 and 0.97 ns. The partition's
 range is the rise of ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` in its three Liberty
 views. In ``shift`` mode every clock runs at 50 ns, and ``test_mode`` switches the AXI
 and sample domains onto ``clk_core``, so the tester needs only ``clk_core``.
@@ -199,7 +202,7 @@ join them where they cross the partition's own supply pins, 21 TopMetal1 straps 
 and its SRAMs' Metal4 pins through Metal5 straps every 25.2 um.
 
 The static drop allowed is 3% a rail for the block, shared as 2.0% inside a partition and 1.0% at the top,
-because the two add. Sign-off feeds each level ideally at its own pins and draws the workload's power (91.9 mW in
+because the two add. Sign-off feeds each level ideally at its own pins and draws the workload's power (92.5 mW in
 all at the typical corner, 17.8 mW of it in each partition).
 
 .. list-table::
@@ -211,8 +214,8 @@ all at the typical corner, 17.8 mW of it in each partition).
      - VSS
    * - ``acq_engine``, to the partitions' pins
      - 1.0%
-     - 0.24% (2.84 mV)
-     - 0.14% (1.67 mV)
+     - 0.29% (3.44 mV)
+     - 0.16% (1.91 mV)
    * - ``acq_channel``, inside
      - 2.0%
      - 0.07% (0.83 mV)
@@ -297,19 +300,19 @@ the ECO views should use extraction with the same scaled rules.
      - ``acq_engine``
    * - banned instances in the frozen database
      - 4,098
-     - 4,564
+     - 4,523
    * - banned instances left after the ECO
      - 0
      - 0
    * - other instances changed, share of placed instances
-     - 2, 0.01%
-     - 102, 0.51%
+     - 876, 3.45% (875 of them moved by one legalisation of the whole partition)
+     - 306, 1.51%
    * - setup and hold slack, worst corner
-     - +1.383 ns, +0.039 ns
-     - +1.450 ns, +0.021 ns
-   * - clock insertion delay of ``clk_core``, slow corner
+     - +1.290 ns, +0.050 ns
+     - +1.201 ns, +0.040 ns
+   * - clock insertion delay of ``clk_core``, slow corner (mean)
      - 2.20 ns
-     - 4.12 ns
+     - 3.80 ns
 
-The figures are from the sign-off runs of the ECO databases and from the ECO's counts (run record *Late kit
-update by ECO*).
+The figures are from the sign-off runs of the ECO databases and from the ECO's counts in the third clean run
+(run record *Third clean sign-off run*).

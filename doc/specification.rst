@@ -702,7 +702,9 @@ Kit update by ECO
 The frozen design is built with the kit as installed. ``eco/kit_update.py`` derives the changed kit from it
 into ``build/kit_update``, and the ECO (``make channel-kit-eco``, then ``make engine-kit-eco``) repairs the frozen
 routed databases with it. A 12% rise of the Metal2 to Metal5 capacitance costs about 3% of a wire-heavy path,
-about 0.25 ns, so the frozen design closes with at least 0.35 ns of setup slack at the slow corner.
+about 0.25 ns, so the frozen design aims at 0.35 ns of setup slack at the slow corner. The partition closed at
++1.098 ns; the top closed at +0.283 ns, on the output port ``rpt_data[9]``, and kept +0.029 ns with that
+capacitance (run record *Third clean sign-off run*).
 
 Banned cells are read from the installed Liberty. They are every delay cell (``sg13g2_dlygate4sd1_1``,
 ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``) and the smallest drive of every buffer and inverter family,

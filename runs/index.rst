@@ -295,3 +295,58 @@ corner. Area is standard-cell area without macros and fill.
      - 
      - 
      - ``second_clean_signoff.rst``
+   * - top's kit ECO with the hold read again on the extraction, in the rerun's build (not clean, 4 threads)
+     - af0e004
+     - top
+     - sign-off timing
+     - +1.212 ns
+     - 0
+     - +0.036 ns
+     - 
+     - 
+     - 
+     - ``third_clean_signoff.rst``
+   * - third clean ``make signoff``, partition frozen and after the kit ECO (both PASS, release PASS)
+     - af0e004
+     - partition
+     - sign-off
+     - +1.098 ns, ECO +1.290 ns
+     - 0
+     - +0.028 ns, ECO +0.050 ns
+     - 0
+     - 0
+     - 386,489 and 387,873
+     - ``third_clean_signoff.rst``
+   * - third clean ``make signoff``, frozen top (sign-off PASS)
+     - af0e004
+     - top
+     - sign-off
+     - +0.283 ns
+     - 0
+     - +0.039 ns
+     - 0
+     - 0
+     - 357,760
+     - ``third_clean_signoff.rst``
+   * - third clean ``make signoff``, top after the kit ECO (sign-off PASS)
+     - af0e004
+     - top
+     - sign-off
+     - +1.201 ns
+     - 0
+     - +0.040 ns
+     - 0
+     - 0
+     - 359,923
+     - ``third_clean_signoff.rst``
+   * - partition kit ECO with pin buffers outside the macros, in the rerun's build (not clean, 4 threads)
+     - 60debe5
+     - partition
+     - sign-off timing, routing and DRC
+     - +1.378 ns
+     - 0
+     - +0.043 ns
+     - 
+     - 0
+     - 
+     - ``third_clean_signoff.rst``

@@ -15,41 +15,36 @@ plain channel between the south ones. The picture is the flow's final report ima
 
 ## Status
 
-Figures are from one `make -j3 signoff FLOW_THREADS=8` from a clean checkout of commit 33b04ba with an empty
-build folder (`runs/second_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded.
-The run was stopped by mistake during its last own checks, which were then run by hand on its results.
+Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit af0e004 with an
+empty build folder (run record *Third clean sign-off run*, `runs/third_clean_signoff.rst`); `runs/signoff.csv`
+holds the sign-off figures that it recorded.
 
-- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 28 passed`. Its layout check, scan shift and
-  scaled-RC check pass. The partition is the same database as in the first clean run (commit e81bbcc), where
-  `signoff run --release` on it gave `SIGNOFF PASS acq_channel: 29 passed`.
-- **`acq_channel` after the kit ECO is signed off:** `SIGNOFF PASS acq_channel_eco: 29 passed`, with no banned
-  cell left and 0.01% of its instances changed beyond the replacements.
-- **`acq_engine` is not signed off:** `SIGNOFF OPEN acq_engine: 28 passed; open: slack`.
-  - Hold now passes in every mode and corner (+0.039 ns, shift mode, fast corner): the shift-mode hold repair
-    takes the paths out of the test-clocked domains, and the ECO's slow round repairs hold.
-  - Setup misses by 0.309 ns at the slow corner on 2 endpoints in `u_results/u_plane_reader`, after a fast ECO
-    round put a delay cell on a net shared with that long path.
-  - The ECO now ends with a second slow round and a last fast one (commit 55b06cd). In a rerun of the top at
-    commit 6d268e9 in a copy of the run's build folder (not a clean run), sign-off of the frozen top passed
-    `slack` in every mode and corner, with `clocks`, `electrical`, `ir` and the rest that ran to their end; its
-    DRC was killed for want of memory and its LVS and `levels` lacked the partition's stopped sign-off run.
-  - In the clean run, port skew, DRC, LVS, IR drop (0.29%) and the rest pass.
-- **`acq_engine` after the kit ECO is not signed off:** `SIGNOFF FAIL acq_engine_eco: 29 passed; failed: slack`,
-  hold -0.058 ns at the fast corner at one scan data input, left by the kit ECO's last (slow) round. Setup +1.249
-  ns, no banned cell left, 1.29% of its instances changed beyond the replacements. The top's kit ECO now ends with
-  a fast round (commit 6d268e9); in the rerun above the top after the kit ECO still missed hold, by 0.109 ns at
-  another scan data input (`u_results/u_peaks/peak_value[15]`), at every corner.
-- **Flat timing fails** on both sets of databases: 86 of 985 boundary registers lie more than 0.5 ns before the
-  flat mean at the slow corner (the command decoder's `cfg_data` up to 0.85 ns), with the sign-off misses above,
-  a shift-mode hold miss of 0.0045 ns at the output port `axi_rvalid`, and on the ECO databases -0.017 ns from
-  `cfg_data` into `u_chan_l1c_data`. Four attempts at the spread are recorded; its cause is the top's trunk
-  (`runs/second_clean_signoff.rst`).
+- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 28 passed`, and `signoff run --release` gave
+  `SIGNOFF PASS acq_channel: 29 passed`. Its layout check, scan shift and scaled-RC check pass.
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 29 passed`: setup +0.283 ns at the slow corner, hold
+  +0.039 ns (fast corner, `shift` mode), port skew 0.35 ns, IR drop 0.29%, DRC and LVS clean. Its layout check,
+  floorplan-time global route, ECO timing against sign-off, scan shift, scaled RC (+0.029 ns with Metal2 to Metal5
+  capacitance +12%), reset X-check and latency pass.
+- **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 29 passed` and
+  `SIGNOFF PASS acq_engine_eco: 30 passed`; the partition's release run gave `SIGNOFF PASS acq_channel_eco: 30 passed`.
+  No banned cell is left at either level. Beyond the replacements, 3.45% of the partition's instances and 1.51%
+  of the top's changed, against 5%. Of the partition's 876 changes, 875 are cells moved when the ECO's first
+  hold buffer at an SRAM pin, placed at the SRAM's origin, made the buffer insertion legalise the whole
+  partition. Commit 60debe5, after this run, places those buffers outside the macro's edge; a trial of it on the
+  second clean run's partition changed 2 instances (0.01%) and passed `slack`, `clocks`, `electrical`,
+  `routing`, `antenna` and `drc`. It is not part of this run.
+- **Release:** the release runs of `acq_channel` and `acq_channel_eco` pass; those of the two tops had not ended
+  when this status was written, and release 1.0 is not named.
+- **Flat timing fails** (an own check) on both sets of databases: 86 of 985 boundary registers lie more than
+  0.5 ns before the flat mean at the slow corner (the command decoder's `cfg_data`, up to 0.83 ns), and the
+  output port `axi_rvalid` misses shift-mode hold by 0.004 ns, since its budget counts from the mean of all
+  registers, the partitions' included. On the ECO databases six paths from `cfg_data` into `u_chan_l1c_data` miss hold by up to 0.018 ns at the fast corner, where the top's sign-off on the partition's views passes. Four attempts at the spread are recorded; its cause is the top's
+  trunk (run records *Clean sign-off run* and *Second clean sign-off run*). It stands in `signoff/pending`.
 - **Own checks that pass:** layout checks, scan shift, scaled RC, reset X-check, latency, the top's
   floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
-- **Not made:** release 1.0. Neither top configuration signs off, and `signoff run --release` was not run on them.
-- **Stricter antenna deck** (`tests/antenna_strict`, run by hand on the first clean run): the partition passes;
-  the frozen top fails, 68 gates over a ratio of 220 (worst 2,455) on partition input nets whose diodes join above
-  Metal3.
+- **Stricter antenna deck** (`tests/antenna_strict`, run by hand on the first clean run, not on this one's
+  layouts): the partition passes; the frozen top fails, 68 gates over a ratio of 220 (worst 2,455) on partition
+  input nets whose diodes join above Metal3. The flow places those diodes as it did then.
 
 **RTL freeze** is declared at commit c4438db.
 
@@ -60,24 +55,24 @@ The run was stopped by mistake during its last own checks, which were then run b
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
 | Top cells of its own, synthesis | 14,000 estimate | 13,253 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top -0.309 ns, missed | sign-off |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top +0.283 ns (0.067 ns short of the 0.35 ns kept; +0.029 ns with the scaled capacitance) | sign-off |
 | Hold slack, every corner and mode | not negative | partition +0.028 ns, top +0.039 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.35 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.18 ns, top 0.35 ns | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at both levels | sign-off |
 | Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.29% | sign-off |
 | DRC, LVS, router violations | none | none at both levels | sign-off |
 | Power on the workload | | partition 17.8 mW, top 92.5 mW in all | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top -0.461 ns on the 2 endpoints that miss with the kit's rules too | `tests/scaled_rc` |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top +0.029 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.01%, top 1.29% | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.383 ns and +0.039 ns, top +1.249 ns and -0.058 ns, missed | sign-off of the ECO |
+| Kit ECO: other changes | at most 5% of placed instances | partition 3.45% (875 of 876 are moved cells, see above), top 1.51% | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.290 ns and +0.050 ns, top +1.201 ns and +0.040 ns | sign-off of the ECO |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 51.9%, 45.4% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level | frozen 1.83% and 6.09%, ECO 0.46% and 4.72% | layout check, counts |
+| Hold buffers | under 8% of cell area at each level | frozen 1.83% and 6.09%, ECO 0.36% and 4.04% | layout check, counts |
 | Scan chains, balance | 4 a level, within 10% | 4 x 630 a partition, 677 to 678 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 28 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20, survivors 90 and 102 proved equivalent | `runs/mutants.rst` |
+| Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top 30 of 30 and 18 of 20 (survivors 90 and 102, proved equivalent in `runs/mutants.rst`) | sign-off |
 
 ## Layout of the repository
 
@@ -112,13 +107,16 @@ four-state reset simulation, the latency check, `signoff run --only lock,design,
 the mutants, the partition through global placement with the floorplan check, and `signoff run --early` on the
 placed partition and the synthesised top. `make cases` writes the bench cases again.
 
-`make -j3 signoff FLOW_THREADS=8` builds both levels to GDS from a clean build folder, runs `signoff run` on each
-(on `SIGNOFF_JOBS` cores, 4, with `--record`, so that `runs/signoff.csv` takes the figures) and then the own
-scripts (layout checks, scan shift, flat timing, scaled RC, reset X-check, latency), and prints a summary from
-`build/signoff/summary.log`. It then runs the kit ECO stages (`channel-kit-eco`, `engine-kit-eco`),
+`make -k -j3 signoff release FLOW_THREADS=8` builds both levels to GDS from a clean build folder, runs
+`signoff run` on each (on `SIGNOFF_JOBS` cores, 4, with `--record`, so that `runs/signoff.csv` takes the figures)
+and then the own scripts (layout checks, scan shift, flat timing, scaled RC, reset X-check, latency), and prints a
+summary from `build/signoff/summary.log`. It then runs the kit ECO stages (`channel-kit-eco`, `engine-kit-eco`),
 `signoff run` on `signoff/acq_channel_eco.toml` and `signoff/acq_engine_eco.toml`, and the layout checks, scan
-shift, flat timing and ECO counts on the ECO databases. From a clean checkout it took 183 minutes on 15 cores
-(`runs/clean_signoff.rst`), and 181 minutes up to its last own checks in the second clean run. It fails unless every line passes.
+shift, flat timing and ECO counts on the ECO databases. `signoff` fails unless every line passes. `release` runs
+`signoff run --release` on each configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one
+after the other on `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs
+go on when the sign-off summary fails. From a clean checkout the sign-off part took 178 minutes on 15 cores in the
+third clean run, and the release runs of the tops followed.
 
 `tests/antenna_strict/run.sh GDS TOPCELL OUT` runs the kit's antenna deck made stricter, in which a diode counts
 only where it joins the gate's net at the metal level judged or below. It takes about 15 minutes on the top and
