@@ -9,9 +9,9 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed top (`runs/top_closure.rst`): four `acq_channel` placements, the top's band between the two rows with
-the ring, Legendre and surface SRAMs along its north side, the AXI spine between the north partitions and the
-plain channel between the south ones. The picture is the flow's final report image.
+The routed frozen top of the third clean run (commit af0e004): four `acq_channel` placements, the top's band
+between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
+north partitions and the plain channel between the south ones. The picture is the flow's final report image.
 
 ## Status
 
