@@ -317,7 +317,7 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 386,489 and 387,873
      - ``third_clean_signoff.rst``
-   * - third clean ``make signoff``, frozen top (sign-off PASS)
+   * - third clean ``make signoff``, frozen top (sign-off PASS, release PASS)
      - af0e004
      - top
      - sign-off
@@ -328,7 +328,7 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 357,760
      - ``third_clean_signoff.rst``
-   * - third clean ``make signoff``, top after the kit ECO (sign-off PASS)
+   * - third clean ``make signoff``, top after the kit ECO (sign-off PASS, release PASS)
      - af0e004
      - top
      - sign-off

@@ -120,7 +120,9 @@ The run
 
 ``make -k -j3 signoff release FLOW_THREADS=8`` from a clean clone of commit af0e004, with an empty build folder and
 an environment of ``PATH``, ``HOME``, ``PDK_ROOT`` and ``FLOW_HOME`` only, started at 04:08. Its sign-off part
-ended after 178 minutes; the release runs of the tops followed. Its summary:
+ended after 178 minutes, and the release runs of the tops 48 minutes later (226 minutes in all). make ended with
+status 2, because the ``signoff`` target's summary holds the two flat-timing failures; the ``release`` target
+passed. Its summary:
 
 .. code-block:: text
 
@@ -149,6 +151,8 @@ ended after 178 minutes; the release runs of the tops followed. Its summary:
    PASS  scan shift acq_engine_eco
    FAIL  flat timing eco
    PASS  ECO counts acq_engine
+   RELEASE SIGNOFF PASS acq_engine: 30 passed; not applicable: lock, frozen, rebuilt, faults  acq_engine
+   RELEASE SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: lock, rebuilt, faults  acq_engine_eco
 
 The partition's frozen database and its timing views are those of the first two clean runs: its worst-path
 excerpts came out unchanged. The frozen top went through the five ECO rounds of commit 55b06cd, as in the
@@ -180,14 +184,14 @@ Figures by class
      - +0.039 ns (fast corner, ``shift`` mode)
    * - ``acq_engine`` verdict
      - OPEN on slack, 28 passed
-     - PASS, 29 passed; port skew 0.345 ns, IR drop 0.29%, DRC and LVS clean
+     - PASS, 29 passed, release PASS 30; port skew 0.345 ns, IR drop 0.29%, DRC and LVS clean
    * - ``acq_engine`` hold cells (layout check)
      - 1,335, 6.09% of cell area
      - 1,336, 6.09% of cell area
    * - ``acq_engine_eco``
      - FAIL 29 on hold, -0.058 ns at ``u_results/u_peaks/second_value[26]`` (SCD); setup +1.249 ns; other changes
        260 (1.29%), hold cells 4.72%
-     - PASS 30: setup +1.201 ns, hold +0.040 ns (fast corner, ``shift`` mode); 0 banned cells left of 4,523, other
+     - PASS 30, release PASS 31: setup +1.201 ns, hold +0.040 ns (fast corner, ``shift`` mode); 0 banned cells left of 4,523, other
        changes 306 (1.51%), hold cells 1,601 ``sg13g2_buf_2``, 4.04% of cell area; port skew 0.393 ns, IR drop 0.30%
    * - Flat timing of the frozen databases
      - func setup -0.309 ns, func hold +0.038 ns, shift hold -0.0045 ns at ``axi_rvalid``; 86 of 985 boundary
@@ -232,6 +236,13 @@ Not run
 
 - The stricter antenna deck (``tests/antenna_strict``) on this run's layouts. It failed on the first clean run's
   frozen top, on partition input nets whose diodes join above Metal3, and the flow places those diodes as it did.
+
+Release 1.0
+-----------
+
+Every configuration passed its release run in this run, so release 1.0 is commit af0e004, tagged
+``release-1.0``, with the views that ``make handoff`` wrote from it. Commit 60debe5 and the record commits after
+it are not part of the release.
 
 Open
 ----

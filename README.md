@@ -26,20 +26,26 @@ holds the sign-off figures that it recorded.
   floorplan-time global route, ECO timing against sign-off, scan shift, scaled RC (+0.029 ns with Metal2 to Metal5
   capacitance +12%), reset X-check and latency pass.
 - **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 29 passed` and
-  `SIGNOFF PASS acq_engine_eco: 30 passed`; the partition's release run gave `SIGNOFF PASS acq_channel_eco: 30 passed`.
+  `SIGNOFF PASS acq_engine_eco: 30 passed`: the top's setup +1.201 ns and hold +0.040 ns.
   No banned cell is left at either level. Beyond the replacements, 3.45% of the partition's instances and 1.51%
   of the top's changed, against 5%. Of the partition's 876 changes, 875 are cells moved when the ECO's first
   hold buffer at an SRAM pin, placed at the SRAM's origin, made the buffer insertion legalise the whole
   partition. Commit 60debe5, after this run, places those buffers outside the macro's edge; a trial of it on the
   second clean run's partition changed 2 instances (0.01%) and passed `slack`, `clocks`, `electrical`,
   `routing`, `antenna` and `drc`. It is not part of this run.
-- **Release:** the release runs of `acq_channel` and `acq_channel_eco` pass; those of the two tops had not ended
-  when this status was written, and release 1.0 is not named.
+- **Release 1.0 is commit af0e004** (tag `release-1.0`). In the same run, `signoff run --release` passed on all
+  four configurations: `SIGNOFF PASS acq_channel: 29 passed`, `SIGNOFF PASS acq_channel_eco: 30 passed`,
+  `SIGNOFF PASS acq_engine: 30 passed` and `SIGNOFF PASS acq_engine_eco: 31 passed`. Its views are those that
+  `make handoff` writes from that run. Later commits change the kit ECO's buffer placement (above) and the
+  records; they have not been through a clean run.
 - **Flat timing fails** (an own check) on both sets of databases: 86 of 985 boundary registers lie more than
   0.5 ns before the flat mean at the slow corner (the command decoder's `cfg_data`, up to 0.83 ns), and the
   output port `axi_rvalid` misses shift-mode hold by 0.004 ns, since its budget counts from the mean of all
-  registers, the partitions' included. On the ECO databases six paths from `cfg_data` into `u_chan_l1c_data` miss hold by up to 0.018 ns at the fast corner, where the top's sign-off on the partition's views passes. Four attempts at the spread are recorded; its cause is the top's
-  trunk (run records *Clean sign-off run* and *Second clean sign-off run*). It stands in `signoff/pending`.
+  registers, the partitions' included. On the ECO databases six paths from `cfg_data` into `u_chan_l1c_data`
+  miss hold by up to 0.018 ns at the fast corner, where the top's sign-off on the partition's views passes. Four
+  attempts at the spread are recorded; its cause is the top's trunk (run records *Clean sign-off run* and
+  *Second clean sign-off run*). It stands in `signoff/pending`, and it alone makes `make signoff` end with a
+  failure (make's exit status 2 in that run).
 - **Own checks that pass:** layout checks, scan shift, scaled RC, reset X-check, latency, the top's
   floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
 - **Stricter antenna deck** (`tests/antenna_strict`, run by hand on the first clean run, not on this one's
@@ -116,7 +122,7 @@ shift, flat timing and ECO counts on the ECO databases. `signoff` fails unless e
 `signoff run --release` on each configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one
 after the other on `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs
 go on when the sign-off summary fails. From a clean checkout the sign-off part took 178 minutes on 15 cores in the
-third clean run, and the release runs of the tops followed.
+third clean run,, and the release runs of the tops 48 minutes more (226 minutes in all).
 
 `tests/antenna_strict/run.sh GDS TOPCELL OUT` runs the kit's antenna deck made stricter, in which a diode counts
 only where it joins the gate's net at the metal level judged or below. It takes about 15 minutes on the top and
