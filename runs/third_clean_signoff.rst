@@ -231,11 +231,22 @@ Hand-off
 ``build/handoff/frozen/`` and ``build/handoff/eco/`` with both levels (GDS, LEF, netlist, Liberty and SPEF by
 corner, SDC by mode, and the ECO's counts) and exited with status 0.
 
-Not run
-~~~~~~~
+Stricter antenna deck
+~~~~~~~~~~~~~~~~~~~~~
 
-- The stricter antenna deck (``tests/antenna_strict``) on this run's layouts. It failed on the first clean run's
-  frozen top, on partition input nets whose diodes join above Metal3, and the flow places those diodes as it did.
+``tests/antenna_strict/run.sh`` ran by hand after the run, in its checkout, on both top GDS files (not part of
+``make signoff``):
+
+- frozen top: ``ANTENNA-STRICT FAIL 68 shapes flagged under 99 rules, 60 over a ratio of 220``; the worst, 742
+  on Metal4 and up, at (1,319.7, 1,482.6) um, 23 um inside the north-west partition's south edge, where
+  partition input nets have their diodes joined above Metal3; six shapes on Metal3 up to 247 at (1,036.0,
+  1,143.1) um in the band;
+- top after the kit ECO: ``ANTENNA-STRICT FAIL 28 shapes flagged under 59 rules, 20 over a ratio of 220``, the
+  worst 247 at (1,036.0, 1,141.5) um in the band.
+
+Which gate each marker belongs to was not traced. Sign-off's own antenna check passes at both, as the deck of
+the kit counts a diode that only a higher metal joins. The repair, diodes joined low beside the partitions'
+inputs, is not built.
 
 Release 1.0
 -----------
@@ -250,5 +261,5 @@ Open
 - Flat timing of both sets of databases, above, stands in ``signoff/pending``: the spread of the boundary
   registers, whose cause is the top's trunk, the shift-mode hold of ``axi_rvalid``, and after the kit ECO the
   ``cfg_data`` hold into ``u_chan_l1c_data``.
-- Strict antennas at the partition inputs of the top.
+- Strict antennas at the top: 60 shapes over a ratio of 220 on the frozen top, 20 after the kit ECO (above).
 - The trial taps of the top's clock branches are not undone (a known weakness in the specification).
