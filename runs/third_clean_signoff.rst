@@ -238,8 +238,8 @@ Stricter antenna deck
 ``make signoff``):
 
 - frozen top: ``ANTENNA-STRICT FAIL 68 shapes flagged under 99 rules, 60 over a ratio of 220``; the worst, 742
-  on Metal4 and up, at (1,319.7, 1,482.6) um, 23 um inside the north-west partition's south edge, where
-  partition input nets have their diodes joined above Metal3; six shapes on Metal3 up to 247 at (1,036.0,
+  on Metal4 and up, at (1,319.7, 1,482.6) um, 23 um inside the north-west partition's south edge, where the
+  first clean run's markers lay on partition input nets whose diodes join above Metal3; six shapes on Metal3 up to 247 at (1,036.0,
   1,143.1) um in the band;
 - top after the kit ECO: ``ANTENNA-STRICT FAIL 28 shapes flagged under 59 rules, 20 over a ratio of 220``, the
   worst 247 at (1,036.0, 1,141.5) um in the band.

@@ -50,9 +50,9 @@ holds the sign-off figures that it recorded.
   floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
 - **Stricter antenna deck fails at the top** (`tests/antenna_strict`, run by hand after the run on its GDS, not
   part of `make signoff`; sign-off's own antenna check passes): the frozen top has 68 shapes flagged, 60 over a
-  ratio of 220, the worst 742 just inside the north-west partition's south edge, where partition input nets
-  have their diodes joined above Metal3; the top after the kit ECO has 28 flagged, 20 over 220, the worst 247
-  in the band. The partition passed this deck in the first clean run. Diodes joined low beside the partitions'
+  ratio of 220, the worst 742 just inside the north-west partition's south edge, where the first clean run's
+  markers lay on partition input nets whose diodes join above Metal3 (this run's were not traced); the top after
+  the kit ECO has 28 flagged, 20 over 220, the worst 247 in the band. The partition passed this deck in the first clean run. Diodes joined low beside the partitions'
   inputs are not built.
 
 **RTL freeze** is declared at commit c4438db.
