@@ -108,6 +108,9 @@ signoff-engine: signoff-channel engine-views
 	$(call own_check,ECO timing acq_engine shift fast,bash tests/eco_timing/run.sh acq_engine shift fast_1p32V_m40C)
 	$(call own_check,scan shift acq_engine,bash tests/scan_shift/run.sh acq_engine)
 	$(call own_check,flat timing,bash tests/flat_timing/run.sh)
+	$(call own_check,view agreement,bash tests/view_agreement/run.sh --out build/view_agreement/frozen)
+	$(call own_check,clock structure acq_engine,bash tests/clock_structure/run.sh \
+	  $(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT)/4_cts.odb $(FLOW_RESULTS)/acq_channel/$(FLOW_VARIANT) build/clock_structure)
 	$(call own_check,scaled RC acq_engine,bash tests/scaled_rc/run.sh --levels acq_engine --variant $(FLOW_VARIANT))
 	$(call own_check,reset X-check,bash tests/reset_xcheck/run.sh)
 	$(call own_check,latency,bash tests/latency/run.sh)
@@ -128,6 +131,8 @@ signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 	  --netlist $(FLOW_RESULTS)/acq_engine/eco/6_final.v --partition-netlist $(FLOW_RESULTS)/acq_channel/eco/6_final.v)
 	$(call own_check,flat timing eco,bash tests/flat_timing/run.sh \
 	  --channel build/signoff/acq_channel_eco --engine build/signoff/acq_engine_eco)
+	$(call own_check,view agreement eco,bash tests/view_agreement/run.sh --channel build/signoff/acq_channel_eco \
+	  --engine build/signoff/acq_engine_eco --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/eco)
 	$(call own_check,ECO counts acq_engine,grep -q '^ECO-COUNTS PASS' $(FLOW_RESULTS)/acq_engine/eco/eco_counts.txt)
 
 # The layout checks run as a make of their own, which make -n leaves out

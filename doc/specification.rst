@@ -601,87 +601,76 @@ the first full pass measured 0.07% in the partition and 0.24% at the top, each f
 Clock tree
 ----------
 
-Both levels build their trees with the flow's tree builder, with clusters of at most 8 sinks (the kit's fanout
-limit) and buffers every 100 um on the trunks. The builder keeps its buffers off placed macros and blockages,
-which in this OpenROAD version it does by default. The top's ``CTS_ARGS`` still name ``-obstruction_aware`` and
-``-balance_levels``, which the tool reports as obsolete. After the tree the constraints are read again with
-propagated clocks, so that the port budgets count from the built tree, and then the steps below run before timing
-repair. The top also cuts clock wires at 400 um, because a 1,000 um leaf reached 216 ps of clock slew at the
-typical corner against the 150 ps allowed.
+The partition builds its tree with the flow's tree builder, with clusters of at most 8 sinks (the kit's fanout
+limit) and buffers every 100 um on the trunks. Its SRAM clock pins then move up their own branch to the tree net
+whose arrival lies nearest 0.75 ns before the mean arrival of the registers, so that the read access starts
+early, and buffers left without loads are removed. At the tree its SRAM clock pins came to 1.56 to 1.62 ns
+against a mean of 2.35 ns. After the tree the constraints are read again with propagated clocks, so that the port
+budgets count from the built tree.
 
-SRAM clocks
-~~~~~~~~~~~
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
 
-Each SRAM clock pin moves up its own branch to the tree net whose arrival lies nearest a lead before the mean
-arrival of the registers, and buffers left without loads are removed. The partition uses a lead of 0.75 ns, and
-its SRAM clock pins came to 1.56 to 1.62 ns against a mean of 2.35 ns at the tree. The top uses 1.0 ns (2.73 to
-2.78 ns against 3.75 ns), because at 0.75 ns the routed ring SRAM clock came 0.2 ns later than estimated and the
-SRAM's address hold time of 0.59 ns at the slow corner was missed by 0.13 ns.
+At the top, ``clk_core`` must reach about 2,300 of the top's own registers spread over a 3.1 mm band and a 1 mm
+spine, and the four partition clock pins, and the partitions' registers must land at the same time as the top's.
+The stock tree builder reached the east end of the band through one long leg across the L5 partition's corner and
+spread the top's registers over 2 ns, so the top builds the upper levels itself (``clock_structure.tcl``, before
+the tree builder) and leaves only the local trees to the builder.
 
-Test clock muxes
-~~~~~~~~~~~~~~~~
+.. code-block:: text
 
-``clk_axi`` and ``clk_fe`` reach their registers through test clock mux wrappers (``u_axi_clock_mux``,
-``u_fe_clock_mux``, each an ``sg13g2_mux2``), which select ``clk_core`` when ``test_mode`` is 1. ``clk_axi``
-enters with a short tree of its own, so buffers are added one at a time ahead of the AXI mux's functional input
-until its registers' mean arrival lies within 0.15 ns of that of the core registers. They are ``sg13g2_buf_2``
-and ``sg13g2_buf_4``, not delay cells, because the late kit update bans every delay cell and a replacement inside
-the clock tree would move the AXI domain's insertion delay. The built top has 28, which bring ``clk_axi`` from
-1.18 ns to 3.84 ns against 3.96 ns for ``clk_core`` at the tree (slow corner, placement estimate).
+   clk_core pin (south edge, in the channel)
+     trunk: sg13g2_buf_16 every 330 um up the channel to the band's south strip
+       band root ── band tree, three levels of halving along the south strip
+       │              ── eight column taps at 1/16, 3/16 ... 15/16 of the band
+       │            └─ spine leg up the AXI spine ── spine tap
+       └ partition root ── node midway between the pin pairs
+                             ── equal legs to the west and east pairs
+                             ── a leaf at the band's mid-height between the two pins of a pair
 
-In ``shift`` mode the AXI and sample registers run on ``clk_core`` through the muxes, and their input budgets
-count from the mean arrival of all ``clk_core`` registers. A register that arrives after that mean loses the
-difference from its input hold margin, so each mux's test input takes a tap on the ungated ``clk_core`` tree that
-brings its registers 0.15 ns ahead of the mean (``TEST_CLOCK_LEAD``). The tap is chosen among all tree nets with
-a free load, by the arrival at the tap plus an allowance of 0.35 ns/mm for the wire. The long-wire repair then
-buffers the new wire, and the delay from the tap to the mux is measured again. A second pass corrects the choice,
-and the best pass is kept. A pass that is not kept is not undone: the buffers that its long-wire repair put ahead
-of the tap net's other loads stay in place. In a trial build with seven partition-path clusters they stacked 16
-buffers in series, 1.3 ns, ahead of the report registers; how many the built top carries was not counted. A form that undoes each trial was built and taken back with the partition-path change that it came
-with (run record *Second clean sign-off run*). The earlier form of this step moved the test input up its own branch and ignored the
-repair buffers, and the AXI registers then came out 0.48 ns after the mean at the fast corner once routed, where
-six AXI inputs missed hold by up to 14 ps.
+All nodes stand on the strip between the south partitions and the band SRAMs, which holds no macro. Every
+``clk_core`` sink of the top goes to the tap of its column (the spine tap above the band). Each clock gate and
+test clock mux gets a buffer at its output and a leg to a tap of its own in every column that its registers
+occupy, because one gate's tree across 1.7 mm of the band spread its registers over 0.7 ns. The tree builder then
+runs on the tap nets alone (``-clk_nets``), with clusters of at most 8 and buffers every 100 um.
 
-Port registers
-~~~~~~~~~~~~~~
+After the tree (``clock_structure_balance.tcl``) the branches are matched at the slow corner on the placement
+estimate, and buffers are only added, ahead of a branch, so that no trial leaves anything behind:
 
-The report registers at the east edge are on a branch of their own. Sign-off holds every register on a port path
-within 0.5 ns of its clock's mean arrival, and on the stock tree these registers sat at the ends of the longest
-branches, up to 0.69 ns late once routed. After the tree, every ``clk_core`` register on a report-stream path that
-is not behind a clock gate (82 in the built top) leaves its leaf. Clusters of at most eight registers, taken in
-rows from south to north, each get an ``sg13g2_buf_8`` leaf at their centre, and the leaves hang from two levels of
-``sg13g2_buf_16``. The branch is tapped on the ungated tree as the test inputs are, for an arrival 0.2 ns before
-the mean (``PORT_CLOCK_LEAD``). In the built top the registers moved from a mean of 4.51 ns to 3.78 ns, against
-a ``clk_core`` mean of 3.97 ns (slow corner, placement estimate). The AXI and sample port registers keep the
-trees below their muxes, whose spread is below 0.15 ns.
+#. Each tap is padded to the latest tap of its kind (the ungated taps, or the taps of one gate).
+#. The four partition pins are padded to the latest of them. The partitions' registers take
+   ``PARTITION_CLOCK_LATENCY`` (1.93 ns) behind their pin, so the band root is padded until the ungated taps' mean
+   lies that much after the pins. The figure is the mean latency of the partition's registers timed from a sharp
+   edge at its pin, 1.903 ns on the third clean run's partition (``tests/clock_structure``), with an allowance
+   for the pin's slew. The partition's sign-off figure of 2.15 ns counts the driving cell that its SDC puts on
+   the clock port.
+#. Each gate's input moves to the latest node of the trunk or band tree that is early enough for its registers
+   to reach the taps' mean, by a leg of its own, and is then padded. The test inputs of the AXI and sample clock
+   muxes are treated alike and lead by ``TEST_CLOCK_LEAD`` (0.1 ns), because in ``shift`` mode those registers'
+   input budgets count from the ``clk_core`` mean.
+#. Each SRAM clock pin gets a leg of its own from the node whose arrival lies nearest 1.0 ns
+   (``SRAM_CLOCK_LEAD``) before the mean, so that the read access starts early. A pin behind a clock gate takes
+   the earliest node of that gate's structure where none is early enough. At a lead of 0.75 ns in an earlier
+   build the routed ring SRAM clock came 0.2 ns later than estimated and the SRAM's address hold time of
+   0.59 ns at the slow corner was missed by 0.13 ns. The pins hang on their own legs because an SRAM clock pin
+   loaded straight onto a gate's output net slowed that gate's registers by 0.3 to 0.4 ns.
+#. A second pass pads every group to the latest of all, since each step loads its neighbours' nets.
 
-Partition-path registers
-~~~~~~~~~~~~~~~~~~~~~~~~
+Pad buffers are ``sg13g2_buf_4`` (about 0.12 ns each at the slow corner), and the matching stops within half a
+stage. Delay cells are not used in the clock, because the late kit update bans every delay cell.
 
-The partition's port budgets count from its own mean clock arrival, so the top registers that launch into a
-partition or capture from one must lie near the mean of all registers. The tree builder left the combiner and
-request registers beside the east partitions 0.27 to 0.82 ns after the ``clk_core`` mean at the tree stage, and
-0.5 to 0.76 ns after the flat mean once routed (46 of 987 boundary registers over the 0.5 ns bar of flat timing).
-After the report registers' branch, every top register on a partition's port path that arrives more than
-``BOUNDARY_CLOCK_LATE`` (0.25 ns) after the ``clk_core`` mean leaves its leaf, with synchroniser first stages and
-the report branch left out. The registers are grouped by the tree they come from (``clk_core``, or a clock gate's
-output, whose tree is tapped below the gate) and by place, within 400 um of a group's first register. Each group
-gets leaves and group buffers as the report registers do, and a tap on its own tree for an arrival at the mean.
-In the clean run of commit e81bbcc, 38 of 331 partition-path registers lay over the bar at the tree stage
-(slow corner, placement estimate), in three clusters: 11 below ``clk_core`` (4.40 ns to 3.82 ns), one below the
-Legendre server's gate (4.90 to 3.85 ns) and 26 below the results pipeline gate (4.08 to 3.71 ns), against a
-mean of 3.81 ns. Routed, no partition-path register lies more than 0.5 ns after the flat mean, but the early
-ones lie up to 0.85 ns before it (run record *Clean sign-off run*).
+``clk_axi`` enters at the north edge with a short tree of its own and is timed as synchronous to ``clk_core``, so
+buffers are added ahead of the AXI mux's functional input until its registers' mean lies within half a stage of
+the ``clk_core`` mean. ``clk_fe`` is asynchronous and is left as the tree builder makes it.
 
-Insertion delay
-~~~~~~~~~~~~~~~
+The report registers' own branch, the late partition-path registers' branches and the taps chosen by trial of
+earlier releases are gone: the structure brings those registers to the mean. Clock wires are cut at 400 um,
+because a 1,000 um leaf reached 216 ps of clock slew at the typical corner against the 150 ps allowed.
 
-The partition's clock pin reaches its registers after 2.15 ns at the slow corner, 1.38 ns at the typical and 0.95
-ns at the fast one (mean arrival, partition sign-off). Its timing views give the range, 1.37 to 2.23 ns, 0.90 to
-1.46 ns and 0.64 to 1.03 ns, and the top's tree drives the four partition clock pins from a macro branch of its
-own. At the top the mean arrivals are 3.79, 2.41 and 1.67 ns for ``clk_core``, 3.68, 2.31 and 1.57 ns for
-``clk_axi``, and 0.78, 0.49 and 0.33 ns for ``clk_fe`` (slow, typical and fast; sign-off after the ECO on the
-routed top). The ``clk_core`` and ``clk_axi`` trees thus lie within 0.12 ns of each other at every corner.
+``tests/clock_structure`` reports the result at the tree stage for each corner: the spread of the top's
+registers, the partition pins' arrival, each boundary register's offset from the flat mean (the partitions'
+registers counted at their pin's arrival plus their own latency) and ``clk_axi`` against ``clk_core``. The run
+record of each clean run gives its figures.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``, one gate for each unit
 enable. The Legendre server's clock is gated off while no stream is requested or running, no store read is in

@@ -160,11 +160,12 @@ def sourced(path):
     return names
 
 
-# post_cts.tcl sources these only where a clk_axi port exists, which the partition has not
+# post_cts.tcl sources the structure's scripts only where a clk_axi port exists, which the partition has not,
+# and the SRAM clock script only where it has not
 NOT_SOURCED = {
     "acq_channel": {("flow/scripts/post_cts.tcl", "flow/scripts/clock_balance.tcl"),
-                    ("flow/scripts/post_cts.tcl", "flow/scripts/port_clock.tcl")},
-    "acq_engine": set(),
+                    ("flow/scripts/post_cts.tcl", "flow/scripts/clock_structure_balance.tcl")},
+    "acq_engine": {("flow/scripts/post_cts.tcl", "flow/scripts/sram_clock.tcl")},
 }
 
 

@@ -32,7 +32,7 @@ def folded(block):
     out = []
     tree = []
     for line in lines:
-        if re.search(r"\^ (clkbuf|wire|delaybuf|clock_balance|port_clock|clkload|split)\S*/X \(sg13g2_buf", line) or \
+        if re.search(r"\^ (clkbuf|wire|delaybuf|clock_|clkload|split)\S*/X \(sg13g2_buf", line) or \
                 re.search(r" (u_\S+_clock_mux/\S+)/X \(sg13g2_", line):
             tree.append(line)
             continue

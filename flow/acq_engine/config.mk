@@ -40,7 +40,6 @@ export CAP_MARGIN = 50
 # Repair buffers long nets along their straight line, which can put a buffer over a band SRAM or a
 # partition's halo, farther from a legal site than the legaliser's default reach
 export PRE_DETAIL_PLACE_TCL = $(ACQ_FLOW)/scripts/wide_legalise.tcl
-export PRE_CTS_TCL = $(ACQ_FLOW)/scripts/wide_legalise.tcl
 export SCAN_IN_BUFFERS = 1
 
 # Clock tree
@@ -48,20 +47,17 @@ export CLOCK_MAX_WIRE_LENGTH = 400
 # At a lead of 0.75 ns the routed ring SRAM clock came 0.2 ns later than estimated, level with the L1C writer
 # registers, and the SRAM's address hold time of 0.59 ns at the slow corner was missed by 0.13 ns
 export SRAM_CLOCK_LEAD = 1.0
-# Report registers on a branch of their own, and the test clocks of the AXI and sample registers, ahead of the
-# core registers' mean: routed clock wires came out up to 0.3 ns later than the placement estimate, and
-# registers later than the mean miss hold at their inputs, whose budgets count from it
-export PORT_CLOCK_LEAD = 0.2
-export TEST_CLOCK_LEAD = 0.15
-# Top registers on the partitions' port paths later than the core registers' mean by more than this at the
-# tree stage get branches of their own at the mean: the tree left those beside the east partitions up to
-# 0.8 ns late at the slow corner, and the partitions' port budgets count from the mean
-export BOUNDARY_CLOCK_LATE = 0.25
-# Branch points of the top's tree fall over partitions and band SRAMs. Without obstruction awareness the
-# legaliser moved them up to 800 um, which left 1.5 mm branches and 1.2 ns of skew inside u_results.
-# CTS_ARGS replaces the cluster and distance settings, so they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -obstruction_aware -repair_clock_nets -balance_levels
+# The clk_core structure is built ahead of the tree builder (clock_structure.tcl), which then builds only the
+# local trees below its taps, gates and muxes, and is matched after it (clock_structure_balance.tcl). The
+# partitions' registers take PARTITION_CLOCK_LATENCY behind their clock pin at the slow corner, so their pins
+# lead the top's registers by that much. It is the mean latency of acq_channel's registers timed from a sharp
+# edge at its pin (1.903 ns on the third clean run's partition, tests/clock_structure) with an allowance for
+# the slew that the top gives the pin. Sign-off's 2.15 ns counts the driving cell of the partition's SDC. The
+# muxes' test inputs lead the core registers by TEST_CLOCK_LEAD, since the AXI and sample registers' input
+# budgets count from the core mean in test mode. The tree builder's options are set by the structure script.
+export PRE_CTS_TCL = $(ACQ_FLOW)/scripts/clock_structure.tcl
+export PARTITION_CLOCK_LATENCY = 1.93
+export TEST_CLOCK_LEAD = 0.1
 
 # Repair
 # With both corners loaded the flow's hold repair put fourteen delay cells on one u_peaks path, which then

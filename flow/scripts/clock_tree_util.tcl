@@ -97,3 +97,23 @@ proc remove_unloaded_buffers {} {
   }
   return $removed
 }
+
+# The port or cell pin that a clock net descends from through buffers alone: a port name, or the name of
+# the first gate, mux or register output up the tree
+proc tree_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] && [driver_iterm $net] eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}

@@ -3,18 +3,16 @@ set ::clock_tree_built 1
 read_sdc $::env(ACQ_FLOW_SDC)
 estimate_parasitics -placement
 
-# SRAM clock pins on a shorter branch
-source $::env(ACQ_FLOW)/scripts/sram_clock.tcl
-estimate_parasitics -placement
-
-# Clocks behind the test clock muxes balanced to clk_core, and the report registers brought to the mean, at the
-# top
-if {[[ord::get_db_block] findBTerm clk_axi] ne "NULL"} {
+# The top's clock structure matched, its SRAM clock pins included, and clk_axi to clk_core. The partition's
+# SRAM clock pins move to a shorter branch of its tree.
+set top_level [expr {[[ord::get_db_block] findBTerm clk_axi] ne "NULL"}]
+if {$top_level} {
+  source $::env(ACQ_FLOW)/scripts/clock_structure_balance.tcl
   source $::env(ACQ_FLOW)/scripts/clock_balance.tcl
-  estimate_parasitics -placement
-  source $::env(ACQ_FLOW)/scripts/port_clock.tcl
-  estimate_parasitics -placement
+} else {
+  source $::env(ACQ_FLOW)/scripts/sram_clock.tcl
 }
+estimate_parasitics -placement
 
 # Long clock wires, then setup and hold repair on the propagated clocks. Cells that the repairs place
 # over a partition may need more than the legaliser's default reach to get out.
@@ -34,7 +32,7 @@ if {$::env(CTS_HOLD_REPAIR)} {
 
 # Shift-mode hold at the top: with test mode high, the AXI and sample registers take clk_core through the
 # test clock muxes, which the functional constraints leave untimed
-if {$::env(CTS_HOLD_REPAIR) && [[ord::get_db_block] findBTerm clk_axi] ne "NULL"} {
+if {$::env(CTS_HOLD_REPAIR) && $top_level} {
   set_case_analysis 1 [get_ports test_mode]
   repair_timing_helper -hold
   set_case_analysis 0 [get_ports test_mode]

@@ -1,6 +1,5 @@
 # Hold cells of a routed database sorted by the cause of the hold requirement that they serve
 source $::env(ACQ_ROOT)/flow/scripts/clock_tree_util.tcl
-source $::env(ACQ_ROOT)/flow/scripts/clock_taps.tcl
 foreach lib $::env(HOLD_LIBS) {
   read_liberty $lib
 }

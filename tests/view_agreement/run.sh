@@ -1,0 +1,121 @@
+#!/bin/bash
+# Top on the partition's timing views against flat timing, on the worst paths across the partition boundaries
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/view_agreement
+out=$root/build/view_agreement
+channel_out=$root/build/signoff/acq_channel
+engine_out=$root/build/signoff/acq_engine
+views=$root/build/flow/results/ihp-sg13g2/acq_channel/base
+modes="func shift"
+threads=1
+instances="u_chan_l1c_data u_chan_l1c_pilot u_chan_l5_i u_chan_l5_q"
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --channel) channel_out=$(realpath -m -- "$2"); shift 2 ;;
+    --engine) engine_out=$(realpath -m -- "$2"); shift 2 ;;
+    --views) views=$(realpath -m -- "$2"); shift 2 ;;
+    --modes) modes=$2; shift 2 ;;
+    --out) out=$(realpath -m -- "$2"); shift 2 ;;
+    *) echo "usage: $0 [--channel OUT] [--engine OUT] [--views RESULTS] [--modes 'func shift'] [--out DIR]"; exit 2 ;;
+  esac
+done
+
+fail() {
+  echo "FAIL $1"
+  exit 1
+}
+
+for tool in sta python3 timeout; do
+  command -v $tool > /dev/null || fail "tools: $tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "files: PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "files: FLOW_HOME is not set"
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram_libs=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+srams="RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist"
+corners="slow_1p08V_125C fast_1p32V_m40C"
+
+# Every input before any session starts
+inputs="$channel_out/layout/final.v $engine_out/layout/final.v"
+for corner in $corners; do
+  inputs="$inputs $channel_out/parasitics/$corner.spef $engine_out/parasitics/$corner.spef"
+  inputs="$inputs $platform/lib/sg13g2_stdcell_$corner.lib $views/acq_channel_${corner%%_*}.lib"
+done
+for sram in $srams; do
+  inputs="$inputs $sram_libs/${sram}_slow_1p08V_125C.lib $sram_libs/${sram}_fast_1p32V_m55C.lib"
+done
+for mode in $modes; do
+  inputs="$inputs $root/constraints/acq_engine_$mode.sdc"
+done
+for file in $inputs; do
+  [ -s "$file" ] || fail "files: $file is missing or empty"
+done
+echo "- views: $views"
+echo "- netlists and parasitics: $channel_out, $engine_out"
+
+# Flat layouts' SPEF names keep their slashes and divide by '|', as in tests/flat_timing
+mkdir -p "$out/spef"
+for level in acq_channel acq_engine; do
+  level_out=$channel_out
+  [ $level = acq_engine ] && level_out=$engine_out
+  for corner in $corners; do
+    source=$level_out/parasitics/$corner.spef
+    target=$out/spef/${level}_$corner.spef
+    rm -f "$target"
+    if grep -m1 -q '^\*DIVIDER |' "$source"; then
+      sed -e '1,/^\*DIVIDER/{/^\*DIVIDER/s/|/\//;b}' -e 's#/#\\/#g' "$source" > "$target" || fail "files: cannot copy $source"
+    else
+      ln -s "$source" "$target"
+    fi
+  done
+done
+
+# One session a model, mode and corner; the view and the flat session of one corner side by side
+run_session() {
+  local model=$1 mode=$2 corner=$3 checks=$4
+  local folder=$out/$mode/$corner/$model
+  local sram_corner=slow_1p08V_125C
+  [ $corner = fast_1p32V_m40C ] && sram_corner=fast_1p32V_m55C
+  local libs=$platform/lib/sg13g2_stdcell_$corner.lib
+  for sram in $srams; do
+    libs="$libs $sram_libs/${sram}_$sram_corner.lib"
+  done
+  [ $model = views ] && libs="$libs $views/acq_channel_${corner%%_*}.lib"
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cd "$folder"
+  AGREEMENT_MODEL=$model AGREEMENT_CHECKS=$checks AGREEMENT_INSTANCES=$instances AGREEMENT_REPORT_DIR=$folder \
+    AGREEMENT_LIBS=$libs AGREEMENT_SDC=$root/constraints/acq_engine_$mode.sdc \
+    AGREEMENT_CHANNEL_VERILOG=$channel_out/layout/final.v AGREEMENT_ENGINE_VERILOG=$engine_out/layout/final.v \
+    AGREEMENT_CHANNEL_SPEF=$out/spef/acq_channel_$corner.spef AGREEMENT_ENGINE_SPEF=$out/spef/acq_engine_$corner.spef \
+    timeout 3600 sta -no_init -no_splash -threads $threads -exit "$here/boundary_paths.tcl" > sta.log 2>&1
+  grep -q '^AGREEMENT-DONE' sta.log
+}
+
+sessions=()
+status=0
+for mode in $modes; do
+  for corner in $corners; do
+    checks=hold
+    [ $corner = slow_1p08V_125C ] && checks="setup hold"
+    pids=()
+    for model in views flat; do
+      run_session $model $mode $corner "$checks" &
+      pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+      wait $pid || status=1
+    done
+    for check in $checks; do
+      sessions+=("$mode $corner $check")
+    done
+  done
+done
+
+python3 "$here/compare.py" "$out" "${sessions[@]}"
+compared=$?
+[ $status = 0 ] && [ $compared = 0 ] && exit 0
+exit 1
