@@ -187,8 +187,57 @@ proc match_taps {} {
   }
 }
 
+# Clock buffers over the kit's fanout limit of 8, which the tree builder leaves at some roots, split into
+# copies beside them, each with at most 8 loads taken in order of place
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [load_count $net] <= $limit} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] ok x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      set loads [lsort -integer -index 0 $loads]
+      lassign [$inst getLocation] x y
+      for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
+        set name "[$inst getName]_split_$copies"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block "${name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach load [lrange $loads $first [expr {$first + $limit - 1}]] {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      set found 1
+    }
+  }
+  return $copies
+}
+
 # Long clock wires first, so that the figures below hold the buffers that the repair adds
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
+puts "Clock structure: [split_wide_clock_nets 8] clock buffers copied to keep fanouts within 8"
 report_means "after the tree" [structure_means]
 match_taps
 
