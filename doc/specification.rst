@@ -646,15 +646,19 @@ estimate, and buffers are only added, ahead of a branch, so that no trial leaves
    the clock port.
 #. Each gate's input moves to the latest node of the trunk or band tree that is early enough for its registers
    to reach the taps' mean, by a leg of its own, and is then padded. The test inputs of the AXI and sample clock
-   muxes are treated alike and lead by ``TEST_CLOCK_LEAD`` (0.1 ns), because in ``shift`` mode those registers'
-   input budgets count from the ``clk_core`` mean.
+   muxes hang on legs of their own from the trunk's end, built with the structure, and are padded until their
+   registers, timed with ``test_mode`` at 1, lead the taps' mean by ``TEST_CLOCK_LEAD`` (0.1 ns), because in
+   ``shift`` mode those registers' input budgets count from the ``clk_core`` mean. Legs built after the tree
+   came out slower once placed than they were measured in the same session (0.38 ns on a 1 mm leg to the sample
+   mux in a trial), so the long ones are built before it.
 #. Each SRAM clock pin gets a leg of its own from the node whose arrival lies nearest 1.0 ns
    (``SRAM_CLOCK_LEAD``) before the mean, so that the read access starts early. A pin behind a clock gate takes
    the earliest node of that gate's structure where none is early enough. At a lead of 0.75 ns in an earlier
    build the routed ring SRAM clock came 0.2 ns later than estimated and the SRAM's address hold time of
    0.59 ns at the slow corner was missed by 0.13 ns. The pins hang on their own legs because an SRAM clock pin
    loaded straight onto a gate's output net slowed that gate's registers by 0.3 to 0.4 ns.
-#. A second pass pads every group to the latest of all, since each step loads its neighbours' nets.
+#. A second pass pads every group to the latest of all, since each step loads its neighbours' nets. Buffers
+   that a moved input leaves without loads are removed.
 
 Pad buffers are ``sg13g2_buf_4`` (about 0.12 ns each at the slow corner), and the matching stops within half a
 stage. Delay cells are not used in the clock, because the late kit update bans every delay cell.

@@ -172,10 +172,25 @@ proc column_of {iterm band_top tap_x} {
   return $found_column
 }
 
+# The test inputs of the clock muxes on legs of their own from the trunk's end, along the strip and then up to
+# the mux, which is early enough for their trees: after the tree they are only padded, beside the mux
+set column_sinks {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+    lassign [$inst getLocation] mux_x mux_y
+    set prefix clock_test_[string map {u_ "" / _} [$inst getName]]
+    set corner_net [structure_leg ${prefix}_strip $trunk_net $channel_x $strip_y $mux_x $strip_y $node_cell $max_segment]
+    $iterm connect [structure_leg $prefix $corner_net $mux_x $strip_y $mux_x $mux_y $node_cell $max_segment]
+  } else {
+    lappend column_sinks $iterm
+  }
+}
+
 # Sinks to taps
 set columns [concat $tap_nets [list $spine_net]]
 set tap_loads {}
-foreach iterm $sinks {
+foreach iterm $column_sinks {
   set net [lindex $columns [column_of $iterm $band_top $tap_x]]
   $iterm connect $net
   dict incr tap_loads [$net getName]

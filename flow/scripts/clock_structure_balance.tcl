@@ -283,26 +283,42 @@ if {$core_mean - $partition_latency > $pin_mean} {
 set target [lindex [taps_mean] 0]
 
 # Gates and the muxes' test inputs: a gated tree's own delay is taken as it stands, and its input moves to a
-# node of the trunk or the band tree early enough, then is padded to the taps' mean. The muxes' registers count
-# on their functional clock, and lead the core registers in test mode.
+# node of the trunk or the band tree early enough, then is padded to the taps' mean. The muxes' registers lead
+# the core registers in test mode.
 set gates {}
 foreach name [lsort -unique [dict values $::clock_structure_gated]] {
   set inst [$block findInst $name]
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    dict set gates $name [list [$inst findITerm CLK] [$inst findITerm CLK] 0.0]
+    dict set gates $name [list [$inst findITerm CLK] 0.0]
   } else {
-    dict set gates $name [list [$inst findITerm A1] [$inst findITerm A0] $test_lead]
+    dict set gates $name [list [$inst findITerm A1] $test_lead]
   }
 }
-set nodes {}
-foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk|band|spine|pad_band)_} [$net getName]]} {
-    lappend nodes $net
+# Nodes of the trunk and the band tree, as they stand: a tap left without registers is removed with its tree
+proc structure_nodes {} {
+  set nodes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(trunk|band|spine|pad_band)_} [$net getName]] && [driver_iterm $net] ne ""} {
+      lappend nodes $net
+    }
   }
+  return $nodes
 }
-proc gate_input_wanted {name reference lead target} {
-  lassign [taps_mean $name] mean
-  return [expr {$target - $lead - ($mean - [pin_arrival $reference])}]
+# Mean arrival of a gate's registers on clk_core: a mux's registers are timed in test mode, where they take
+# clk_core through its test input
+proc core_gate_mean {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    return [lindex [taps_mean $name] 0]
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  set mean [lindex [taps_mean $name] 0]
+  set_case_analysis 0 [get_ports test_mode]
+  return $mean
+}
+
+proc gate_input_wanted {name input lead target} {
+  return [expr {$target - $lead - ([core_gate_mean $name] - [pin_arrival $input])}]
 }
 
 # An input to a wanted arrival: moved first, where it is late, to the latest node that is early enough, by a
@@ -314,7 +330,7 @@ proc input_to {input wanted nodes prefix x y {earliest 0}} {
     set first ""
     set first_estimate 1e9
     foreach net $nodes {
-      if {[load_count $net] >= 8} {
+      if {[load_count $net] >= 8 || [driver_iterm $net] eq ""} {
         continue
       }
       set driver [[driver_iterm $net] getInst]
@@ -352,14 +368,14 @@ proc input_to {input wanted nodes prefix x y {earliest 0}} {
   delay_to $input $wanted ${prefix}_pad [list pin_arrival $input]
 }
 
-proc gate_to {name input reference lead target nodes} {
+proc gate_to {name input lead target nodes} {
   set label [string map {/ _} $name]
   lassign [location_um [[ord::get_db_block] findInst $name]] x y
-  input_to $input [gate_input_wanted $name $reference $lead $target] $nodes clock_lead_$label $x $y
+  input_to $input [gate_input_wanted $name $input $lead $target] $nodes clock_lead_$label $x $y
 }
 
 dict for {name pins} $gates {
-  gate_to $name {*}$pins $target $nodes
+  gate_to $name {*}$pins $target [structure_nodes]
 }
 puts "Clock structure: removed [remove_unloaded_buffers] clock buffers left without loads"
 
@@ -378,7 +394,7 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [structure_group $iterm] kind tap
-    set candidates $nodes
+    set candidates [structure_nodes]
     if {$kind eq "tap" && [dict exists $::clock_structure_gated $tap]} {
       set prefix [dict get $::clock_structure_gate_prefix [dict get $::clock_structure_gated $tap]]
       set candidates {}
@@ -401,9 +417,8 @@ puts "Clock structure: removed [remove_unloaded_buffers] clock buffers left with
 match_taps
 set target [lindex [taps_mean] 0]
 dict for {name pins} $gates {
-  lassign $pins input reference lead
-  lassign [taps_mean $name] mean
-  set target [expr {max($target, $mean + $lead)}]
+  lassign $pins input lead
+  set target [expr {max($target, [core_gate_mean $name] + $lead)}]
 }
 set target [expr {max($target, [partition_mean $partition_pins] + $partition_latency)}]
 puts [format "Clock structure: second pass to %.3f ns" $target]
@@ -411,10 +426,11 @@ set band_root [$block findInst clock_band_root]
 delay_to [$band_root findITerm A] $target clock_pad_band core_mean
 set target [core_mean]
 dict for {name pins} $gates {
-  gate_to $name {*}$pins $target $nodes
+  gate_to $name {*}$pins $target [structure_nodes]
 }
 match_partitions $partition_pins [expr {[lindex [taps_mean] 0] - $partition_latency}]
 
+puts "Clock structure: removed [remove_unloaded_buffers] clock buffers left without loads"
 report_means "matched" [structure_means]
 
 foreach iterm $partition_pins {

@@ -118,18 +118,21 @@ placed partition and the synthesised top. `make cases` writes the bench cases ag
 
 `make -k -j3 signoff release FLOW_THREADS=8` builds both levels to GDS from a clean build folder, runs
 `signoff run` on each (on `SIGNOFF_JOBS` cores, 4, with `--record`, so that `runs/signoff.csv` takes the figures)
-and then the own scripts (layout checks, scan shift, flat timing, scaled RC, reset X-check, latency), and prints a
-summary from `build/signoff/summary.log`. It then runs the kit ECO stages (`channel-kit-eco`, `engine-kit-eco`),
-`signoff run` on `signoff/acq_channel_eco.toml` and `signoff/acq_engine_eco.toml`, and the layout checks, scan
-shift, flat timing and ECO counts on the ECO databases. `signoff` fails unless every line passes. `release` runs
-`signoff run --release` on each configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one
-after the other on `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs
-go on when the sign-off summary fails. From a clean checkout the sign-off part took 178 minutes on 15 cores in the
-third clean run,, and the release runs of the tops 48 minutes more (226 minutes in all).
+and then the own scripts (layout checks, scan shift, flat timing, view agreement, the tree-stage clock report,
+scaled RC, reset X-check, latency), and prints a summary from `build/signoff/summary.log`. It then runs the kit ECO
+stages (`channel-kit-eco`, `engine-kit-eco`), `signoff run` on `signoff/acq_channel_eco.toml` and
+`signoff/acq_engine_eco.toml`, and the layout checks, scan shift, flat timing, view agreement and ECO counts on
+the ECO databases. `signoff` fails unless every line passes. `release` runs `signoff run --release` on each
+configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one after the other on
+`RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs go on when the
+sign-off summary fails. The lock is judged only where the checkout has the locked copy of the limits and the
+testbench beside it; elsewhere sign-off reports it as not applicable.
 
-`tests/antenna_strict/run.sh GDS TOPCELL OUT` runs the kit's antenna deck made stricter, in which a diode counts
-only where it joins the gate's net at the metal level judged or below. It takes about 15 minutes on the top and
-is not part of `make signoff`.
+`tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
+corner: the spread of its registers, the partition pins' arrival, each boundary register's offset from the flat
+mean and `clk_axi` against `clk_core`. `tests/view_agreement/run.sh` compares the top's timing on the partition's
+views with flat timing on the worst paths across the partition boundaries, and fails on a difference over 10 ps.
+`tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause.
 
 `make handoff` runs no flow step. It copies the judged views into `build/handoff/frozen/` and
 `build/handoff/eco/`, one folder a level: GDS, LEF, final netlist, Liberty and SPEF by corner (`slow`, `typ`,
