@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was read against the requirements by reviewers who had no part in it, and each fault below came with a
-case that fails. A second reading of the plan added rows 17 to 21, and rows 22 and later were found while the
-specification was written. The plan was fixed as the table says. A test or run named in the last column is one
+case that fails. A second reading of the plan added rows 17 to 21, row 22 was found while the specification was
+written, and row 23 after the first release. The plan was fixed as the table says. A test or run named in the last column is one
 of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorded in
 ``runs/``. Where a row says *open*, the cover is not in place yet and the row is also listed in
 ``signoff/pending``.
@@ -171,3 +171,15 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - Each bus word carries samples *n*, *n* + 1 with *n* + 512 and *n* + 513. The ring reader reads two ring
        words for every two bus words.
      - Every bench case that checks lags against the model.
+   * - 23
+     - The plan leaves the top's clock to the tree builder, with the partitions' insertion delay subtracted at the
+       top. The builder's trunk reached the east of the band through one long leg, so the top's registers spread
+       over 2 ns and 86 of 985 boundary registers lay up to 0.83 ns before the flat mean, past the 0.5 ns that
+       flat timing allows (third clean run).
+     - serious
+     - The top builds its own ``clk_core`` structure before the tree builder: a trunk up the channel, a band tree
+       with eight column taps, a spine tap, column taps for every gated clock and matched branches to the
+       partition pins, all matched after the tree by added buffers (specification, section *Top clock
+       structure*).
+     - ``tests/clock_structure`` at the tree stage and flat timing after routing, in the fourth clean run (run
+       record *Fourth clean sign-off run*).

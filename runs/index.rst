@@ -350,3 +350,47 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 
      - ``third_clean_signoff.rst``
+   * - clock structure trials cs1 to cs7 on the third clean run's placement, tree stage
+     - c869228 to 8857f98
+     - top
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fourth_clean_signoff.rst``
+   * - clock structure trial cs7, routed, sign-off slack, clocks, electrical and power only
+     - 8857f98
+     - top
+     - route
+     - +0.608 ns
+     - 0
+     - +0.083 ns
+     - 0
+     - 
+     - 
+     - ``fourth_clean_signoff.rst``
+   * - fourth clean ``make signoff``, partition (sign-off PASS, release PASS; ECO sign-off PASS, release PASS)
+     - 8857f98
+     - partition
+     - sign-off
+     - +1.098 ns, ECO +1.378 ns
+     - 0
+     - +0.028 ns, ECO +0.043 ns
+     - 0
+     - 0
+     - 386,489 and 388,064
+     - ``fourth_clean_signoff.rst``
+   * - fourth clean ``make signoff``, frozen top (sign-off PASS)
+     - 8857f98
+     - top
+     - sign-off
+     - +0.451 ns
+     - 0
+     - +0.060 ns
+     - 0
+     - 0
+     - 344,966
+     - ``fourth_clean_signoff.rst``
