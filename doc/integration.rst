@@ -6,9 +6,8 @@ placements inside. The chip sees only the top's pins, its supply straps and its 
 the top's Liberty views. The partition's views come along for flat timing, extraction and LVS of the whole block.
 What happens at the ports is in the interface specification, and the floorplan behind them in the specification.
 
-The figures below come from the sign-off runs of the third clean run at commit af0e004 (run record *Third
-clean sign-off run*), whose views ``make handoff`` copied; the partition's view ranges were read from its
-Liberty views, which are those of the earlier clean runs.
+The figures below come from the sign-off runs of the fourth clean run at commit 8857f98 (run record *Fourth
+clean sign-off run*); the partition's view ranges were read from that run's Liberty views.
 
 Views
 -----
@@ -116,9 +115,9 @@ Clocks
      - asynchronous to both, from the RF front end
 
 The block is timed with ``clk_core`` and ``clk_axi`` aligned at their pins, and the means of its two trees lie
-within 0.19 ns of each other at every corner (0.3 ns allowed; 0.18 ns at the slow corner, 0.05 at the typical and
-0.01 at the fast one). Skew between the two pins in the chip adds to every path between the domains. The top's
-smallest hold slack in ``func`` mode is 0.041 ns (fast corner, frozen top) and 0.050 ns after the kit ECO, so that
+within 0.03 ns of each other at every corner (0.3 ns allowed; 0.016 ns at the slow corner, 0.018 at the typical
+and 0.027 at the fast one). Skew between the two pins in the chip adds to every path between the domains. The
+top's smallest hold slack in ``func`` mode is 0.060 ns (fast corner, frozen top) and 0.050 ns after the kit ECO, so that
 is the most the chip's skew between the two pins may take away.
 
 The port budgets of the interface specification count from the mean clock arrival at the block's registers, not
@@ -134,28 +133,28 @@ timing on the views needs nothing more. The table gives the insertion delay for 
      - Typical
      - Fast
    * - ``acq_engine``, ``clk_core``, mean
-     - 3.71
-     - 2.37
-     - 1.64
+     - 4.25
+     - 2.67
+     - 1.82
    * - ``acq_engine``, ``clk_axi``, mean
-     - 3.90
-     - 2.42
-     - 1.63
+     - 4.27
+     - 2.66
+     - 1.79
    * - ``acq_engine``, ``clk_fe``, mean
-     - 0.79
-     - 0.50
-     - 0.33
+     - 0.93
+     - 0.59
+     - 0.40
    * - ``acq_channel``, ``clk_core``, mean
      - 2.15
      - 1.38
      - 0.95
    * - ``acq_channel``, ``clk_core``, shortest and longest in its views
-     - 1.37 to 2.23
-     - 0.90 to 1.46
-     - 0.64 to 1.03
+     - 1.16 to 2.03
+     - 0.77 to 1.33
+     - 0.55 to 0.94
 
 The means are sign-off's (``func`` mode, frozen databases). After the kit ECO the top's ``clk_core`` mean is
-3.80, 2.42 and 1.67 ns and the partition's 2.20, 1.41 and 0.97 ns. The partition's
+4.35, 2.74 and 1.86 ns and the partition's 2.20, 1.41 and 0.97 ns. The partition's
 range is the rise of ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` in its three Liberty
 views. In ``shift`` mode every clock runs at 50 ns, and ``test_mode`` switches the AXI
 and sample domains onto ``clk_core``, so the tester needs only ``clk_core``.
@@ -300,19 +299,19 @@ the ECO views should use extraction with the same scaled rules.
      - ``acq_engine``
    * - banned instances in the frozen database
      - 4,098
-     - 4,523
+     - 3,808
    * - banned instances left after the ECO
      - 0
      - 0
    * - other instances changed, share of placed instances
-     - 876, 3.45% (875 of them moved by one legalisation of the whole partition)
-     - 306, 1.51%
+     - 2, 0.01%
+     - 18, 0.09%
    * - setup and hold slack, worst corner
-     - +1.290 ns, +0.050 ns
-     - +1.201 ns, +0.040 ns
+     - +1.378 ns, +0.043 ns
+     - +1.352 ns, +0.041 ns
    * - clock insertion delay of ``clk_core``, slow corner (mean)
      - 2.20 ns
-     - 3.80 ns
+     - 4.35 ns
 
-The figures are from the sign-off runs of the ECO databases and from the ECO's counts in the third clean run
-(run record *Third clean sign-off run*).
+The figures are from the sign-off runs of the ECO databases and from the ECO's counts in the fourth clean run
+(run record *Fourth clean sign-off run*).

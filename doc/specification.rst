@@ -577,6 +577,14 @@ alternate Metal2 and Metal4 tracks every 0.48 um, and fills 54 um of the spine's
 44 pins (``clk_core``, ``rst_core_n``, test and scan) the same way and fills 21 um of the channel's 39.84 um. The
 pins' positions are given in the integration notes.
 
+The partition's abstract carries no antenna areas, so before global routing the top puts an ``sg13g2_antennanp``
+diode beside every partition input and beside every top gate that a partition output drives. Sign-off's antenna
+check passes with them. It is a known weakness that the router joins such a diode to its net on whatever layer it
+routes the net, often above Metal3. The kit's antenna deck made stricter, so that a diode counts only where it
+joins the gate's net at the metal level judged or below, was run by hand on the third clean run's top and flagged
+60 shapes over a ratio of 220, the worst 742, on partition input nets. No setting of the router makes the diode
+join low, so they are left as they are.
+
 Power grid
 ----------
 

@@ -299,3 +299,51 @@ View agreement on the frozen databases of this run, whose partition views have t
 
 It fails, as on the third clean run's databases. At the fast corner the views are now pessimistic by up to 23 ps
 against flat timing, where they were 72 ps optimistic; the slow corner's causes are above.
+
+After the kit ECO
+~~~~~~~~~~~~~~~~~
+
+The kit ECO ran on the new frozen databases with the buffers at macro pins placed outside the macro's edge
+(commit 60debe5), which no clean run had covered before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_channel``
+     - ``acq_engine``
+   * - banned instances, frozen and left
+     - 4,098 and 0
+     - 3,808 and 0
+   * - other changes (at most 5%)
+     - 2, 0.01% (876, 3.45% in the third clean run)
+     - 18, 0.09% (306, 1.51%)
+   * - hold cells, share of cell area
+     - 0.39%
+     - 0.59%
+   * - sign-off
+     - ``SIGNOFF PASS acq_channel_eco: 30 passed``
+     - ``SIGNOFF PASS acq_engine_eco: 31 passed``
+   * - setup and hold slack
+     - +1.378 ns, +0.043 ns
+     - +1.352 ns, +0.041 ns
+   * - clock skew, port skew
+     - 0.31 ns, 0.19 ns
+     - 0.524 ns, 0.30 ns
+   * - power on the workload, clock part
+     - 18.1 mW, 6.9 mW
+     - 91.9 mW, 12.3 mW
+   * - IR drop
+     - 0.07%
+     - 0.20%
+
+Every other limit of the specification that sign-off judges passes on both levels, before and after the ECO.
+The top's clock skew figure is 0.524 ns after the ECO against 0.492 ns before it, since the ECO's scaled wire
+capacitance reaches the structure's long legs and its local trees unevenly. The 0.5 ns target applies to the
+frozen top and is met there.
+
+Flat timing on the ECO databases passes: setup +1.368 ns, hold +0.045 ns in ``func`` and +0.040 ns in ``shift``,
+and every boundary register within 0.30 ns of the flat mean at the slow corner. The paths from
+``u_command_decoder/cfg_data`` into ``u_chan_l1c_data`` that missed hold by 0.018 ns in the third clean run
+pass. View agreement on the ECO databases fails as on the frozen ones (fast-corner hold up to 27.3 ps in
+``func`` and 69.6 ps in ``shift``, slow-corner hold 61.9 ps, setup up to 1.91 ns).
