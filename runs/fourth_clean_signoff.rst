@@ -347,3 +347,22 @@ and every boundary register within 0.30 ns of the flat mean at the slow corner. 
 ``u_command_decoder/cfg_data`` into ``u_chan_l1c_data`` that missed hold by 0.018 ns in the third clean run
 pass. View agreement on the ECO databases fails as on the frozen ones (fast-corner hold up to 27.3 ps in
 ``func`` and 69.6 ps in ``shift``, slow-corner hold 61.9 ps, setup up to 1.91 ns).
+
+Release runs and outcome
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` passed on every configuration: ``SIGNOFF PASS acq_channel: 30 passed``,
+``SIGNOFF PASS acq_channel_eco: 31 passed``, ``SIGNOFF PASS acq_engine: 31 passed`` and ``SIGNOFF PASS
+acq_engine_eco: 32 passed``. The run took 215 minutes, about 166 of them for the sign-off part. make exited with
+status 2, on the two view-agreement lines alone, so release 1.1 is not named. ``make handoff`` was not run in
+this checkout.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- View agreement within 10 ps: open, for the causes above (``signoff/pending``).
+- The tree builder's level imbalance inside a dense column tap (0.54 ns at the tree in this run) is not
+  corrected; the sixteen-tap trial did not help.
+- The stricter antenna deck was not run on this run's GDS; its finding stands as a known weakness in the
+  specification.
+- The partition's boundary diodes still join their nets where the router chooses.

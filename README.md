@@ -9,51 +9,55 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the third clean run (commit af0e004): four `acq_channel` placements, the top's band
+The routed frozen top of the fourth clean run (commit 8857f98): four `acq_channel` placements, the top's band
 between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
-north partitions and the plain channel between the south ones. The picture is the flow's final report image.
+north partitions and the plain channel between the south ones. The picture is the flow's final report image, and
+`runs/acq_engine_clock_structure.png` shows the top's clock from the same run.
 
 ## Status
 
-Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit af0e004 with an
-empty build folder (run record *Third clean sign-off run*, `runs/third_clean_signoff.rst`); `runs/signoff.csv`
-holds the sign-off figures that it recorded.
+Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit 8857f98 with an
+empty build folder and the locked limits beside it (run record *Fourth clean sign-off run*,
+`runs/fourth_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded. Every sign-off
+run judged the lock and passed it.
 
-- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 28 passed`, and `signoff run --release` gave
-  `SIGNOFF PASS acq_channel: 29 passed`. Its layout check, scan shift and scaled-RC check pass.
-- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 29 passed`: setup +0.283 ns at the slow corner, hold
-  +0.039 ns (fast corner, `shift` mode), port skew 0.35 ns, IR drop 0.29%, DRC and LVS clean. Its layout check,
-  floorplan-time global route, ECO timing against sign-off, scan shift, scaled RC (+0.029 ns with Metal2 to Metal5
-  capacitance +12%), reset X-check and latency pass.
-- **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 29 passed` and
-  `SIGNOFF PASS acq_engine_eco: 30 passed`: the top's setup +1.201 ns and hold +0.040 ns.
-  No banned cell is left at either level. Beyond the replacements, 3.45% of the partition's instances and 1.51%
-  of the top's changed, against 5%. Of the partition's 876 changes, 875 are cells moved when the ECO's first
-  hold buffer at an SRAM pin, placed at the SRAM's origin, made the buffer insertion legalise the whole
-  partition. Commit 60debe5, after this run, places those buffers outside the macro's edge; a trial of it on the
-  second clean run's partition changed 2 instances (0.01%) and passed `slack`, `clocks`, `electrical`,
-  `routing`, `antenna` and `drc`. It is not part of this run.
-- **Release 1.0 is commit af0e004** (tag `release-1.0`). In the same run, `signoff run --release` passed on all
-  four configurations: `SIGNOFF PASS acq_channel: 29 passed`, `SIGNOFF PASS acq_channel_eco: 30 passed`,
-  `SIGNOFF PASS acq_engine: 30 passed` and `SIGNOFF PASS acq_engine_eco: 31 passed`. Its views are those that
-  `make handoff` writes from that run. Later commits change the kit ECO's buffer placement (above) and the
-  records; they have not been through a clean run.
-- **Flat timing fails** (an own check) on both sets of databases: 86 of 985 boundary registers lie more than
-  0.5 ns before the flat mean at the slow corner (the command decoder's `cfg_data`, up to 0.83 ns), and the
-  output port `axi_rvalid` misses shift-mode hold by 0.004 ns, since its budget counts from the mean of all
-  registers, the partitions' included. On the ECO databases six paths from `cfg_data` into `u_chan_l1c_data`
-  miss hold by up to 0.018 ns at the fast corner, where the top's sign-off on the partition's views passes. Four
-  attempts at the spread are recorded; its cause is the top's trunk (run records *Clean sign-off run* and
-  *Second clean sign-off run*). It stands in `signoff/pending`, and it alone makes `make signoff` end with a
-  failure (make's exit status 2 in that run).
-- **Own checks that pass:** layout checks, scan shift, scaled RC, reset X-check, latency, the top's
-  floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
-- **Stricter antenna deck fails at the top** (`tests/antenna_strict`, run by hand after the run on its GDS, not
-  part of `make signoff`; sign-off's own antenna check passes): the frozen top has 68 shapes flagged, 60 over a
-  ratio of 220, the worst 742 just inside the north-west partition's south edge, where the first clean run's
-  markers lay on partition input nets whose diodes join above Metal3 (this run's were not traced); the top after
-  the kit ECO has 28 flagged, 20 over 220, the worst 247 in the band. The partition passed this deck in the first clean run. Diodes joined low beside the partitions'
-  inputs are not built.
+- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, and `signoff run --release` gave
+  `SIGNOFF PASS acq_channel: 30 passed`. Its layout check, scan shift and scaled-RC check pass.
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.451 ns at the slow corner, hold
+  +0.060 ns at the fast corner, clock skew 0.492 ns, port skew 0.26 ns, IR drop 0.20%, DRC and LVS clean. The top's
+  `clk_core` is a designed structure (specification, section *Top clock structure*).
+- **Flat timing passes** on the frozen databases: every boundary register lies within 0.31 ns of the flat mean at
+  the slow corner, and setup (+0.544 ns) and hold (+0.060 ns) pass in both modes.
+- **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 30 passed` and
+  `SIGNOFF PASS acq_engine_eco: 31 passed`: the top's setup +1.352 ns and hold +0.041 ns. No banned cell is left at
+  either level. Beyond the replacements, 2 of the partition's instances (0.01%) and 18 of the top's (0.09%)
+  changed, against 5%. Flat timing passes on the ECO databases too (every boundary register within 0.30 ns of the
+  flat mean, hold +0.040 ns). After the ECO the top's clock skew figure is 0.524 ns.
+- **Own checks that pass:** layout checks, scan shift, flat timing, the tree-stage clock report, scaled RC, reset
+  X-check, latency, the top's floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
+- **View agreement fails** (an own check, `tests/view_agreement`). At the fast corner the top's timing on the
+  partition's views and flat timing now differ by at most 22.8 ps on the worst boundary hold paths (72 ps before
+  the views' input checks were timed again), still over the 10 ps bar. At the slow corner hold differs by up to
+  51 ps, where the views' clock-to-output arcs are one table for early and late, and setup from the top's scan and
+  reset ports by up to 1.85 ns. It stands in `signoff/pending`, and it makes `make signoff` end with a failure.
+- **Known weakness, antennas:** the kit's antenna deck made stricter (a diode counts only where it joins the gate's
+  net at the metal level judged or below), run by hand on the third clean run's top, flagged 60 shapes over a
+  ratio of 220, the worst 742, on partition input nets whose boundary diodes join above Metal3. Sign-off's own
+  antenna check passes. The router chooses the layer on which a diode joins its net, and no rebuild here makes it
+  join low.
+
+## Releases
+
+| Release | Commit | What changed | Clean run |
+|---|---|---|---|
+| 1.0 | af0e004 | All four configurations signed off, the top's clock from the stock tree builder with local branches | *Third clean sign-off run* (`runs/third_clean_signoff.rst`) |
+
+Release 1.1 is not named. The fourth clean run (commit 8857f98, run record *Fourth clean sign-off run*) signs off
+all four configurations with the lock judged, and `signoff run --release` passed on each: `SIGNOFF PASS
+acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco: 31 passed`, `SIGNOFF PASS acq_engine: 31 passed` and
+`SIGNOFF PASS acq_engine_eco: 32 passed`. But `make signoff` ends with a failure on the own view-agreement
+check on both sets of databases, and `signoff/pending` lists it, so the run does not meet the release's own bar.
+Release 1.0 stays buildable at commit af0e004.
 
 **RTL freeze** is declared at commit c4438db.
 
@@ -64,20 +68,22 @@ holds the sign-off figures that it recorded.
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
 | Top cells of its own, synthesis | 14,000 estimate | 13,253 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top +0.283 ns (0.067 ns short of the 0.35 ns kept; +0.029 ns with the scaled capacitance) | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.028 ns, top +0.039 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.18 ns, top 0.35 ns | sign-off |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top +0.451 ns | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.028 ns, top +0.060 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.26 ns | sign-off |
+| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.492 ns (2.05 ns at release 1.0) | sign-off's clock skew figure |
+| Boundary registers from the flat mean | within 0.5 ns | at most 0.31 ns (0.83 ns at release 1.0) | `tests/flat_timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at both levels | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.29% | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.20% | sign-off |
 | DRC, LVS, router violations | none | none at both levels | sign-off |
-| Power on the workload | | partition 17.8 mW, top 92.5 mW in all | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top +0.029 ns | `tests/scaled_rc` |
+| Power on the workload | | partition 17.8 mW, top 90.2 mW in all, 12.0 mW of it clock (92.5 and 14.2 mW at release 1.0) | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top +0.358 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 3.45% (875 of 876 are moved cells, see above), top 1.51% | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.290 ns and +0.050 ns, top +1.201 ns and +0.040 ns | sign-off of the ECO |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.01%, top 0.09% | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.378 ns and +0.043 ns, top +1.352 ns and +0.041 ns | sign-off of the ECO |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 51.9%, 45.4% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level | frozen 1.83% and 6.09%, ECO 0.36% and 4.04% | layout check, counts |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.83% and 2.60% (6.09% at release 1.0), ECO 0.39% and 0.59% | layout check, counts |
 | Scan chains, balance | 4 a level, within 10% | 4 x 630 a partition, 677 to 678 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 28 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | sign-off |
@@ -125,7 +131,8 @@ stages (`channel-kit-eco`, `engine-kit-eco`), `signoff run` on `signoff/acq_chan
 the ECO databases. `signoff` fails unless every line passes. `release` runs `signoff run --release` on each
 configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one after the other on
 `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs go on when the
-sign-off summary fails. The lock is judged only where the checkout has the locked copy of the limits and the
+sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
+clean run, and the release runs of the tops 49 minutes more (215 minutes in all). The lock is judged only where the checkout has the locked copy of the limits and the
 testbench beside it; elsewhere sign-off reports it as not applicable.
 
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
