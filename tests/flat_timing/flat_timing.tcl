@@ -37,15 +37,9 @@ foreach instance $instances {
   }
 }
 
-# Parasitics, the partition's once for each placement
-proc read_parasitics {spef args} {
-  if {[catch {read_spef {*}$args $spef} message]} {
-    fail "parasitics: $spef $args: $message"
-  }
-}
-read_parasitics $::env(FLAT_ENGINE_SPEF)
-foreach instance $instances {
-  read_parasitics $::env(FLAT_CHANNEL_SPEF) -path $instance
+# Parasitics: one SPEF, the partition's under each placement and joined to the top's nets at its pins
+if {[catch {read_spef $::env(FLAT_SPEF)} message]} {
+  fail "parasitics: $::env(FLAT_SPEF): $message"
 }
 
 # Constraints of the top, as sign-off reads them after the tree
@@ -56,14 +50,9 @@ if {[catch {source $::env(FLAT_SDC)} message]} {
 
 # Annotation
 source [file join [file dirname [info script]] .. scaled_rc annotation.tcl]
-set counts [annotation_counts $report_dir/annotation.rpt]
-if {$counts eq ""} {
-  fail "parasitics: no driver counts in $report_dir/annotation.rpt"
-}
-lassign $counts unannotated partial unloaded
-puts "FLAT-ANNOTATION $unannotated $partial $unloaded $max_unannotated"
-if {$unannotated + $partial > $max_unannotated} {
-  fail "parasitics: $unannotated unannotated and $partial partially annotated drivers with loads, more than $max_unannotated (see $report_dir/annotation.rpt)"
+set problem [annotation_verdict $report_dir/annotation.rpt $max_unannotated FLAT-ANNOTATION]
+if {$problem ne ""} {
+  fail "parasitics: $problem"
 }
 
 # Slack over the whole hierarchy

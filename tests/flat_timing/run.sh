@@ -103,21 +103,17 @@ for level in acq_channel acq_engine; do
 done
 
 # The sign-off SPEF of a flat layout keeps the slashes in names and divides by '|'. The timer reads a
-# flat netlist's slashes as escaped ones, so each SPEF gets a copy in that form.
+# flat netlist's slashes as escaped ones, and a net that crosses a partition pin as one net, so the two
+# levels' SPEFs become one in that form, each such net joined across the pin (stitch_spef.py).
 mkdir -p "$out/spef"
-for level in acq_channel acq_engine; do
-  level_out=$channel_out
-  [ $level = acq_engine ] && level_out=$engine_out
-  for corner in slow_1p08V_125C fast_1p32V_m40C; do
-    source=$level_out/parasitics/$corner.spef
-    target=$out/spef/${level}_$corner.spef
-    rm -f "$target"
-    if grep -m1 -q '^\*DIVIDER |' "$source"; then
-      sed -e '1,/^\*DIVIDER/{/^\*DIVIDER/s/|/\//;b}' -e 's#/#\\/#g' "$source" > "$target" || fail "files: cannot copy $source"
-    else
-      ln -s "$source" "$target"
-    fi
+for corner in slow_1p08V_125C fast_1p32V_m40C; do
+  for level_out in "$channel_out" "$engine_out"; do
+    grep -m1 -q '^\*DIVIDER |' "$level_out/parasitics/$corner.spef" || fail "files: $level_out/parasitics/$corner.spef does not divide names by '|'"
   done
+  python3 "$here/stitch_spef.py" "$engine_out/parasitics/$corner.spef" "$channel_out/parasitics/$corner.spef" \
+    "$out/spef/flat_$corner.spef" $instances > "$out/spef/flat_$corner.log" 2>&1
+  grep -q '^STITCH-DONE' "$out/spef/flat_$corner.log" || fail "parasitics: $(tail -1 "$out/spef/flat_$corner.log")"
+  sed -n 's/^STITCH-DONE/- flat parasitics at '"$corner"':/p' "$out/spef/flat_$corner.log"
 done
 
 # One session a mode and corner, two at a time, one core each
@@ -136,7 +132,7 @@ run_session() {
   FLAT_REPORT_DIR=$folder FLAT_CHECK=$check FLAT_INSTANCES=$instances FLAT_MAX_UNANNOTATED=$max_unannotated \
     FLAT_LIBS=$libs FLAT_SDC=$root/constraints/acq_engine_$mode.sdc \
     FLAT_CHANNEL_VERILOG=$channel_out/layout/final.v FLAT_ENGINE_VERILOG=$engine_out/layout/final.v \
-    FLAT_CHANNEL_SPEF=$out/spef/acq_channel_$corner.spef FLAT_ENGINE_SPEF=$out/spef/acq_engine_$corner.spef \
+    FLAT_SPEF=$out/spef/flat_$corner.spef \
     timeout 3600 taskset -c $cpu sta -no_init -no_splash -threads 1 -exit "$here/flat_timing.tcl" > sta.log 2>&1
   grep -q '^FLAT-DONE' sta.log
 }

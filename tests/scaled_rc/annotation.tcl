@@ -43,3 +43,18 @@ proc annotation_counts {report_file} {
   }
   return [concat $counts $unloaded]
 }
+
+# Prints 'TAG unannotated partial unloaded max' and returns what is wrong with the annotation, or "" when at most
+# max drivers with loads are left unannotated
+proc annotation_verdict {report_file max tag} {
+  set counts [annotation_counts $report_file]
+  if {$counts eq ""} {
+    return "no driver counts in $report_file"
+  }
+  lassign $counts unannotated partial unloaded
+  puts "$tag $unannotated $partial $unloaded $max"
+  if {$unannotated + $partial > $max} {
+    return "$unannotated unannotated and $partial partially annotated drivers with loads, more than $max (see $report_file)"
+  }
+  return ""
+}

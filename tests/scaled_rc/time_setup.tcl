@@ -17,15 +17,9 @@ source $::env(TIME_SDC)
 
 # Annotation
 source [file join [file dirname [info script]] annotation.tcl]
-set counts [annotation_counts $report_dir/annotation.rpt]
-if {$counts eq ""} {
-  puts "TIME-FAIL annotation: no driver counts in $report_dir/annotation.rpt"
-  exit 1
-}
-lassign $counts unannotated partial unloaded
-puts "TIME-ANNOTATION $unannotated $partial $unloaded"
-if {$unannotated + $partial > $max_unannotated} {
-  puts "TIME-FAIL annotation: $unannotated unannotated and $partial partially annotated drivers with loads, more than $max_unannotated"
+set problem [annotation_verdict $report_dir/annotation.rpt $max_unannotated TIME-ANNOTATION]
+if {$problem ne ""} {
+  puts "TIME-FAIL annotation: $problem"
   exit 1
 }
 

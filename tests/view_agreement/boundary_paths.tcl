@@ -37,20 +37,65 @@ foreach instance $instances {
   }
 }
 
-if {[catch {read_spef $::env(AGREEMENT_ENGINE_SPEF)} message]} {
-  fail "parasitics: $message"
-}
-if {$model eq "flat"} {
-  foreach instance $instances {
-    if {[catch {read_spef -path $instance $::env(AGREEMENT_CHANNEL_SPEF)} message]} {
-      fail "parasitics: $instance: $message"
-    }
-  }
+# The flat layout's parasitics come as one SPEF whose nets run across the partition pins
+set spef [expr {$model eq "flat" ? $::env(AGREEMENT_FLAT_SPEF) : $::env(AGREEMENT_ENGINE_SPEF)}]
+if {[catch {read_spef $spef} message]} {
+  fail "parasitics: $spef: $message"
 }
 
+# Port delays count from the register nearest the clock's mean arrival. On the views that mean is the top's
+# own registers', as at the top's sign-off, and in the netlist it takes in the partitions' registers too, so
+# the two sessions picked registers up to 90 ps apart. The flat session takes the views session's register,
+# which is the same clock pin in both layouts, by an at_mean_arrival of its own read after the kit's.
 set ::clock_tree_built 1
-if {[catch {source $::env(AGREEMENT_SDC)} message]} {
-  fail "constraints: $::env(AGREEMENT_SDC): $message"
+set sdc_file $::env(AGREEMENT_SDC)
+if {$model eq "flat"} {
+  if {[catch {open $::env(AGREEMENT_REFERENCES)} stream]} {
+    fail "reference: no reference registers from the views session: $stream"
+  }
+  set ::agreement_references {}
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2} {
+      fail "reference: cannot read '$line' in $::env(AGREEMENT_REFERENCES)"
+    }
+    dict set ::agreement_references {*}$line
+  }
+  close $stream
+  set stream [open $sdc_file]
+  set text [read $stream]
+  close $stream
+  set kit_source "source /opt/signoff/sdc.tcl"
+  if {[string first $kit_source\n $text] < 0} {
+    fail "reference: $sdc_file does not source the kit's at_mean_arrival as '$kit_source'"
+  }
+  set sdc_file $report_dir/constraints.sdc
+  set stream [open $sdc_file w]
+  puts -nonewline $stream [string map [list $kit_source\n "$kit_source\nsource $::env(AGREEMENT_HERE)/reference.tcl\n"] $text]
+  close $stream
+}
+if {[catch {source $sdc_file} message]} {
+  fail "constraints: $sdc_file: $message"
+}
+# Annotation, as in tests/flat_timing: a driver whose wire the SPEF leaves out is timed with no wire at all
+source [file join [file dirname [info script]] .. scaled_rc annotation.tcl]
+set problem [annotation_verdict $report_dir/annotation.rpt $::env(AGREEMENT_MAX_UNANNOTATED) AGREEMENT-ANNOTATION]
+if {$problem ne ""} {
+  fail "parasitics: $problem"
+}
+
+if {$model eq "views"} {
+  set stream [open $report_dir/references.txt w]
+  set written {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    if {$clock in $written} {
+      fail "reference: at_mean_arrival chose two registers for $clock"
+    }
+    lappend written $clock
+    puts $stream [list $clock $label]
+  }
+  close $stream
 }
 
 # Boundary pins by direction, the clock apart

@@ -9,6 +9,8 @@ engine_out=$root/build/signoff/acq_engine
 views=$root/build/flow/results/ihp-sg13g2/acq_channel/base
 modes="func shift"
 threads=1
+# Drivers with a load that the SPEF may leave unannotated, as in tests/flat_timing
+max_unannotated=20
 instances="u_chan_l1c_data u_chan_l1c_pilot u_chan_l5_i u_chan_l5_q"
 
 while [ $# -gt 0 ]; do
@@ -56,24 +58,24 @@ done
 echo "- views: $views"
 echo "- netlists and parasitics: $channel_out, $engine_out"
 
-# Flat layouts' SPEF names keep their slashes and divide by '|', as in tests/flat_timing
+# Flat layouts' SPEF names keep their slashes and divide by '|', as in tests/flat_timing. The views session
+# reads the top's SPEF in the timer's form, and the flat session one SPEF in which each net that crosses a
+# partition pin is joined across it (tests/flat_timing/stitch_spef.py).
 mkdir -p "$out/spef"
-for level in acq_channel acq_engine; do
-  level_out=$channel_out
-  [ $level = acq_engine ] && level_out=$engine_out
-  for corner in $corners; do
-    source=$level_out/parasitics/$corner.spef
-    target=$out/spef/${level}_$corner.spef
-    rm -f "$target"
-    if grep -m1 -q '^\*DIVIDER |' "$source"; then
-      sed -e '1,/^\*DIVIDER/{/^\*DIVIDER/s/|/\//;b}' -e 's#/#\\/#g' "$source" > "$target" || fail "files: cannot copy $source"
-    else
-      ln -s "$source" "$target"
-    fi
-  done
+for corner in $corners; do
+  source=$engine_out/parasitics/$corner.spef
+  target=$out/spef/acq_engine_$corner.spef
+  rm -f "$target"
+  grep -m1 -q '^\*DIVIDER |' "$source" || fail "files: $source does not divide names by '|'"
+  sed -e '1,/^\*DIVIDER/{/^\*DIVIDER/s/|/\//;b}' -e 's#/#\\/#g' "$source" > "$target" || fail "files: cannot copy $source"
+  python3 "$root/tests/flat_timing/stitch_spef.py" "$source" "$channel_out/parasitics/$corner.spef" \
+    "$out/spef/flat_$corner.spef" $instances > "$out/spef/flat_$corner.log" 2>&1
+  grep -q '^STITCH-DONE' "$out/spef/flat_$corner.log" || fail "parasitics: $(tail -1 "$out/spef/flat_$corner.log")"
+  sed -n 's/^STITCH-DONE/- flat parasitics at '"$corner"':/p' "$out/spef/flat_$corner.log"
 done
 
-# One session a model, mode and corner; the view and the flat session of one corner side by side
+# One session a model, mode and corner. The flat session takes its reference registers from the views
+# session, so the views sessions of every mode and corner run first, side by side, and then the flat ones.
 run_session() {
   local model=$1 mode=$2 corner=$3 checks=$4
   local folder=$out/$mode/$corner/$model
@@ -90,28 +92,32 @@ run_session() {
   AGREEMENT_MODEL=$model AGREEMENT_CHECKS=$checks AGREEMENT_INSTANCES=$instances AGREEMENT_REPORT_DIR=$folder \
     AGREEMENT_LIBS=$libs AGREEMENT_SDC=$root/constraints/acq_engine_$mode.sdc \
     AGREEMENT_CHANNEL_VERILOG=$channel_out/layout/final.v AGREEMENT_ENGINE_VERILOG=$engine_out/layout/final.v \
-    AGREEMENT_CHANNEL_SPEF=$out/spef/acq_channel_$corner.spef AGREEMENT_ENGINE_SPEF=$out/spef/acq_engine_$corner.spef \
+    AGREEMENT_FLAT_SPEF=$out/spef/flat_$corner.spef AGREEMENT_ENGINE_SPEF=$out/spef/acq_engine_$corner.spef \
+    AGREEMENT_REFERENCES=$out/$mode/$corner/views/references.txt AGREEMENT_HERE=$here \
+    AGREEMENT_MAX_UNANNOTATED=$max_unannotated \
     timeout 3600 sta -no_init -no_splash -threads $threads -exit "$here/boundary_paths.tcl" > sta.log 2>&1
   grep -q '^AGREEMENT-DONE' sta.log
 }
 
 sessions=()
 status=0
-for mode in $modes; do
-  for corner in $corners; do
-    checks=hold
-    [ $corner = slow_1p08V_125C ] && checks="setup hold"
-    pids=()
-    for model in views flat; do
+for model in views flat; do
+  pids=()
+  for mode in $modes; do
+    for corner in $corners; do
+      checks=hold
+      [ $corner = slow_1p08V_125C ] && checks="setup hold"
       run_session $model $mode $corner "$checks" &
       pids+=($!)
+      if [ $model = flat ]; then
+        for check in $checks; do
+          sessions+=("$mode $corner $check")
+        done
+      fi
     done
-    for pid in "${pids[@]}"; do
-      wait $pid || status=1
-    done
-    for check in $checks; do
-      sessions+=("$mode $corner $check")
-    done
+  done
+  for pid in "${pids[@]}"; do
+    wait $pid || status=1
   done
 done
 
