@@ -49,8 +49,9 @@ INPUTS = {
     "cts": ["constraints/{level}_flow.sdc"],
     "grt-repair": ["flow/scripts/grt_repair.tcl", "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
     "eco": ["flow/scripts/eco_repair.tcl", "tests/scaled_rc/extract.tcl", "constraints/{level}_shift.sdc"],
-    "views": ["flow/views.mk", "tests/scaled_rc/extract.tcl"],
-    "kit-eco": ["flow/eco.mk", "flow/views.mk", "flow/scripts/kit_eco.tcl", "eco/**", "tests/scaled_rc/*.tcl",
+    "views": ["flow/views.mk", "flow/scripts/view_checks.tcl", "tests/scaled_rc/extract.tcl"],
+    "kit-eco": ["flow/eco.mk", "flow/views.mk", "flow/scripts/view_checks.tcl", "flow/scripts/kit_eco.tcl", "eco/**",
+                "tests/scaled_rc/*.tcl",
                 "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
 }
 
@@ -161,11 +162,12 @@ def sourced(path):
 
 
 # post_cts.tcl sources the structure's scripts only where a clk_axi port exists, which the partition has not,
-# and the SRAM clock script only where it has not
+# and the SRAM clock and clock input buffer scripts only where it has not
 NOT_SOURCED = {
     "acq_channel": {("flow/scripts/post_cts.tcl", "flow/scripts/clock_balance.tcl"),
                     ("flow/scripts/post_cts.tcl", "flow/scripts/clock_structure_balance.tcl")},
-    "acq_engine": {("flow/scripts/post_cts.tcl", "flow/scripts/sram_clock.tcl")},
+    "acq_engine": {("flow/scripts/post_cts.tcl", "flow/scripts/sram_clock.tcl"),
+                   ("flow/scripts/post_cts.tcl", "flow/scripts/clock_input_buffer.tcl")},
 }
 
 

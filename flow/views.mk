@@ -5,8 +5,10 @@
 # The views are written from the final SDC without its driving cells: write_timing_model counts a driving
 # cell on the clock port into every arc, so that the top read hold from the partition better than flat
 # timing did. The SDC, database and SPEF go to the view writer under the stem 6_view (ABSTRACT_SOURCE).
-# The writer times the block without the SDC's derates and from ideal edges at the pins, so the partition's
-# input checks are timed again with both and written back as slew tables (flow/scripts/view_checks.tcl).
+# The writer times the block without the SDC's derates and from ideal edges at the pins, and takes each check's
+# worst over both values of test_mode, so the partition's input checks are timed again with derates, as slew
+# tables and under test_mode where the two modes differ, and its clock-to-output arcs get the clock pin's slew
+# (flow/scripts/view_checks.tcl).
 # The top's own views, for chip integration, are left as written: that session has not been run on the top.
 # $(call write_views,FLOW,RESULTS,RULES,LOGS)
 define write_views
@@ -28,10 +30,10 @@ define write_views
 	    { echo "views: the $$corner view was not timed on its extraction, see $(4)/generate_abstract.log"; exit 1; }; \
 	  cp $(4)/generate_abstract.log $(4)/generate_abstract_$$corner.log; \
 	  case $(2) in */acq_channel/*) \
-	    VIEW_LOG=$(4)/generate_abstract_$$corner.log openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	    VIEW_LOG=$(4)/generate_abstract_$$corner.log VIEW_CONDITION=test_mode openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	      -exit $(ACQ_FLOW_DIR)/scripts/view_checks.tcl > $(4)/view_checks_$$corner.log 2>&1 || true; \
 	    grep -q '^VIEW-CHECKS-DONE' $(4)/view_checks_$$corner.log || \
-	      { echo "views: the $$corner view's input checks were not written again, see $(4)/view_checks_$$corner.log"; exit 1; } ;; \
+	      { echo "views: the $$corner view's input checks and output arcs were not written again, see $(4)/view_checks_$$corner.log"; exit 1; } ;; \
 	  esac; \
 	done
 endef
