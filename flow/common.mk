@@ -49,7 +49,6 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(ACQ_FLOW)/scripts/scan_stitch.tcl
-export SCAN_IN_BUFFERS ?= 0
 export POST_RESIZE_TCL = $(ACQ_FLOW)/scripts/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
 # Repair leaves a fifth of each slew and load limit spare: routed wires added up to 0.09 ns to SRAM

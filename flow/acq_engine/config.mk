@@ -40,7 +40,6 @@ export CAP_MARGIN = 50
 # Repair buffers long nets along their straight line, which can put a buffer over a band SRAM or a
 # partition's halo, farther from a legal site than the legaliser's default reach
 export PRE_DETAIL_PLACE_TCL = $(ACQ_FLOW)/scripts/wide_legalise.tcl
-export SCAN_IN_BUFFERS = 1
 
 # Clock tree
 export CLOCK_MAX_WIRE_LENGTH = 400
@@ -51,12 +50,13 @@ export SRAM_CLOCK_LEAD = 1.0
 # local trees below its taps, gates and muxes, and is matched after it (clock_structure_balance.tcl). The
 # partitions' registers take PARTITION_CLOCK_LATENCY behind their clock pin at the slow corner, so their pins
 # lead the top's registers by that much. It is the mean latency of acq_channel's registers timed from a sharp
-# edge at its pin (1.903 ns on the third clean run's partition, tests/clock_structure) with an allowance for
-# the slew that the top gives the pin. Sign-off's 2.15 ns counts the driving cell of the partition's SDC. The
-# muxes' test inputs lead the core registers by TEST_CLOCK_LEAD, since the AXI and sample registers' input
-# budgets count from the core mean in test mode. The tree builder's options are set by the structure script.
+# edge at its pin, with 0.027 ns for the slew that the top gives the pin: 2.026 ns since the partition's clock
+# enters through a buffer at its pin (tests/clock_structure on a partition built with it, from the fourth clean
+# run's placement), 1.903 ns before. The muxes' test inputs lead the core registers by TEST_CLOCK_LEAD, since
+# the AXI and sample registers' input budgets count from the core mean in test mode. The tree builder's options
+# are set by the structure script.
 export PRE_CTS_TCL = $(ACQ_FLOW)/scripts/clock_structure.tcl
-export PARTITION_CLOCK_LATENCY = 1.93
+export PARTITION_CLOCK_LATENCY = 2.05
 export TEST_CLOCK_LEAD = 0.1
 
 # Repair

@@ -6,6 +6,9 @@ estimate_parasitics -placement
 # The top's clock structure matched, its SRAM clock pins included, and clk_axi to clk_core. The partition's
 # SRAM clock pins move to a shorter branch of its tree.
 set top_level [expr {[[ord::get_db_block] findBTerm clk_axi] ne "NULL"}]
+if {!$top_level} {
+  source $::env(ACQ_FLOW)/scripts/clock_input_buffer.tcl
+}
 if {$top_level} {
   source $::env(ACQ_FLOW)/scripts/clock_structure_balance.tcl
   source $::env(ACQ_FLOW)/scripts/clock_balance.tcl

@@ -115,18 +115,19 @@ for {set part 0} {$part < $chain_count} {incr part} {
     set members [lreplace $members $last $last $moved]
   }
 
-  # At the top each scan_in enters through a buffer at its pin, since two of its chains begin on a flop that
-  # hold repair leaves without a delay cell. In the partition every chain's input gets one from hold repair.
+  # Each scan_in enters through a buffer at its pin, and each scan_out leaves through one. At the top two of
+  # its chains began on a flop that hold repair left without a delay cell. In the partition a chain's ends lie
+  # up to 1,500 um from its pins, and without the buffers that wire lay inside the partition's pin: its
+  # timing view held it as a lumped pin load, and the top timed those ports up to 100 ps apart from flat
+  # timing.
   set previous [port_net "scan_in\[$chain\]"]
-  if {$::env(SCAN_IN_BUFFERS)} {
-    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    [$buffer findITerm X] connect $previous
-  }
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
   foreach flop $members {
     [$flop findITerm SCD] connect $previous
     set previous [[$flop findITerm Q] getNet]
@@ -145,7 +146,8 @@ for {set part 0} {$part < $chain_count} {incr part} {
   }
   set last_flop [lindex $members end]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[$last_flop getLocation]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
