@@ -199,6 +199,80 @@ dict for {name count} $tap_loads {
   puts "Clock structure: $name takes $count sinks"
 }
 
+# A column whose sinks lie both in the strip and beside a band SRAM is split there, with a leg from its node
+# to the middle of each part, where each part has at least a buffer's fanout of sinks; the gated columns below
+# likewise. The builder's tree spans its sinks' box, and with one part under the SRAM and the other beside
+# it, that box took in the SRAM: the east column's branch buffers went to the SRAM's edge, 400 um from their
+# registers, and long-wire repair put two more buffers into that branch, which spread the column's 516
+# registers over 0.54 ns at the tree stage.
+proc sram_parts {members srams} {
+  set box {}
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    set box [expr {$box eq {} ? [list $x $y $x $y] :
+      [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+  }
+  lassign $box x0 y0 x1 y1
+  set floor ""
+  foreach sram $srams {
+    set other [$sram getBBox]
+    if {$x0 < [$other xMax] && $x1 > [$other xMin] && $y0 < [$other yMax] && $y1 > [$other yMin]} {
+      set floor [expr {$floor eq "" ? [$other yMin] : min($floor, [$other yMin])}]
+    }
+  }
+  if {$floor eq ""} {
+    return [dict create all $members]
+  }
+  set parts [dict create strip {} band {}]
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend parts [expr {$y < $floor ? "strip" : "band"}] $iterm
+  }
+  if {min([llength [dict get $parts strip]], [llength [dict get $parts band]]) < 8} {
+    return [dict create all $members]
+  }
+  return $parts
+}
+proc centre_of {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+set split_taps {}
+foreach net $columns {
+  if {$net eq ""} continue
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend members $iterm
+    }
+  }
+  set parts [sram_parts $members $band_srams]
+  if {[dict exists $parts all]} continue
+  set driver [[driver_iterm $net] getInst]
+  lassign [$driver getLocation] node_x node_y
+  set node_x [expr {$node_x + [[$driver getMaster] getWidth] / 2}]
+  set prefix [string range [$net getName] 0 end-4]
+  foreach part {strip band} {
+    set members [dict get $parts $part]
+    foreach iterm $members {
+      $iterm disconnect
+    }
+    lassign [centre_of $members] centre_x centre_y
+    set part_net [structure_leg ${prefix}_$part $net $node_x $node_y $centre_x $centre_y $node_cell $max_segment]
+    foreach iterm $members {
+      $iterm connect $part_net
+    }
+    dict lappend split_taps [$net getName] $part_net
+    puts "Clock structure: [$part_net getName] takes [llength $members] sinks of [$net getName], in the $part"
+  }
+}
+
 # Gated clocks by column as well: a buffer at each gate and mux output, and a leg from it to a tap at the middle
 # of each column's sinks. Without this, one gate's tree reached across 1.7 mm of the band and spread its
 # registers over 0.7 ns.
@@ -233,23 +307,18 @@ foreach inst [$block getInsts] {
   set prefix clock_[string map {u_ ""} [join [lrange [split [$inst getName] /] 0 end-1] _]]
   set gate_root [structure_buffer ${prefix}_root $node_cell $gate_x $gate_y $gated_net]
   dict set ::clock_structure_gate_prefix [$inst getName] $prefix
-  dict for {column members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
+  dict for {column column_members} $groups {
+    dict for {part members} [sram_parts $column_members $band_srams] {
+      lassign [centre_of $members] centre_x centre_y
+      set name ${prefix}_column_$column[expr {$part eq "all" ? "" : "_$part"}]
+      set tap [structure_leg $name $gate_root $gate_x $gate_y $centre_x $centre_y $node_cell $max_segment]
+      foreach iterm $members {
+        $iterm connect $tap
+      }
+      lappend gated_taps [$tap getName]
+      dict set ::clock_structure_gated [$tap getName] [$inst getName]
+      puts "Clock structure: [$tap getName] takes [llength $members] sinks of [$inst getName][expr {$part eq "all" ? "" : ", in the $part"}]"
     }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
-    set tap [structure_leg ${prefix}_column_$column $gate_root $gate_x $gate_y $centre_x $centre_y $node_cell $max_segment]
-    foreach iterm $members {
-      $iterm connect $tap
-    }
-    lappend gated_taps [$tap getName]
-    dict set ::clock_structure_gated [$tap getName] [$inst getName]
-    puts "Clock structure: [$tap getName] takes [llength $members] sinks of [$inst getName]"
   }
 }
 
@@ -288,7 +357,13 @@ foreach pair $pairs x $pair_x side {west east} {
 detailed_placement
 set local_nets {}
 foreach net [concat $tap_nets [expr {$spine_net eq "" ? {} : [list $spine_net]}]] {
-  lappend local_nets [$net getName]
+  if {[dict exists $split_taps [$net getName]]} {
+    foreach part_net [dict get $split_taps [$net getName]] {
+      lappend local_nets [$part_net getName]
+    }
+  } else {
+    lappend local_nets [$net getName]
+  }
 }
 set local_nets [concat $local_nets $gated_taps]
 set ::clock_structure_taps $local_nets
