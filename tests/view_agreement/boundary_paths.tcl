@@ -182,6 +182,28 @@ proc write_paths {file ends} {
   return $count
 }
 
+# Traced paths, each as one row of the comparison ('direction pin outside'), written in full for terms.py
+if {[info exists ::env(AGREEMENT_TRACE)] && $::env(AGREEMENT_TRACE) ne ""} {
+  foreach row [split $::env(AGREEMENT_TRACE) \n] {
+    if {[string trim $row] eq ""} continue
+    lassign $row check direction pin outside
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    if {![dict exists $::direction_of $pin] || [dict get $::direction_of $pin] ne $direction} {
+      fail "trace: $pin is not a partition $direction pin"
+    }
+    set far [expr {[llength [get_ports -quiet $outside]] ? [list [expr {$direction eq "in" ? "-from" : "-to"}] [get_ports $outside]] :
+      [list [expr {$direction eq "in" ? "-through" : "-to"}] [get_pins $outside]]}]
+    set near [list [expr {$direction eq "in" && $model eq "views" ? "-to" : "-through"}] [get_pins $pin]]
+    set file $report_dir/trace_${check}_[string map {/ _ \[ _ \] _} $pin]_[string map {/ _ \[ _ \] _ $ _} $outside].json
+    sta::redirect_file_begin $file
+    report_checks -path_delay $side {*}$far {*}$near -format json -digits 6
+    sta::redirect_file_end
+    puts "AGREEMENT-TRACE $check $direction $pin $outside $file"
+  }
+  puts "AGREEMENT-DONE"
+  exit 0
+}
+
 foreach check $checks {
   set side [expr {$check eq "setup" ? "max" : "min"}]
   set file [open $report_dir/paths_$check.txt w]

@@ -8,6 +8,9 @@ channel_out=$root/build/signoff/acq_channel
 engine_out=$root/build/signoff/acq_engine
 views=$root/build/flow/results/ihp-sg13g2/acq_channel/base
 modes="func shift"
+# With --trace, a file of rows 'mode corner check direction pin outside' (the comparison's own rows): those
+# paths are written in full by both models and split into their terms (terms.py), and nothing is compared
+trace=""
 threads=1
 # Drivers with a load that the SPEF may leave unannotated, as in tests/flat_timing
 max_unannotated=20
@@ -20,7 +23,8 @@ while [ $# -gt 0 ]; do
     --views) views=$(realpath -m -- "$2"); shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --out) out=$(realpath -m -- "$2"); shift 2 ;;
-    *) echo "usage: $0 [--channel OUT] [--engine OUT] [--views RESULTS] [--modes 'func shift'] [--out DIR]"; exit 2 ;;
+    --trace) trace=$(realpath -m -- "$2"); shift 2 ;;
+    *) echo "usage: $0 [--channel OUT] [--engine OUT] [--views RESULTS] [--modes 'func shift'] [--out DIR] [--trace ROWS]"; exit 2 ;;
   esac
 done
 
@@ -94,10 +98,21 @@ run_session() {
     AGREEMENT_CHANNEL_VERILOG=$channel_out/layout/final.v AGREEMENT_ENGINE_VERILOG=$engine_out/layout/final.v \
     AGREEMENT_FLAT_SPEF=$out/spef/flat_$corner.spef AGREEMENT_ENGINE_SPEF=$out/spef/acq_engine_$corner.spef \
     AGREEMENT_REFERENCES=$out/$mode/$corner/views/references.txt AGREEMENT_HERE=$here \
-    AGREEMENT_MAX_UNANNOTATED=$max_unannotated \
+    AGREEMENT_MAX_UNANNOTATED=$max_unannotated AGREEMENT_TRACE="$(trace_rows $mode $corner)" \
     timeout 3600 sta -no_init -no_splash -threads $threads -exit "$here/boundary_paths.tcl" > sta.log 2>&1
   grep -q '^AGREEMENT-DONE' sta.log
 }
+
+trace_rows() {
+  [ -n "$trace" ] && awk -v mode=$1 -v corner=$2 '$1 == mode && $2 == corner {print $3, $4, $5, $6}' "$trace"
+}
+if [ -n "$trace" ]; then
+  [ -s "$trace" ] || fail "files: $trace is missing or empty"
+  awk 'NF && $1 !~ /^#/ && (NF != 6 || ($3 != "setup" && $3 != "hold") || ($4 != "in" && $4 != "out")) {exit 1}' "$trace" || \
+    fail "trace: $trace has a row that is not 'mode corner setup|hold in|out pin outside'"
+  modes=$(awk 'NF && $1 !~ /^#/ {print $1}' "$trace" | sort -u | tr '\n' ' ')
+  corners=$(awk 'NF && $1 !~ /^#/ {print $2}' "$trace" | sort -u | tr '\n' ' ')
+fi
 
 sessions=()
 status=0
@@ -107,6 +122,7 @@ for model in views flat; do
     for corner in $corners; do
       checks=hold
       [ $corner = slow_1p08V_125C ] && checks="setup hold"
+      [ -n "$trace" ] && [ -z "$(trace_rows $mode $corner)" ] && continue
       run_session $model $mode $corner "$checks" &
       pids+=($!)
       if [ $model = flat ]; then
@@ -121,6 +137,11 @@ for model in views flat; do
   done
 done
 
+if [ -n "$trace" ]; then
+  [ $status = 0 ] || fail "sessions: a trace session did not finish, see $out/*/*/*/sta.log"
+  python3 "$here/terms.py" "$out" "$trace" $instances
+  exit $?
+fi
 python3 "$here/compare.py" "$out" "${sessions[@]}"
 compared=$?
 [ $status = 0 ] && [ $compared = 0 ] && exit 0
