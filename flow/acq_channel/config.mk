@@ -21,6 +21,11 @@ export PDN_TCL = $(ACQ_FLOW)/scripts/channel_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Repair leaves a third of each slew limit spare, where the shared setting leaves a fifth. Routed wires to the
+# work banks' input pins add up to 0.14 ns over the repair's estimate: at a fifth, the fourth clean run's worst
+# SRAM input came to 0.5927 ns against the macros' 0.5952 ns at the slow corner, and a rebuild with the boundary
+# buffers to 0.614 ns (u_fft/u_bank1/u_macro/B_DIN[6], from an sg13g2_buf_1 100 um away).
+export SLEW_MARGIN = 35
 
 # Routing: signals on Metal1 to Metal5, supply straps on Metal5 and TopMetal1
 export MAX_ROUTING_LAYER = Metal5
