@@ -32,7 +32,11 @@ when a file is missing or the GDS is not the one that the level's sign-off run j
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - written from the final database, one corner a session, each on that corner's own extraction (capacitance
        scaled by 1.12 at slow and 0.88 at fast, as sign-off extracts) and from the final SDC without its driving
-       cells, so that no arc counts a driver on the clock port
+       cells, so that no arc counts a driver on the clock port. In the partition's views every input check is a
+       table of clock and data pin slew (0 to 1.6 ns), timed with the SDC's derates; a check that differs between
+       ``test_mode`` at 0 and at 1 is written twice under ``when`` conditions, which case analysis on the pin
+       selects; the raw reset's check is written without the clock latency, as its bound counts it; and each
+       clock-to-output arc is a table of clock pin slew and load
    * - netlist
      - ``LEVEL.v``
      - the final netlist, without fill and other cells that have no signal pin

@@ -610,11 +610,15 @@ Clock tree
 ----------
 
 The partition builds its tree with the flow's tree builder, with clusters of at most 8 sinks (the kit's fanout
-limit) and buffers every 100 um on the trunks. Its SRAM clock pins then move up their own branch to the tree net
-whose arrival lies nearest 0.75 ns before the mean arrival of the registers, so that the read access starts
-early, and buffers left without loads are removed. At the tree its SRAM clock pins came to 1.56 to 1.62 ns
-against a mean of 2.35 ns. After the tree the constraints are read again with propagated clocks, so that the port
-budgets count from the built tree.
+limit) and buffers every 100 um on the trunks. The clock then enters through one ``sg13g2_buf_16`` at the
+``clk_core`` pin (``clock_input_buffer.tcl``), ahead of the tree's roots: the builder puts its root at the middle
+of the registers, 1,000 um from the pin, and that wire, 0.34 pF, would otherwise lie inside the partition's pin,
+where its timing view holds it as a lumped pin load timed from a sharp edge while the top's leaf drives it in
+the chip. The buffer adds 0.12 ns to the registers' latency. Its SRAM clock pins then move up their own branch to
+the tree net whose arrival lies nearest 0.75 ns before the mean arrival of the registers, so that the read access
+starts early, and buffers left without loads are removed. At the tree its SRAM clock pins came to 1.56 to
+1.62 ns against a mean of 2.35 ns (before the clock input buffer). After the tree the constraints are read again
+with propagated clocks, so that the port budgets count from the built tree.
 
 Top clock structure
 ~~~~~~~~~~~~~~~~~~~
@@ -639,19 +643,24 @@ the tree builder) and leaves only the local trees to the builder.
 All nodes stand on the strip between the south partitions and the band SRAMs, which holds no macro. Every
 ``clk_core`` sink of the top goes to the tap of its column (the spine tap above the band). Each clock gate and
 test clock mux gets a buffer at its output and a leg to a tap of its own in every column that its registers
-occupy, because one gate's tree across 1.7 mm of the band spread its registers over 0.7 ns. The tree builder then
-runs on the tap nets alone (``-clk_nets``), with clusters of at most 8 and buffers every 100 um.
+occupy, because one gate's tree across 1.7 mm of the band spread its registers over 0.7 ns. A column whose sinks
+lie both in the strip and beside a band SRAM, with at least eight in each part, gets a leg to the middle of each
+part instead of one tap: the builder's tree spans its sinks' box, and in the fourth clean run the east column's
+box took in the surface SRAM, its branch buffers went to the SRAM's edge 400 um from their registers, and
+long-wire repair put two more buffers into that branch, which spread its 516 registers over 0.54 ns at the tree
+stage. The tree builder then runs on the tap nets alone (``-clk_nets``), with clusters of at most 8 and buffers
+every 100 um.
 
 After the tree (``clock_structure_balance.tcl``) the branches are matched at the slow corner on the placement
 estimate, and buffers are only added, ahead of a branch, so that no trial leaves anything behind:
 
 #. Each tap is padded to the latest tap of its kind (the ungated taps, or the taps of one gate).
 #. The four partition pins are padded to the latest of them. The partitions' registers take
-   ``PARTITION_CLOCK_LATENCY`` (1.93 ns) behind their pin, so the band root is padded until the ungated taps' mean
+   ``PARTITION_CLOCK_LATENCY`` (2.05 ns) behind their pin, so the band root is padded until the ungated taps' mean
    lies that much after the pins. The figure is the mean latency of the partition's registers timed from a sharp
-   edge at its pin, 1.903 ns on the third clean run's partition (``tests/clock_structure``), with an allowance
-   for the pin's slew. The partition's sign-off figure of 2.15 ns counts the driving cell that its SDC puts on
-   the clock port.
+   edge at its pin, 2.026 ns on a partition built with the clock input buffer from the fourth clean run's
+   placement (``tests/clock_structure``), with 0.027 ns for the pin's slew. The partition's sign-off figure
+   counts the driving cell that its SDC puts on the clock port.
 #. Each gate's input moves to the latest node of the trunk or band tree that is early enough for its registers
    to reach the taps' mean, by a leg of its own, and is then padded. The test inputs of the AXI and sample clock
    muxes hang on legs of their own from the trunk's end, built with the structure, and are padded until their
@@ -694,7 +703,10 @@ Scan
 
 Flops are replaced by scan flops before the power grid is built and stitched by location after global
 placement, four chains in each partition and four at the top, with lengths within 10%. No chain ends on a
-synchroniser's first stage. The top's ``scan_in[3:0]`` and ``scan_out[3:0]`` are its own chains, and
+synchroniser's first stage. Each chain enters through an ``sg13g2_buf_2`` at its ``scan_in`` pin and leaves
+through one at its ``scan_out`` pin, at both levels: a partition's chain ends lie up to 1,500 um from its pins,
+and that wire would otherwise lie inside the partition's pins, where the timing view lumps it. The top's
+``scan_in[3:0]`` and ``scan_out[3:0]`` are its own chains, and
 ``scan_in[4i+7:4i+4]`` and ``scan_out[4i+7:4i+4]`` are partition *i*'s.
 
 Kit update by ECO

@@ -138,7 +138,11 @@ testbench beside it; elsewhere sign-off reports it as not applicable.
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
 corner: the spread of its registers, the partition pins' arrival, each boundary register's offset from the flat
 mean and `clk_axi` against `clk_core`. `tests/view_agreement/run.sh` compares the top's timing on the partition's
-views with flat timing on the worst paths across the partition boundaries, and fails on a difference over 10 ps.
+views with flat timing on the worst paths across the partition boundaries, and fails on a difference over 10 ps;
+with `--trace ROWS` it writes chosen paths from both models and splits them into their terms
+(`tests/view_agreement/terms.py`). Flat timing, here and in `tests/flat_timing`, reads one SPEF in which each net
+that crosses a partition pin is joined across it (`tests/flat_timing/stitch_spef.py`), and takes the port
+budgets' reference registers from the views session.
 `tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause.
 
 `make handoff` runs no flow step. It copies the judged views into `build/handoff/frozen/` and
