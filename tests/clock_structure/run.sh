@@ -29,7 +29,7 @@ flow_libs() {
 }
 
 # Every input before any session starts
-inputs="$odb $partition/6_final.v $rc $root/constraints/acq_engine_func.sdc $root/constraints/acq_channel_func.sdc"
+inputs="$odb $partition/6_final.odb $rc $root/constraints/acq_engine_func.sdc $root/constraints/acq_channel_func.sdc"
 for corner in $corners; do
   inputs="$inputs $partition/6_view_$corner.spef"
   for level in acq_engine acq_channel; do
@@ -46,6 +46,15 @@ done
 # the timer reads the flat netlist's slashes as escaped ones, so it gets a copy in that form.
 mkdir -p "$out"
 rm -f "$out/report.txt"
+
+# The partition's netlist with every instance of its final database: the flow's 6_final.v leaves out the
+# antenna diodes, and a clock net with a diode on it was then left without parasitics
+netlist=$out/acq_channel.v
+echo "read_db $partition/6_final.odb
+write_verilog $netlist" > "$out/netlist.tcl"
+rm -f "$netlist"
+timeout 600 openroad -no_init -no_splash -exit "$out/netlist.tcl" > "$out/netlist.log" 2>&1
+[ -s "$netlist" ] || fail "netlist: no netlist written from $partition/6_final.odb, see $out/netlist.log"
 for corner in $corners; do
   folder=$out/$corner
   rm -rf "$folder"
@@ -64,15 +73,15 @@ for corner in $corners; do
   else
     ln -s "$source" "$spef"
   fi
-  CLOCK_RECORDS=$folder/partition.txt CLOCK_LIBS=$(flow_libs acq_channel ${corner^^}) CLOCK_NETLIST=$partition/6_final.v \
+  CLOCK_RECORDS=$folder/partition.txt CLOCK_LIBS=$(flow_libs acq_channel ${corner^^}) CLOCK_NETLIST=$netlist \
     CLOCK_SPEF=$spef CLOCK_SDC=$root/constraints/acq_channel_func.sdc \
     timeout 1800 sta -no_init -no_splash -threads 4 -exit "$here/partition.tcl" > "$folder/partition.log" 2>&1
   rm -f "$spef"
   grep -q '^CLOCK-DONE' "$folder/partition.log" || \
     fail "partition at $corner: $(grep -m1 '^CLOCK-FAIL' "$folder/partition.log"), see $folder/partition.log"
-  # The netlist leaves out the antenna diodes, so their SPEF lines are unread; any other is a fault
-  unread=$(grep -E '^(Warning|Error)' "$folder/partition.log" | grep -cvE "spef line [0-9]+, (net|instance) ANTENNA_[0-9]+(:A)? not found")
-  [ "$unread" = 0 ] || fail "partition at $corner: $unread warnings beyond the antenna diodes, see $folder/partition.log"
+  # Every SPEF line is read; any warning is a fault
+  unread=$(grep -cE '^(Warning|Error)' "$folder/partition.log")
+  [ "$unread" = 0 ] || fail "partition at $corner: $unread warnings, see $folder/partition.log"
 done
 
 title="Clock arrivals of $odb at the tree stage on placement estimates, with the partition's own latencies from
