@@ -28,8 +28,10 @@ proc fail {message} {
 
 set log_file $::env(VIEW_LOG)
 # Pin slews of the tables (ns). The top drove some partition inputs with up to 0.96 ns of slew, and a table
-# that ended at 0.4 ns, extrapolated that far, read a delay cell's setup 67 ps long.
-set slews {0.0 0.05 0.1 0.2 0.4 0.8 1.6}
+# that ended at 0.4 ns, extrapolated that far, read a delay cell's setup 67 ps long. In the fifth clean run's ECO
+# databases a scan input came with 1.25 ns, and the straight line from 0.8 to 1.6 ns read its buffer's check
+# 10.7 ps short; with a point at 1.2 ns it agrees within 7.5 ps.
+set slews {0.0 0.05 0.1 0.2 0.4 0.8 1.2 1.6}
 
 # Inputs of the view session, replayed from its log
 if {[catch {open $log_file} stream]} {
