@@ -183,3 +183,17 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
        structure*).
      - ``tests/clock_structure`` at the tree stage and flat timing after routing, in the fourth clean run (run
        record *Fourth clean sign-off run*).
+   * - 24
+     - The plan hardens the partition and times the top on its timing views, but leaves its boundary nets to the
+       flow: the partition's clock root stood 1,000 um inside its clock pin and its scan chains' ends up to
+       1,500 um inside their pins, where a view holds the wire as a lumped pin load timed from a sharp edge. In
+       the fourth clean run the top on the views and flat timing differed by up to 51 ps on hold and 197 ps on
+       setup at the boundary, against 10 ps.
+     - serious
+     - The partition's clock enters through a buffer at its pin and each scan chain through buffers at its
+       ``scan_in`` and ``scan_out`` pins; the views carry clock pin slew, ``test_mode`` conditions and the reset
+       bound as it is counted (specification, sections *Clock tree* and *Scan*; integration notes, section
+       *Views*).
+     - ``tests/view_agreement`` on both database sets of the fifth clean run (run record *Fifth clean sign-off
+       run*).
+

@@ -6,7 +6,7 @@ placements inside. The chip sees only the top's pins, its supply straps and its 
 the top's Liberty views. The partition's views come along for flat timing, extraction and LVS of the whole block.
 What happens at the ports is in the interface specification, and the floorplan behind them in the specification.
 
-The figures below come from the sign-off runs of the fourth clean run at commit 8857f98 (run record *Fourth
+The figures below come from the sign-off runs of the fifth clean run at commit 1fdc323 (run record *Fifth
 clean sign-off run*); the partition's view ranges were read from that run's Liberty views.
 
 Views
@@ -119,9 +119,9 @@ Clocks
      - asynchronous to both, from the RF front end
 
 The block is timed with ``clk_core`` and ``clk_axi`` aligned at their pins, and the means of its two trees lie
-within 0.03 ns of each other at every corner (0.3 ns allowed; 0.016 ns at the slow corner, 0.018 at the typical
-and 0.027 at the fast one). Skew between the two pins in the chip adds to every path between the domains. The
-top's smallest hold slack in ``func`` mode is 0.060 ns (fast corner, frozen top) and 0.050 ns after the kit ECO, so that
+within 0.04 ns of each other at every corner (0.3 ns allowed; 0.035 ns at the slow corner, 0.002 at the typical
+and 0.014 at the fast one). Skew between the two pins in the chip adds to every path between the domains. The
+top's smallest hold slack in ``func`` mode is 0.060 ns (slow corner, frozen top) and 0.051 ns after the kit ECO, so that
 is the most the chip's skew between the two pins may take away.
 
 The port budgets of the interface specification count from the mean clock arrival at the block's registers, not
@@ -137,28 +137,28 @@ timing on the views needs nothing more. The table gives the insertion delay for 
      - Typical
      - Fast
    * - ``acq_engine``, ``clk_core``, mean
-     - 4.25
-     - 2.67
-     - 1.82
+     - 4.01
+     - 2.52
+     - 1.71
    * - ``acq_engine``, ``clk_axi``, mean
-     - 4.27
-     - 2.66
-     - 1.79
+     - 4.04
+     - 2.51
+     - 1.70
    * - ``acq_engine``, ``clk_fe``, mean
-     - 0.93
+     - 0.92
      - 0.59
-     - 0.40
+     - 0.39
    * - ``acq_channel``, ``clk_core``, mean
-     - 2.15
-     - 1.38
-     - 0.95
+     - 2.06
+     - 1.34
+     - 0.94
    * - ``acq_channel``, ``clk_core``, shortest and longest in its views
-     - 1.16 to 2.03
-     - 0.77 to 1.33
-     - 0.55 to 0.94
+     - 1.29 to 2.13
+     - 0.84 to 1.38
+     - 0.60 to 0.97
 
 The means are sign-off's (``func`` mode, frozen databases). After the kit ECO the top's ``clk_core`` mean is
-4.35, 2.74 and 1.86 ns and the partition's 2.20, 1.41 and 0.97 ns. The partition's
+4.06, 2.55 and 1.73 ns and the partition's 2.08, 1.35 and 0.94 ns. The partition's
 range is the rise of ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` in its three Liberty
 views. In ``shift`` mode every clock runs at 50 ns, and ``test_mode`` switches the AXI
 and sample domains onto ``clk_core``, so the tester needs only ``clk_core``.
@@ -205,8 +205,8 @@ join them where they cross the partition's own supply pins, 21 TopMetal1 straps 
 and its SRAMs' Metal4 pins through Metal5 straps every 25.2 um.
 
 The static drop allowed is 3% a rail for the block, shared as 2.0% inside a partition and 1.0% at the top,
-because the two add. Sign-off feeds each level ideally at its own pins and draws the workload's power (92.5 mW in
-all at the typical corner, 17.8 mW of it in each partition).
+because the two add. Sign-off feeds each level ideally at its own pins and draws the workload's power (89.7 mW in
+all at the typical corner, 17.7 mW of it in each partition).
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +217,12 @@ all at the typical corner, 17.8 mW of it in each partition).
      - VSS
    * - ``acq_engine``, to the partitions' pins
      - 1.0%
-     - 0.29% (3.44 mV)
-     - 0.16% (1.91 mV)
+     - 0.16% (1.87 mV)
+     - 0.13% (1.58 mV)
    * - ``acq_channel``, inside
      - 2.0%
-     - 0.07% (0.83 mV)
-     - 0.07% (0.86 mV)
+     - 0.07% (0.81 mV)
+     - 0.07% (0.82 mV)
 
 The chip's own drop up to the top's pins comes on top of these figures. The flow's own report of the partition
 prints a drop near 10%, from vectorless activity and the platform's layer resistances (run record *Static IR
@@ -302,20 +302,20 @@ the ECO views should use extraction with the same scaled rules.
      - ``acq_channel``
      - ``acq_engine``
    * - banned instances in the frozen database
-     - 4,098
-     - 3,808
+     - 4,107
+     - 3,721
    * - banned instances left after the ECO
      - 0
      - 0
    * - other instances changed, share of placed instances
-     - 2, 0.01%
-     - 18, 0.09%
+     - 0, 0.00%
+     - 14, 0.07%
    * - setup and hold slack, worst corner
-     - +1.378 ns, +0.043 ns
-     - +1.352 ns, +0.041 ns
+     - +1.252 ns, +0.050 ns
+     - +1.499 ns, +0.045 ns
    * - clock insertion delay of ``clk_core``, slow corner (mean)
-     - 2.20 ns
-     - 4.35 ns
+     - 2.08 ns
+     - 4.06 ns
 
-The figures are from the sign-off runs of the ECO databases and from the ECO's counts in the fourth clean run
-(run record *Fourth clean sign-off run*).
+The figures are from the sign-off runs of the ECO databases and from the ECO's counts in the fifth clean run
+(run record *Fifth clean sign-off run*).

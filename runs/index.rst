@@ -394,3 +394,69 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 344,966
      - ``fourth_clean_signoff.rst``
+   * - view agreement trials va1 to va7 on the fourth clean run's top, partition variant ``pb``
+     - 61d51ae to 63a407a
+     - both
+     - sign-off databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fifth_clean_signoff.rst``
+   * - column-tap trials ``tap`` and ``tap2`` on the fourth clean run's placement, tree stage
+     - 277950a
+     - top
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fifth_clean_signoff.rst``
+   * - fifth clean start, stopped (partition sign-off FAIL, electrical: SRAM input slew 0.614 ns)
+     - 4f0aecf
+     - partition
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fifth_clean_signoff.rst``
+   * - fifth clean ``make signoff``, partition (sign-off PASS, release PASS; ECO sign-off PASS, release PASS)
+     - 1fdc323
+     - partition
+     - sign-off
+     - +0.959 ns, ECO +1.252 ns
+     - 0
+     - +0.076 ns, ECO +0.050 ns
+     - 0
+     - 0
+     - 386,569 and 388,236
+     - ``fifth_clean_signoff.rst``
+   * - fifth clean ``make signoff``, frozen top (sign-off PASS)
+     - 1fdc323
+     - top
+     - sign-off
+     - +0.688 ns
+     - 0
+     - +0.060 ns
+     - 0
+     - 0
+     - 342,642
+     - ``fifth_clean_signoff.rst``
+   * - fifth clean ``make signoff``, top after the kit ECO (sign-off PASS)
+     - 1fdc323
+     - top
+     - sign-off
+     - +1.499 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 342,680
+     - ``fifth_clean_signoff.rst``

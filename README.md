@@ -9,42 +9,51 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the fourth clean run (commit 8857f98): four `acq_channel` placements, the top's band
+The routed frozen top of the fifth clean run (commit 1fdc323): four `acq_channel` placements, the top's band
 between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
 north partitions and the plain channel between the south ones. The picture is the flow's final report image, and
 `runs/acq_engine_clock_structure.png` shows the top's clock from the same run.
 
 ## Status
 
-Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit 8857f98 with an
-empty build folder and the locked limits beside it (run record *Fourth clean sign-off run*,
-`runs/fourth_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded. Every sign-off
-run judged the lock and passed it.
+Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit 1fdc323 with an
+empty build folder and the locked limits beside it (run record *Fifth clean sign-off run*,
+`runs/fifth_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded. Every sign-off
+run judged the lock and passed it. All four sign-off runs passed, but `make signoff` exits with a
+failure on two own checks, the tree-stage report and view agreement after the kit ECO (below); both have fixes
+on main that no clean run has confirmed yet, and `signoff/pending` lists them.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, and `signoff run --release` gave
-  `SIGNOFF PASS acq_channel: 30 passed`. Its layout check, scan shift and scaled-RC check pass.
-- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.451 ns at the slow corner, hold
-  +0.060 ns at the fast corner, clock skew 0.492 ns, port skew 0.26 ns, IR drop 0.20%, DRC and LVS clean. The top's
-  `clk_core` is a designed structure (specification, section *Top clock structure*).
-- **Flat timing passes** on the frozen databases: every boundary register lies within 0.31 ns of the flat mean at
-  the slow corner, and setup (+0.544 ns) and hold (+0.060 ns) pass in both modes.
+  `SIGNOFF PASS acq_channel: 30 passed`: setup +0.959 ns, hold +0.076 ns. Its layout check, scan shift and
+  scaled-RC check pass. Its clock enters through a buffer at its pin and its scan chains through buffers at
+  their pins (specification, sections *Clock tree* and *Scan*).
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.688 ns at the slow corner, hold
+  +0.060 ns at the fast corner, clock skew 0.384 ns, port skew 0.21 ns, IR drop 0.16%, 89.7 mW, DRC and LVS
+  clean; hold cells 2.47% of the cell area. The top's `clk_core` is a designed structure (specification,
+  section *Top clock structure*), and at the tree stage its registers spread over 0.262, 0.236 and 0.229 ns at
+  the slow, typical and fast corners.
+- **View agreement passes on the frozen databases:** the top on the partition's views and flat timing agree
+  within 8.9 ps on the 20 worst boundary paths of every mode, corner and check, against 10 ps. **After the kit
+  ECO it fails by 0.3 ps** on one path (10.3 ps, `u_chan_l5_q/scan_in[2]`, slow setup), where the views'
+  slew tables had no point between 0.8 and 1.6 ns. Commit bd9f77a adds one at 1.2 ns; with that run's slow
+  view written again with it, both sets agree within 7.5 ps, but no clean run has confirmed it yet.
+- **Flat timing passes** on the frozen databases, on one SPEF joined across the partition pins: setup
+  +0.695 ns, hold +0.040 ns, every boundary register within 0.19 ns of the flat mean at the slow corner.
 - **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 30 passed` and
-  `SIGNOFF PASS acq_engine_eco: 31 passed`: the top's setup +1.352 ns and hold +0.041 ns. No banned cell is left at
-  either level. Beyond the replacements, 2 of the partition's instances (0.01%) and 18 of the top's (0.09%)
-  changed, against 5%. Flat timing passes on the ECO databases too (every boundary register within 0.30 ns of the
-  flat mean, hold +0.040 ns). After the ECO the top's clock skew figure is 0.524 ns.
-- **Own checks that pass:** layout checks, scan shift, flat timing, the tree-stage clock report, scaled RC, reset
-  X-check, latency, the top's floorplan-time global route, the ECO's timing against sign-off and the ECO counts.
-- **View agreement fails** (an own check, `tests/view_agreement`). At the fast corner the top's timing on the
-  partition's views and flat timing now differ by at most 22.8 ps on the worst boundary hold paths (72 ps before
-  the views' input checks were timed again), still over the 10 ps bar. At the slow corner hold differs by up to
-  51 ps, where the views' clock-to-output arcs are one table for early and late, and setup from the top's scan and
-  reset ports by up to 1.85 ns. It stands in `signoff/pending`, and it makes `make signoff` end with a failure.
+  `SIGNOFF PASS acq_engine_eco: 31 passed`: the top's setup +1.499 ns and hold +0.045 ns, clock skew 0.442 ns.
+  No banned cell is left at either level. Beyond the replacements, none of the partition's instances and 14 of
+  the top's (0.07%) changed, against 5%. Flat timing passes on the ECO
+  databases too (hold +0.039 ns).
+- **Own checks:** layout checks, scan shift, flat timing, view agreement, scaled RC, reset X-check, latency, the
+  top's floorplan-time global route, the ECO's timing against sign-off and the ECO counts pass. **The
+  tree-stage report failed in the run** on a fault of its own input (the partition's flow netlist leaves out the
+  antenna diodes, and one of its clock nets then had no parasitics); commit 34f2989 writes the netlist from the
+  final database, and on the run's databases the report then passes, 0.262 ns at the slow corner.
 - **Known weakness, antennas:** the kit's antenna deck made stricter (a diode counts only where it joins the gate's
   net at the metal level judged or below), run by hand on the third clean run's top, flagged 60 shapes over a
   ratio of 220, the worst 742, on partition input nets whose boundary diodes join above Metal3. Sign-off's own
   antenna check passes. The router chooses the layer on which a diode joins its net, and no rebuild here makes it
-  join low.
+  join low. The stricter deck has not been run on this run's GDS.
 
 ## Releases
 
@@ -52,11 +61,11 @@ run judged the lock and passed it.
 |---|---|---|---|
 | 1.0 | af0e004 | All four configurations signed off, the top's clock from the stock tree builder with local branches | *Third clean sign-off run* (`runs/third_clean_signoff.rst`) |
 
-Release 1.1 is not named. The fourth clean run (commit 8857f98, run record *Fourth clean sign-off run*) signs off
-all four configurations with the lock judged, and `signoff run --release` passed on each: `SIGNOFF PASS
-acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco: 31 passed`, `SIGNOFF PASS acq_engine: 31 passed` and
-`SIGNOFF PASS acq_engine_eco: 32 passed`. But `make signoff` ends with a failure on the own view-agreement
-check on both sets of databases, and `signoff/pending` lists it, so the run does not meet the release's own bar.
+Release 1.1 is not named. The fifth clean run (commit 1fdc323, run record *Fifth clean sign-off run*) signs off
+all four configurations with the lock judged, and `signoff run --release` passed on the partition (`30 passed`, and `31 passed` after the ECO); the tops' release runs had not finished when this was written. But its `make signoff` ends with two own-check
+failures, and the release's bar is one clean run that exits 0 with `signoff/pending` empty: the tree-stage
+report failed on its own input (fixed by commit 34f2989) and view agreement after the kit ECO missed by 0.3 ps
+on one path (fixed by commit bd9f77a, checked on that run's databases only).
 Release 1.0 stays buildable at commit af0e004.
 
 **RTL freeze** is declared at commit c4438db.
