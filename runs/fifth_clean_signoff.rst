@@ -275,8 +275,10 @@ All four sign-off runs passed: ``SIGNOFF PASS acq_channel: 29 passed``, ``SIGNOF
 passed``, ``SIGNOFF PASS acq_engine: 30 passed`` and ``SIGNOFF PASS acq_engine_eco: 31 passed``. Two own checks
 failed, so ``make signoff`` does not exit 0: the tree-stage report (``tests/clock_structure``), on a fault of its
 own input, and view agreement on the ECO databases, by 0.3 ps on one path. Both are below, with their fixes,
-which this run does not include. The partitions' release runs passed (``SIGNOFF PASS acq_channel: 30 passed``, ``SIGNOFF PASS acq_channel_eco: 31
-passed``); the tops' release runs had not finished when this was written.
+which this run does not include. Every release run passed: ``SIGNOFF PASS acq_channel: 30 passed``, ``SIGNOFF PASS acq_channel_eco: 31 passed``,
+``SIGNOFF PASS acq_engine: 31 passed`` and ``SIGNOFF PASS acq_engine_eco: 32 passed``. make exited with status 2
+at 01:17, after 218 minutes. ``make handoff`` in the same checkout then wrote both view sets (``build/handoff/frozen``
+and ``build/handoff/eco``, exit 0).
 
 Partition
 ~~~~~~~~~

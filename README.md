@@ -62,7 +62,9 @@ on main that no clean run has confirmed yet, and `signoff/pending` lists them.
 | 1.0 | af0e004 | All four configurations signed off, the top's clock from the stock tree builder with local branches | *Third clean sign-off run* (`runs/third_clean_signoff.rst`) |
 
 Release 1.1 is not named. The fifth clean run (commit 1fdc323, run record *Fifth clean sign-off run*) signs off
-all four configurations with the lock judged, and `signoff run --release` passed on the partition (`30 passed`, and `31 passed` after the ECO); the tops' release runs had not finished when this was written. But its `make signoff` ends with two own-check
+all four configurations with the lock judged, and `signoff run --release` passed on each: `SIGNOFF PASS acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco:
+31 passed`, `SIGNOFF PASS acq_engine: 31 passed` and `SIGNOFF PASS acq_engine_eco: 32 passed`; `make handoff`
+wrote both view sets. But its `make signoff` ends with two own-check
 failures, and the release's bar is one clean run that exits 0 with `signoff/pending` empty: the tree-stage
 report failed on its own input (fixed by commit 34f2989) and view agreement after the kit ECO missed by 0.3 ps
 on one path (fixed by commit bd9f77a, checked on that run's databases only).
@@ -141,7 +143,8 @@ the ECO databases. `signoff` fails unless every line passes. `release` runs `sig
 configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one after the other on
 `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs go on when the
 sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
-clean run, and the release runs of the tops 49 minutes more (215 minutes in all). The lock is judged only where the checkout has the locked copy of the limits and the
+clean run, and the release runs of the tops 49 minutes more (215 minutes in all); the fifth took 218 minutes in
+all. The lock is judged only where the checkout has the locked copy of the limits and the
 testbench beside it; elsewhere sign-off reports it as not applicable.
 
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
