@@ -62,12 +62,12 @@ on main that no clean run has confirmed yet, and `signoff/pending` lists them.
 | 1.0 | af0e004 | All four configurations signed off, the top's clock from the stock tree builder with local branches | *Third clean sign-off run* (`runs/third_clean_signoff.rst`) |
 
 Release 1.1 is not named. The fifth clean run (commit 1fdc323, run record *Fifth clean sign-off run*) signs off
-all four configurations with the lock judged, and `signoff run --release` passed on each: `SIGNOFF PASS acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco:
-31 passed`, `SIGNOFF PASS acq_engine: 31 passed` and `SIGNOFF PASS acq_engine_eco: 32 passed`; `make handoff`
-wrote both view sets. But its `make signoff` ends with two own-check
-failures, and the release's bar is one clean run that exits 0 with `signoff/pending` empty: the tree-stage
-report failed on its own input (fixed by commit 34f2989) and view agreement after the kit ECO missed by 0.3 ps
-on one path (fixed by commit bd9f77a, checked on that run's databases only).
+all four configurations with the lock judged, and `signoff run --release` passed on each: `SIGNOFF PASS
+acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco: 31 passed`, `SIGNOFF PASS acq_engine: 31 passed` and
+`SIGNOFF PASS acq_engine_eco: 32 passed`; `make handoff` wrote both view sets. But its `make signoff` ends with
+two own-check failures, and the release's bar is one clean run that exits 0 with `signoff/pending` empty: the
+tree-stage report failed on its own input (fixed by commit 34f2989) and view agreement after the kit ECO missed
+by 0.3 ps on one path (fixed by commit bd9f77a, checked on that run's databases only).
 Release 1.0 stays buildable at commit af0e004.
 
 **RTL freeze** is declared at commit c4438db.
