@@ -267,8 +267,8 @@ was stopped once the top had reached its ECO rounds; its tree stage had met the 
 The clean run
 -------------
 
-Command: ``make -k -j3 signoff release FLOW_THREADS=8``, from a clean clone of commit 1fdc323 at
-``/work/clean6`` with an empty build folder and the locked limits and testbench beside the checkout, started at
+Command: ``make -k -j3 signoff release FLOW_THREADS=8``, from a clean clone of commit 1fdc323 with an
+empty build folder and the locked limits and testbench beside the checkout, started at
 21:39. Every sign-off run judged the lock and passed it (``lock 3 of 3 items passed``).
 
 All four sign-off runs passed: ``SIGNOFF PASS acq_channel: 29 passed``, ``SIGNOFF PASS acq_channel_eco: 30
