@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 
 .PHONY: all test test-parts cases model-test unit checks mutant-proofs bench bench-channel bench-engine mutants early \
   early-channel early-engine ci-flow signoff signoff-start signoff-channel signoff-engine signoff-eco-channel \
-  signoff-eco-engine release release-channel release-eco-channel release-engine release-eco-engine handoff clean
+  signoff-eco-engine release release-channel release-eco-channel release-engine release-eco-engine handoff clean fix-sources fix-unit
 
 include flow/flow.mk
 
@@ -24,6 +24,17 @@ unit:
 	@fail=0; for script in tests/unit/*/run.sh; do \
 	  echo "== $$script"; bash $$script | tail -3 | tee build/unit_last.log; \
 	  tail -1 build/unit_last.log | grep -q '^PASS' || fail=1; \
+	done; exit $$fail
+
+# Revision 1.2 sources: a copy of rtl/, model/, tb/ and the unit benches with the patches of eco/fix applied
+FIX_SOURCES := build/fix/src
+fix-sources:
+	bash eco/fix/apply.sh $(FIX_SOURCES)
+
+fix-unit: fix-sources
+	@fail=0; for script in $(FIX_SOURCES)/tests/unit/*/run.sh; do \
+	  echo "== $$script"; bash $$script | tail -3 | tee build/fix/unit_last.log; \
+	  tail -1 build/fix/unit_last.log | grep -q '^PASS' || fail=1; \
 	done; exit $$fail
 
 # Own checks that sign-off does not make

@@ -219,7 +219,7 @@ A word moves when ``rpt_valid`` and ``rpt_ready`` are both 1. While ``rpt_valid`
      - second lag
      - zero [44:32]
    * - [32]
-     - zero
+     - zero, or CLIPPED from revision 1.2
      - 
    * - [31:0]
      - peak sum
@@ -236,6 +236,39 @@ A readout plane that has not drained when the next dwell's final readout is due 
 first pass of the dwell after it, until all 512 words and the final record have been accepted. HOLD_CYCLES
 counts the held cycles. With ``rpt_ready`` high a plane drains within about 1,100 cycles, outside the readout
 windows.
+
+Revision 1.2: CLIPPED
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.2 gives bit [32] of the peak-update and final records a meaning. Release 1.1 sends it as zero.
+Revision 1.2 is made in metal only, on spare cells of the top level, and is signed off as the configuration
+``acq_engine_fix``. Plane words keep bit [32] at zero, and STATUS[9] SATURATED is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - CLIPPED, bit [32], is 1 when
+   * - Peak update
+     - the surface clipped any sum of the record's dwell, from its first block up to and including the sum
+       whose write gave the update
+   * - Final peak
+     - the surface clipped any sum of the dwell, in any block
+
+A clipped sum is one that the surface wrote as 2\ :sup:`32` - 1 because the true sum was larger. That includes
+a first block's min(*E*, 2\ :sup:`32` - 1). The flag belongs to the dwell. It clears at the start of the
+readout of the dwell's first block and is set in the cycle that the clipped sum is written, so the update that
+this sum gives already carries it. It stays set through the dwell's later blocks and through their peak restarts.
+
+A final record takes the flag when it is loaded, after the dwell's last sum. While it waits for ``rpt_ready``
+it keeps that value, and the next dwell's first block, which clears the flag and may set it again, does not
+change it. A peak update that replaces an unsent one while ``rpt_ready`` is low brings its own CLIPPED value.
+The fixed latency of a peak update stays at nine cycles.
+
+In the engine as built no sum clips. The transform's scaling holds a lag value to about 4,000 in magnitude,
+so seven passes give a partition energy of at most 8.0e8 and a four-way sum of about 3.2e9, below
+2\ :sup:`32` - 1. CLIPPED therefore reads 0 in normal operation, and the results unit testbench is where it is
+seen set.
 
 Resets
 ------
