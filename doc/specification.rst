@@ -709,6 +709,114 @@ and that wire would otherwise lie inside the partition's pins, where the timing 
 ``scan_in[3:0]`` and ``scan_out[3:0]`` are its own chains, and
 ``scan_in[4i+7:4i+4]`` and ``scan_out[4i+7:4i+4]`` are partition *i*'s.
 
+Spare cells
+-----------
+
+Late fixes after the design is frozen are made in metal only, on spare cells that the frozen layout already
+holds. Spares are grouped, and every group contains the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Names
+     - Use
+   * - two ``sg13g2_sdfrbpq_1``
+     - ``spare_NN_flop_0``, ``spare_NN_flop_1``
+     - registers with reset, on ``clk_core``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - ``spare_NN_nand2``, ``_nor2``, ``_aoi21``, ``_oai21``
+     - gating and enables
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - ``spare_NN_mux2``, ``_xor2``
+     - load enables and compares
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - ``spare_NN_inv``, ``_buf``
+     - polarity and drive
+   * - three ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - ``spare_NN_tie_low_K``, ``spare_NN_tie_high``
+     - ties, seven inputs at most to each
+
+No spare is a cell that the kit update bans (section *Kit update by ECO*), so the ECO leaves every spare as it
+is. That is why the inverter and buffer are drive 2. A group is about 34 x 8 um and 238 um\ :sup:`2`.
+
+Every data input is tied low and each flop's reset is tied high, and the outputs are left open. Gates, ties and
+their tie nets are dont_touch from the start. The flops are sinks of ``clk_core`` at the port before the tree is
+built, so that the tree builder puts them on a local leaf like any other register. A used spare flop is then
+timed on the tree as built, and the tree does not change when it is used. A dont_touch flop stops the tree
+builder, so the flops become dont_touch only once the tree is built (``post_cts.tcl``).
+
+Scan treats a spare flop like any other. It is stitched into its chain by location, and while it is unused it
+captures 0 in functional mode and shifts with the chain. A fix that uses it rewires only its D input, reset and
+Q loads. Its scan input, scan enable and the chain wire from its Q stay as they are, so the chains keep their
+order and length and the new register is scanned.
+
+Count
+~~~~~
+
+We size the spares for a late fix of up to 0.5% of a level's registers and 0.5% of its logic cells. A group
+holds two flops and eight gates, so the gates set the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Logic cells
+     - Flops needed
+     - Gates needed
+     - Groups at least
+   * - ``acq_channel``
+     - 2,546
+     - 19,533
+     - 13
+     - 98
+     - 13
+   * - ``acq_engine``
+     - 2,713
+     - 12,639
+     - 14
+     - 63
+     - 8
+
+The counts are from the fifth clean run's sign-off. Revision 1.2 (interface specification, section *Revision
+1.2: CLIPPED*) takes four flops and about eight gates of the top, two groups.
+
+Placement
+~~~~~~~~~
+
+A late net runs from its source to a spare and from the spare to its load, so a spare must lie where both wires
+fit in the slack that a late fix can spend. We allow 0.5 ns for the two wires together. An ``sg13g2_nand2_1``
+adds about 4.3 ns/pF at the slow corner, and a signal wire is 0.173 fF/um, so each wire may be about 250 um
+(43 fF, 0.19 ns, plus 11 ps in the wire itself). With groups 250 um apart in x and y, every point of the rows is
+within 250 um of one.
+
+``spare_cells.tcl`` places the groups after global placement, by query over the standard-cell area. It scans the
+core every 20 um and every second row and takes each free footprint (clear of macro halos, placement blockages
+and other groups) unless a group already lies within the local pitch in both x and y. Narrow strips between
+macros get groups that way too. Where the level's count does not fit, the pitch shrinks in steps of 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Groups
+     - Area
+   * - ``acq_channel``
+     - 250 um over the rows
+     - 13
+     - 3,090 um\ :sup:`2`, 0.8% of the cell area
+   * - ``acq_engine``
+     - 250 um in the band, 200 um up the spine, 125 um in the report corner east of the surface SRAM
+     - 29
+     - 6,893 um\ :sup:`2`, 2.0% of the cell area
+
+The groups and areas are from the script run on the fifth clean run's global placement. The report corner is
+denser because the report logic and its ports lie there, and revision 1.2 uses it. The layout check counts the
+groups at each level and fails on a missing or changed cell, an input that is not tied, an output that drives
+anything but the scan chain, or a spare that is not dont_touch.
+
 Kit update by ECO
 -----------------
 

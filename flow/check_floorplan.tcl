@@ -665,6 +665,73 @@ report grid_layers [expr {"Metal1" in $grid_layers && $highest_level == [[$tech 
   "grid on $grid_layers, limit top supply layer $top_supply_layer"
 report supply_pins [expr {$pin_layers eq [list $top_supply_layer]}] "supply pins on $pin_layers"
 
+# Spare groups: each complete, with its own masters, inputs on its ties and outputs open. Flops may drive
+# the scan chain only, and become dont_touch once the tree is built.
+set spare_roles {
+  flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2
+  tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo tie_low_2 sg13g2_tielo tie_high sg13g2_tiehi
+}
+set spare_groups [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> group role]} {
+    dict lappend spare_groups $group [list $role $inst]
+    set spare_area [expr {$spare_area + [cell_area [$inst getMaster]]}]
+  }
+}
+set spare_faults {}
+dict for {group members} $spare_groups {
+  set roles [dict create]
+  foreach member $members {
+    lassign $member role inst
+    dict set roles $role $inst
+  }
+  foreach {role master_name} $spare_roles {
+    if {![dict exists $roles $role]} {
+      lappend spare_faults "spare_${group}_$role missing"
+      continue
+    }
+    set inst [dict get $roles $role]
+    if {[[$inst getMaster] getName] ne $master_name} {
+      lappend spare_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    if {!([$inst isDoNotTouch] || ($stage eq "place" && [string match flop_* $role]))} {
+      lappend spare_faults "[$inst getName] is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ni {CLK SCD SCE}} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          lappend spare_faults "[$inst getName]/$pin is not tied"
+        }
+      } elseif {[$iterm isOutputSignal] && ![string match tie_* $role] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD" && ![is_buffer [$load getInst]]} {
+            lappend spare_faults "[$inst getName]/$pin drives [[$load getInst] getName]"
+          }
+        }
+        if {![string match flop_* $role] && [llength [$net getITerms]] > 1} {
+          lappend spare_faults "[$inst getName]/$pin is not open"
+        }
+      }
+    }
+  }
+}
+set spare_wanted [flow_setting SPARE_MIN_GROUPS]
+report spares [expr {[dict size $spare_groups] >= $spare_wanted && [llength $spare_faults] == 0}] \
+  [format "%d groups of at least %s, %.0f um2%s" [dict size $spare_groups] $spare_wanted $spare_area \
+    [expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 4]" : ""}]]
+
 if {$failures} {
   puts "check_floorplan: $failures item(s) failed"
   exit 1

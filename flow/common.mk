@@ -48,7 +48,7 @@ export POST_MACRO_PLACE_TCL = $(ACQ_FLOW)/scripts/macro_halos.tcl
 export LOAD_ADDITIONAL_FILES = 0
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(ACQ_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ACQ_FLOW)/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(ACQ_FLOW)/scripts/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
 # Repair leaves a fifth of each slew and load limit spare: routed wires added up to 0.09 ns to SRAM

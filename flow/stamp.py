@@ -50,7 +50,7 @@ INPUTS = {
     "grt-repair": ["flow/scripts/grt_repair.tcl", "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
     "eco": ["flow/scripts/eco_repair.tcl", "tests/scaled_rc/extract.tcl", "constraints/{level}_shift.sdc"],
     "views": ["flow/views.mk", "flow/scripts/view_checks.tcl", "tests/scaled_rc/extract.tcl"],
-    "kit-eco": ["flow/eco.mk", "flow/views.mk", "flow/scripts/view_checks.tcl", "flow/scripts/kit_eco.tcl", "eco/**",
+    "kit-eco": ["flow/eco.mk", "flow/views.mk", "flow/scripts/view_checks.tcl", "flow/scripts/kit_eco.tcl", "eco/*.py", "eco/*.tcl",
                 "tests/scaled_rc/*.tcl",
                 "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
 }
