@@ -14,6 +14,7 @@ CHANGE_BOUND = 5.0
 HOLD_BOUND = 8.0
 PLACED = {"PLACED", "FIRM", "LOCKED", "FIXED", "COVER"}
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 
 class CountError(Exception):
@@ -165,6 +166,8 @@ def main():
             if before["place"] != after["place"]:
                 changes["moved"].append(name)
     changed = set().union(*changes.values())
+    spares = {name for name in frozen if SPARE_NAME.match(name)}
+    spare_changes = sorted((changed | replacing | set(banned_frozen)) & spares)
     placed = sum(1 for inst in frozen.values() if inst["kind"] != "physical" and inst["status"] in PLACED)
     if not placed:
         raise CountError(f"{arguments.frozen} has no placed instance")
@@ -185,15 +188,17 @@ def main():
             for kind, names in changes.items():
                 listing.writelines(f"{kind} {name}\n" for name in names)
 
-    verdict = "PASS" if not left and share <= CHANGE_BOUND and hold_share < HOLD_BOUND else "FAIL"
+    verdict = "PASS" if not left and share <= CHANGE_BOUND and hold_share < HOLD_BOUND and not spare_changes else "FAIL"
     print(f"ECO-COUNTS {verdict} level={block} banned_left={len(left)} banned_frozen={len(banned_frozen)} "
           f"replacing_cells={len(replacing)} other_changes={len(changed)} added={len(changes['added'])} "
           f"removed={len(changes['removed'])} resized={len(changes['resized'])} moved={len(changes['moved'])} "
           f"placed_frozen={placed} change_share={share:.2f}% change_bound={CHANGE_BOUND:g}% "
           f"hold_area_um2={hold_area:.0f} cell_area_um2={total_area:.0f} hold_share={hold_share:.2f}% "
-          f"hold_bound={HOLD_BOUND:g}%")
+          f"hold_bound={HOLD_BOUND:g}% spares_frozen={len(spares)} spare_changes={len(spare_changes)}")
     for name in left[:10]:
         print(f"  banned left: {name} {eco[name]['master']}", file=sys.stderr)
+    for name in spare_changes[:10]:
+        print(f"  spare changed: {name}", file=sys.stderr)
     return verdict == "PASS"
 
 
