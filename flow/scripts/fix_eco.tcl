@@ -1,0 +1,454 @@
+# Metal-only fix on the top's kit-ECO database: the patched cones of eco/fix/prepare.sh go onto spare cells,
+# and only the nets whose pins changed are routed again. No instance is added, removed, moved or resized.
+
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(FIX_ECO_INPUT)
+
+set block [ord::get_db_block]
+set escaped {}
+foreach kind {Inst Net} {
+  foreach object [$block get${kind}s] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      lappend escaped $kind [string map {\\/ /} $name] $name
+    }
+  }
+}
+source $::env(ACQ_FLOW)/../tests/scaled_rc/plain_names.tcl
+source $::env(KIT_UPDATE)/layer_rc.tcl
+source $::env(FASTROUTE_TCL)
+
+proc read_table {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    lappend rows [split $line \t]
+  }
+  return $rows
+}
+set cone $::env(FIX_CONE_DIR)
+set registers [read_table $cone/registers.tsv]
+set inputs [read_table $cone/inputs.tsv]
+set ports [read_table $cone/ports.tsv]
+set cells [read_table $cone/cells.tsv]
+
+# Database names escape the brackets of bus bits
+proc find_object {kind name} {
+  set block [ord::get_db_block]
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $object
+}
+
+proc fail {message} {
+  puts "FIX-ECO FAIL $message"
+  exit 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Connections before the edits
+set net_pins [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+set placements [dict create]
+foreach inst [$block getInsts] {
+  dict set placements [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Free spares: every data input still on its group's ties
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_(flop_[01]|nand2|nor2|aoi21|oai21|mux2|xor2|inv|buf)$} [$inst getName] -> group role]} {
+    continue
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^spare_[0-9]+_(low_[0-9]+|high)$} [$net getName]]} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict set free [$inst getName] [list $group $role]
+  }
+}
+puts "FIX-ECO free spares [dict size $free]"
+
+# Sources of the cut nets and where they sit
+proc source_net {kind source} {
+  set block [ord::get_db_block]
+  switch $kind {
+    register {
+      regexp {^(.*)/([^/]+)$} $source -> name pin
+      set inst [find_object Inst $name]
+      if {$inst eq "NULL"} {
+        fail "register $name is not in the database"
+      }
+      return [list [[$inst findITerm $pin] getNet] [centre $inst]]
+    }
+    port {
+      set bterm [find_object BTerm $source]
+      set net [$bterm getNet]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      # Past the input buffer, so that the port's load does not change
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [[lindex $loads 0] isInputSignal]
+          && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      }
+      return [list $net [list [$box xMin] [$box yMin]]]
+    }
+    net {
+      set net [find_object Net $source]
+      if {$net eq "NULL"} {
+        fail "net $source is not in the database"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [list $net [centre [$iterm getInst]]]
+        }
+      }
+      fail "net $source has no driver"
+    }
+  }
+}
+
+set locations {}
+foreach row $inputs {
+  lassign $row id kind source
+  if {$kind ne "new"} {
+    lassign [source_net $kind $source] net location
+    dict set input_nets $id $net
+    dict set known $id $location
+    lappend locations $location
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach location $locations {
+  incr sum_x [lindex $location 0]
+  incr sum_y [lindex $location 1]
+}
+set anchor [list [expr {$sum_x / [llength $locations]}] [expr {$sum_y / [llength $locations]}]]
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The nearest free spare that can take a cell; a substitute costs as much as 30 um of wire
+set units [$block getDbUnitsPerMicron]
+proc nearest {roles location} {
+  upvar #0 free free block block units units
+  set best ""
+  foreach {name entry} $free {
+    lassign $entry group role
+    set penalty [lsearch -exact $roles $role]
+    if {$penalty < 0} {
+      continue
+    }
+    set cost [expr {[distance [centre [$block findInst $name]] $location] + ($penalty ? 30 * $units : 0)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    fail "no free spare among $roles"
+  }
+  dict unset free $best
+  return $best
+}
+
+# Registers onto spare flops, the port register beside its port
+set port_of [dict create]
+foreach row $ports {
+  lassign $row port source
+  dict set port_of [regsub {/Q$} $source ""] $port
+}
+set flops [dict create]
+foreach row $registers {
+  lassign $row output name type clock reset peer
+  set location $anchor
+  if {[dict exists $port_of $name]} {
+    set box [[lindex [[find_object BTerm [dict get $port_of $name]] getBPins] 0] getBBox]
+    set location [list [$box xMin] [$box yMin]]
+  }
+  set spare [nearest {flop_0 flop_1} $location]
+  dict set flops $name [list $spare $output $reset $peer]
+  dict set known $output [centre [$block findInst $spare]]
+  puts "FIX-ECO register $name on $spare"
+}
+foreach row $inputs {
+  lassign $row id kind source
+  if {$kind eq "new"} {
+    set spare [lindex [dict get $flops [regsub {/Q$} $source ""]] 0]
+    set q [[$block findInst $spare] findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "fix_$id"]
+    }
+    dict set input_nets $id [$q getNet]
+    dict set known $id [centre [$block findInst $spare]]
+  }
+}
+
+# What each mapped gate may sit on: {spare role, its pins for the gate's pins, tied pins}
+set fits {
+  sg13g2_inv_2   {{inv {A A} {}} {xor2 {A A} {B 1}} {nand2 {A {A B}} {}} {nor2 {A {A B}} {}}}
+  sg13g2_buf_2   {{buf {A A} {}} {xor2 {A A} {B 0}}}
+  sg13g2_nand2_1 {{nand2 {A A B B} {}} {aoi21 {A A1 B A2} {B1 0}} {oai21 {A A1 B B1} {A2 0}}}
+  sg13g2_nor2_1  {{nor2 {A A B B} {}} {aoi21 {A A1 B B1} {A2 1}} {oai21 {A A1 B A2} {B1 1}}}
+  sg13g2_a21oi_1 {{aoi21 {A1 A1 A2 A2 B1 B1} {}}}
+  sg13g2_o21ai_1 {{oai21 {A1 A1 A2 A2 B1 B1} {}}}
+  sg13g2_mux2_1  {{mux2 {A0 A0 A1 A1 S S} {}}}
+}
+set outputs {Y X}
+
+# Gates onto spares, each beside the pins it joins that are already placed
+set gates {}
+set aliases [dict create]
+foreach row $cells {
+  lassign $row name type pins
+  if {$name eq "assign"} {
+    lassign [split $pins =] left right
+    dict set aliases $left $right
+    continue
+  }
+  if {![dict exists $fits $type]} {
+    fail "mapped cell $name is a $type, which no spare can take"
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin $pins {
+    lassign [split $pin =] cell_pin net
+    if {[dict exists $known $net]} {
+      incr sum_x [lindex [dict get $known $net] 0]
+      incr sum_y [lindex [dict get $known $net] 1]
+      incr count
+    }
+  }
+  set location [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : $anchor}]
+  set roles {}
+  foreach fit [dict get $fits $type] {
+    lappend roles [lindex $fit 0]
+  }
+  set spare [nearest $roles $location]
+  regexp {^spare_[0-9]+_(.*)$} $spare -> role
+  set fit [lindex [dict get $fits $type] [lsearch -exact $roles $role]]
+  lappend gates [list $name $type $pins $spare $fit]
+  foreach pin $pins {
+    lassign [split $pin =] cell_pin net
+    if {$cell_pin in $outputs} {
+      dict set known $net [centre [$block findInst $spare]]
+    }
+  }
+  puts "FIX-ECO gate $name $type on $spare"
+}
+
+# Nets of the cones: cut inputs as found, the rest new
+proc cone_net {id} {
+  upvar #0 input_nets input_nets cone_nets cone_nets aliases aliases block block
+  while {[dict exists $aliases $id]} {
+    set id [dict get $aliases $id]
+  }
+  if {[dict exists $input_nets $id]} {
+    return [dict get $input_nets $id]
+  }
+  if {![dict exists $cone_nets $id]} {
+    dict set cone_nets $id [odb::dbNet_create $block "fix_$id"]
+  }
+  return [dict get $cone_nets $id]
+}
+set cone_nets [dict create]
+
+proc unlock {inst} {
+  set group [group_of $inst]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match ${group}_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  $inst setDoNotTouch 0
+}
+
+proc group_of {inst} {
+  regexp {^(spare_[0-9]+)_} [$inst getName] -> group
+  return $group
+}
+
+set used {}
+foreach gate $gates {
+  lassign $gate name type pins spare fit
+  set inst [$block findInst $spare]
+  unlock $inst
+  lassign $fit role pin_map ties
+  foreach pin $pins {
+    lassign [split $pin =] cell_pin id
+    set net [cone_net $id]
+    set spare_pins [dict get [dict create {*}$pin_map Y Y X X] $cell_pin]
+    if {$cell_pin in $outputs} {
+      set spare_pins [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
+    }
+    foreach spare_pin $spare_pins {
+      set iterm [$inst findITerm $spare_pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  # Spare inputs are tied low already, so only a high tie moves
+  foreach {spare_pin value} $ties {
+    if {$value} {
+      set iterm [$inst findITerm $spare_pin]
+      $iterm disconnect
+      $iterm connect [[ord::get_db_block] findNet [group_of $inst]_high]
+    }
+  }
+  lappend used $inst
+}
+
+foreach {name entry} $flops {
+  lassign $entry spare output reset peer
+  set inst [$block findInst $spare]
+  unlock $inst
+  set d [$inst findITerm D]
+  $d disconnect
+  $d connect [cone_net $output]
+  if {$reset ne "1'b1"} {
+    set peer_inst [find_object Inst $peer]
+    if {$peer_inst eq "NULL"} {
+      fail "reset peer $peer of $name is not in the database"
+    }
+    set reset_pin [$inst findITerm RESET_B]
+    $reset_pin disconnect
+    $reset_pin connect [[$peer_inst findITerm RESET_B] getNet]
+  }
+  lappend used $inst
+}
+
+# Ports that a new register drives take its Q net; their old driver, a tie cell, is left in place
+foreach row $ports {
+  lassign $row port source
+  set spare [lindex [dict get $flops [regsub {/Q$} $source ""]] 0]
+  set bterm [find_object BTerm $port]
+  set q [[$block findInst $spare] findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    $q connect [odb::dbNet_create $block "fix_[lindex [dict get $flops [regsub {/Q$} $source ""]] 1]_q"]
+  }
+  $bterm disconnect
+  $bterm connect [$q getNet]
+}
+
+foreach inst $used {
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_[0-9]+_(low_[0-9]+|high)$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Nothing below the first metal may change
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placements $name]
+      || [dict get $placements $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    fail "instance $name was added, moved or resized"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $placements]} {
+  fail "instances were removed"
+}
+
+# Wires of every net whose pins changed
+set rerouted {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  set name [$net getName]
+  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [lsort $pins]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+
+# Routing of those nets. Antenna repair may only add jumpers, because a diode is a new cell.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+global_route -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+set antennas [check_antennas]
+set file [open $::env(REPORTS_DIR)/7_fix_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$markers} {
+  fail "$markers routing violations left, see $::env(REPORTS_DIR)/7_fix_eco_drc.rpt"
+}
+foreach inst [$block getInsts] {
+  if {[dict get $placements [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    fail "routing changed instance [$inst getName]"
+  }
+}
+
+# Counts
+set by_type [dict create]
+foreach inst $used {
+  dict incr by_type [[$inst getMaster] getName]
+}
+set file [open $::env(RESULTS_DIR)/fix_counts.txt w]
+puts $file "FIX-COUNTS spares_used=[llength $used] nets_rerouted=[llength $rerouted] antenna_violations=$antennas"
+dict for {type count} $by_type {
+  puts $file "  $type $count"
+}
+foreach gate $gates {
+  lassign $gate name type pins spare fit
+  puts $file "  gate $type on $spare as [lindex $fit 0]"
+}
+foreach {name entry} $flops {
+  puts $file "  register $name on [lindex $entry 0]"
+}
+close $file
+
+# Names as the kit-ECO database has them
+foreach {kind plain name} $escaped {
+  set object [$block find$kind $plain]
+  if {$object ne "NULL"} {
+    $object rename $name
+  }
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "FIX-ECO done spares_used=[llength $used] nets_rerouted=[llength $rerouted] antenna_violations=$antennas"
