@@ -6,7 +6,8 @@ FLOW_THREADS ?= 8
 
 .PHONY: all test test-parts cases model-test unit checks mutant-proofs bench bench-channel bench-engine mutants early \
   early-channel early-engine ci-flow signoff signoff-start signoff-channel signoff-engine signoff-eco-channel \
-  signoff-eco-engine release release-channel release-eco-channel release-engine release-eco-engine handoff clean fix-sources fix-unit
+  signoff-eco-engine release release-channel release-eco-channel release-engine release-eco-engine release-fix-engine signoff-fix-engine handoff \
+  clean fix-sources fix-unit
 
 include flow/flow.mk
 
@@ -81,7 +82,7 @@ test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs
 # first on the frozen databases and then on those after the kit ECO.
 # Every step runs even after a failure, so that one run reports every miss; the target fails at the end.
 # With make -j2 the partition's sign-off runs while the top is built.
-signoff: signoff-engine signoff-eco-engine
+signoff: signoff-engine signoff-eco-engine signoff-fix-engine
 	@cat build/signoff/summary.log
 	@! grep -v '^RELEASE ' build/signoff/summary.log | grep -v -q '^PASS\|^SIGNOFF PASS'
 
@@ -89,7 +90,7 @@ signoff: signoff-engine signoff-eco-engine
 # own (make -k -j3 signoff release: -k, so that a failed summary of the sign-off runs stops no release run). The
 # tops' runs follow both tops' sign-off runs and each other, since two DRC runs of the top side by side ran out of
 # memory; with nothing else left to run they take RELEASE_JOBS cores. Fails unless every release run passes.
-release: release-channel release-eco-channel release-engine release-eco-engine
+release: release-channel release-eco-channel release-engine release-eco-engine release-fix-engine
 	@grep '^RELEASE ' build/signoff/summary.log
 	@! grep '^RELEASE ' build/signoff/summary.log | grep -v -q '^RELEASE SIGNOFF PASS'
 release-channel: signoff-channel
@@ -100,6 +101,8 @@ release-engine: signoff-eco-engine
 	$(call release_level,acq_engine,$(RELEASE_JOBS))
 release-eco-engine: release-engine
 	$(call release_level,acq_engine_eco,$(RELEASE_JOBS))
+release-fix-engine: release-eco-engine signoff-fix-engine
+	$(call release_level,acq_engine_fix,$(RELEASE_JOBS))
 
 signoff-start:
 	@mkdir -p build/signoff
@@ -146,6 +149,20 @@ signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 	  --engine build/signoff/acq_engine_eco --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/eco)
 	$(call own_check,ECO counts acq_engine,grep -q '^ECO-COUNTS PASS' $(FLOW_RESULTS)/acq_engine/eco/eco_counts.txt)
 
+# Revision 1.2 in metal only (flow/fix.mk), on the top's kit-ECO database and the partition's ECO views
+signoff-fix-engine: signoff-eco-engine engine-fix
+	$(call signoff_level,acq_engine_fix)
+	$(call own_check,layout acq_engine_fix,$(SUBMAKE) engine-layout-check FLOW_VARIANT=fix \
+	  CHECK_FIX_COUNTS=$(FLOW_RESULTS)/acq_engine/fix/fix_counts.txt)
+	$(call own_check,scan shift acq_engine_fix,bash tests/scan_shift/run.sh acq_engine \
+	  --netlist $(FLOW_RESULTS)/acq_engine/fix/6_final.v --partition-netlist $(FLOW_RESULTS)/acq_channel/eco/6_final.v)
+	$(call own_check,flat timing fix,bash tests/flat_timing/run.sh \
+	  --channel build/signoff/acq_channel_eco --engine build/signoff/acq_engine_fix)
+	$(call own_check,view agreement fix,bash tests/view_agreement/run.sh --channel build/signoff/acq_channel_eco \
+	  --engine build/signoff/acq_engine_fix --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/fix)
+	$(call own_check,fix unit benches,$(SUBMAKE) fix-unit)
+	$(call own_check,fix counts acq_engine,grep -q '^FIX-COUNTS spares_used=[1-9]' $(FLOW_RESULTS)/acq_engine/fix/fix_counts.txt)
+
 # The layout checks run as a make of their own, which make -n leaves out
 SUBMAKE = $(MAKE) --no-print-directory
 own_check = @if $(2); then echo "PASS  $(1)" >> build/signoff/summary.log; \
@@ -159,17 +176,19 @@ RELEASE_JOBS ?= 12
 release_level = @signoff run -j $(2) --release signoff/$(1).toml --out build/signoff/release_$(1) \
   > build/signoff/release_$(1).log 2>&1; echo "RELEASE $$(tail -1 build/signoff/release_$(1).log)  $(1)" >> build/signoff/summary.log
 
-# Hand-off views of both levels, frozen and after the kit ECO, copied from the results that sign-off judged.
+# Hand-off views of both levels, frozen and after the kit ECO, and of the top with revision 1.2, copied from the
+# results that sign-off judged.
 # No flow target runs here, and a missing file stops it.
 HANDOFF = build/handoff
 HANDOFF_RESULTS = $(abspath $(FLOW_RESULTS))
 handoff:
-	@rm -rf $(HANDOFF)/frozen $(HANDOFF)/eco $(HANDOFF)/logs
+	@rm -rf $(HANDOFF)/frozen $(HANDOFF)/eco $(HANDOFF)/fix $(HANDOFF)/logs
 	$(call handoff_level,frozen,base,acq_channel,acq_channel)
 	$(call handoff_level,frozen,base,acq_engine,acq_engine)
 	$(call handoff_level,eco,eco,acq_channel,acq_channel_eco)
 	$(call handoff_level,eco,eco,acq_engine,acq_engine_eco)
-	@ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/*
+	$(call handoff_level,fix,fix,acq_engine,acq_engine_fix)
+	@ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/* $(HANDOFF)/fix/*
 
 handoff_need = [ -f "$(1)" ] || { echo "handoff: $(1) is missing"; exit 1; }
 handoff_copy = { $(call handoff_need,$(1)) && cp "$(1)" $(2); }
@@ -189,6 +208,7 @@ define handoff_level
 	@python3 constraints/standalone_sdc.py --level $(3) --variant $(2) --spef-dir build/signoff/$(4)/parasitics \
 	  --out $(HANDOFF)/$(1)/$(3) --logs $(HANDOFF)/logs/$(1)
 	$(if $(filter eco,$(1)),@$(call handoff_copy,$(HANDOFF_RESULTS)/$(3)/$(2)/eco_counts.txt,$(HANDOFF)/$(1)/$(3)/))
+	$(if $(filter fix,$(1)),@$(call handoff_copy,$(HANDOFF_RESULTS)/$(3)/$(2)/fix_counts.txt,$(HANDOFF)/$(1)/$(3)/))
 endef
 
 clean:

@@ -257,8 +257,8 @@ Revision 1.2 is made in metal only, on spare cells of the top level, and is sign
 
 A clipped sum is one that the surface wrote as 2\ :sup:`32` - 1 because the true sum was larger. That includes
 a first block's min(*E*, 2\ :sup:`32` - 1). The flag belongs to the dwell. It clears at the start of the
-readout of the dwell's first block and is set in the cycle that the clipped sum is written, so the update that
-this sum gives already carries it. It stays set through the dwell's later blocks and through their peak restarts.
+readout of the dwell's first block and rises at the end of the cycle in which the clipped sum is written, a cycle
+before the peak registers take that sum, so the update that this sum gives already carries it. It stays set through the dwell's later blocks and through their peak restarts.
 
 A final record takes the flag when it is loaded, after the dwell's last sum. While it waits for ``rpt_ready``
 it keeps that value, and the next dwell's first block, which clears the flag and may set it again, does not

@@ -672,6 +672,25 @@ set spare_roles {
   oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2
   tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo tie_low_2 sg13g2_tielo tie_high sg13g2_tiehi
 }
+# A metal-only fix lists the spares that it used, whose pins are then the fix's
+set spares_used [dict create]
+if {[info exists ::env(CHECK_FIX_COUNTS)]} {
+  if {![file exists $::env(CHECK_FIX_COUNTS)]} {
+    puts "FAIL  setup          no fix counts $::env(CHECK_FIX_COUNTS)"
+    exit 1
+  }
+  set file [open $::env(CHECK_FIX_COUNTS)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s+(gate|register) .* on (spare_[0-9]+_\S+)} $line -> kind name]} {
+      dict set spares_used $name 1
+    }
+  }
+  close $file
+  if {![dict size $spares_used]} {
+    puts "FAIL  setup          $::env(CHECK_FIX_COUNTS) names no spare"
+    exit 1
+  }
+}
 set spare_groups [dict create]
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -698,6 +717,9 @@ dict for {group members} $spare_groups {
     }
     if {!([$inst isDoNotTouch] || ($stage eq "place" && [string match flop_* $role]))} {
       lappend spare_faults "[$inst getName] is not dont_touch"
+    }
+    if {[dict exists $spares_used [$inst getName]]} {
+      continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -729,7 +751,8 @@ dict for {group members} $spare_groups {
 }
 set spare_wanted [flow_setting SPARE_MIN_GROUPS]
 report spares [expr {[dict size $spare_groups] >= $spare_wanted && [llength $spare_faults] == 0}] \
-  [format "%d groups of at least %s, %.0f um2%s" [dict size $spare_groups] $spare_wanted $spare_area \
+  [format "%d groups of at least %s, %.0f um2, %d cells used by a fix%s" [dict size $spare_groups] $spare_wanted \
+    $spare_area [dict size $spares_used] \
     [expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 4]" : ""}]]
 
 if {$failures} {

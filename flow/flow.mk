@@ -162,3 +162,4 @@ engine-layout-check:
 # Late kit update by ECO on the frozen databases
 include $(ACQ_FLOW_DIR)/views.mk
 include $(ACQ_FLOW_DIR)/eco.mk
+include $(ACQ_FLOW_DIR)/fix.mk

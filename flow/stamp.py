@@ -36,6 +36,8 @@ OUTPUTS = {
     "eco": "7_eco_input.odb? 7_eco_slow.spef? 7_eco_fast.spef? 6_1_fill.odb logs/6_report.log 6_final.odb "
            "6_final.def 6_final.v 6_final.spef? 6_1_merged.gds 6_final.gds 6_final.eco",
     "views": "{level}.lef {level}_slow.lib {level}_fast.lib {level}_typ.lib",
+    "fix": "1_2_yosys.v fix_counts.txt 6_1_fill.odb logs/6_report.log 6_final.odb 6_final.def 6_final.v "
+           "6_1_merged.gds 6_final.gds {level}.lef {level}_slow.lib {level}_fast.lib {level}_typ.lib",
     "kit-eco": "6_1_fill.odb logs/6_report.log 6_final.odb 6_final.def 6_final.v 6_1_merged.gds 6_final.gds "
                "eco_counts.txt",
 }
@@ -50,6 +52,8 @@ INPUTS = {
     "grt-repair": ["flow/scripts/grt_repair.tcl", "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
     "eco": ["flow/scripts/eco_repair.tcl", "tests/scaled_rc/extract.tcl", "constraints/{level}_shift.sdc"],
     "views": ["flow/views.mk", "flow/scripts/view_checks.tcl", "tests/scaled_rc/extract.tcl"],
+    "fix": ["flow/fix.mk", "flow/views.mk", "flow/scripts/fix_eco.tcl", "eco/fix/rtl.patch", "eco/fix/*.sh",
+            "eco/fix/*.py", "rtl/acq_*.sv", "tests/scaled_rc/*.tcl"],
     "kit-eco": ["flow/eco.mk", "flow/views.mk", "flow/scripts/view_checks.tcl", "flow/scripts/kit_eco.tcl", "eco/*.py", "eco/*.tcl",
                 "tests/scaled_rc/*.tcl",
                 "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
@@ -100,12 +104,16 @@ def sequence(level, variant, name):
     """The stages that share a results folder with the named one, in flow order."""
     if name == "kit-eco":
         return [Stage(level, "eco", "kit-eco")]
+    if name == "fix":
+        return [Stage(level, "fix", "fix")]
     if name not in STAGES[level]:
         sys.exit(f"stamp: {level} has no stage {name}")
     return [Stage(level, variant, stage) for stage in STAGES[level]]
 
 
 def predecessors(stage):
+    if stage.name == "fix":
+        return [Stage("acq_engine", "eco", "kit-eco")]
     if stage.name == "kit-eco":
         if stage.level == "acq_channel":
             return [Stage("acq_channel", "base", "views")]
