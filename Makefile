@@ -76,7 +76,7 @@ TEST_JOBS ?= 6
 test:
 	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --keep-going --output-sync=target test-parts
 
-test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs
+test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs fix-unit
 
 # Full sign-off, from a clean checkout: each level to GDS, the command on each level, then the own scripts,
 # first on the frozen databases and then on those after the kit ECO.

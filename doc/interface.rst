@@ -262,7 +262,8 @@ before the peak registers take that sum, so the update that this sum gives alrea
 
 A final record takes the flag when it is loaded, after the dwell's last sum. While it waits for ``rpt_ready``
 it keeps that value, and the next dwell's first block, which clears the flag and may set it again, does not
-change it. A peak update that replaces an unsent one while ``rpt_ready`` is low brings its own CLIPPED value.
+change it. An update that waits keeps the value it was made with, and one that replaces it while ``rpt_ready`` is low
+brings its own. A sum of exactly 2\ :sup:`32` - 1 is not a clip.
 The fixed latency of a peak update stays at nine cycles.
 
 In the engine as built no sum clips. The transform's scaling holds a lag value to about 4,000 in magnitude,
