@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, and each fault below came with a
 case that fails. A second reading of the plan added rows 17 to 21, row 22 was found while the specification was
-written, and row 23 after the first release. The plan was fixed as the table says. A test or run named in the last column is one
+written, and row 23 after the first release. Rows 25 to 31 came from a reading of revision 1.2 and the spare plan.
+The plan was fixed as the table says. A test or run named in the last column is one
 of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorded in
 ``runs/``. Where a row says *open*, the cover is not in place yet and the row is also listed in
 ``signoff/pending``.
@@ -196,4 +197,79 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
        *Views*).
      - ``tests/view_agreement`` on both database sets of the fifth clean run (run record *Fifth clean sign-off
        run*).
-
+   * - 25
+     - The metal-only fix drives ``rpt_data[32]`` from the new register and leaves the old tie cell on a net that
+       still carries the port's name. A dry run of the fix on the fifth clean run's top placement with spare groups,
+       written out as Verilog, drives the port twice (``.L_LO(rpt_data[32])`` on the tie and ``assign
+       rpt_data[32] = fix_n10``), and the port has no output buffer. An ``sg13g2_sdfrbpq_1`` spare 203 um from the
+       pin drives it directly.
+     - serious
+     - The fix script disconnects the tie from the port's net, keeps that net and its name, and drives it through
+       a spare buffer of the group nearest the pin, so every port that a fix rewires keeps a buffer of its own.
+     - *open*: structure, electrical and LVS of ``acq_engine_fix`` in sign-off, which has not run.
+   * - 26
+     - Every point is said to lie within 250 um of a group, but the raster skips a footprint only when a group lies
+       within the pitch in both x and y, so groups can stand nearly twice the pitch apart, and halos remove more.
+       On the fifth clean run's global placements with spare groups, 214 top cells and 1,119 partition cells lie
+       more than 250 um from every group, the farthest 1,037 um and 360 um away. They include registers that
+       revision 1.2 reads (``last_block_held`` 280 um, ``record_valid`` 260 um). The delay figure is also low:
+       4.3 ns/pF is the NAND2's rising arc, its falling arc is 6.8 ns/pF and the AOI21's rising arc 9.1 ns/pF, and
+       after the kit update Metal2 to Metal5 wire is 0.194 fF/um, so 250 um costs 0.33 to 0.44 ns a wire.
+     - serious
+     - The reach is derived from the slowest spare arc (the OAI21's rising output, 10.6 ns/pF) with the updated
+       capacitance, 240 um for 0.5 ns a wire. The groups are placed farthest first: each goes to the free
+       footprint nearest the cell that is farthest from every group, until every cell is within reach.
+     - *open*: the layout check's ``spare_reach`` item, which fails when a cell of the placement lies beyond reach
+       of every group. It passed on the partition's and failed on the top's global placement of the fifth clean
+       run with the groups added by script, where 13 cells lay over the surface SRAM. No flow run has placed the
+       groups yet.
+   * - 27
+     - The 0.5 ns allows for one spare between a source and its load, but a fix is a chain of spares, and the fix
+       script puts each gate beside the mean of its placed inputs and every register beside the mean of all the
+       cut inputs. In the dry run the dwell's clip flag lands at (2,642, 1,022) um while ``readout_start`` is at
+       (1,471, 1,240) um, its cone crosses four groups with a new net of 897 um (about 1.2 ns on a NAND2's falling
+       arc), and existing nets grow to 708 um. The script times nothing, so this cost first shows in sign-off.
+     - minor
+     - Each register of a fix goes beside the mean of the signals its own cone reads, and a port's register beside
+       its port. The fix log reports setup of every changed path at the slow corner before routing.
+     - *open*: setup and hold of ``acq_engine_fix`` in sign-off, which has not run.
+   * - 28
+     - The count takes any gate of a group as fit for any function, and the specification puts revision 1.2 at
+       about eight gates in two groups. Mapped onto the spare gates it takes 25: nine NAND2, five AOI21, five
+       inverters, four NOR2 and two MUX2. A group holds one AOI21, so five groups is the least, and the dry run
+       used twelve. At that mix the partition's 98 gates would need about 20 AOI21 against 13. The XOR2 is left
+       out of the mapping and serves only as an inverter or buffer.
+     - minor
+     - The specification gives revision 1.2's mapped size and the least number of groups it needs, and lets a NAND2
+       or NOR2 sit on an AOI21 or OAI21 and an inverter or buffer on an XOR2, so that a fix uses a group's cells
+       more evenly.
+     - *open*: the spares used by type in the fix stage's counts, which has not run.
+   * - 29
+     - The fix takes a new register's reset from an existing register of the same name prefix and adds cone
+       inputs to existing nets regardless of their loads. In the dry run the spare for ``rpt_data[32]`` joins a
+       leaf of the core reset tree that had eight loads, so the leaf drives nine, over the kit's fanout limit of 8
+       that sign-off holds, and the spare for the clip flag joins a leaf whose buffer is 1,230 um away.
+       ``final_valid`` and ``update_valid`` each gain three loads.
+     - serious
+     - A new register's reset comes from the nearest register on the same reset net whose net has fewer than
+       eight loads, and a net that a fix loads past eight gives the new loads a spare buffer of their own.
+     - *open*: the electrical check (fanout, slew, capacitance) of ``acq_engine_fix`` in sign-off, which has not
+       run.
+   * - 30
+     - Antenna repair in the fix can only add jumpers, since a diode is a new cell, and the groups hold no diode.
+       When three rounds of jumpers leave a violation, the fix script still ends with ``FIX-ECO done`` and the
+       fix stage passes the database on. Long new nets into one small gate input, such as the 897 um net of the
+       dry run, are where this is likely.
+     - minor
+     - The fix stage fails when a violation is left after three rounds of jumpers. Every group now holds an
+       ``sg13g2_antennanp`` that a fix can join to a long net in metal.
+     - *open*: the fix stage's own stop and the antenna check of ``acq_engine_fix`` in sign-off, neither of which
+       has run.
+   * - 31
+     - Every spare flop is a sink of ``clk_core``, and the fix's sign-off keeps the clock tree's sinks, so no spare
+       can become a ``clk_fe`` register. In the AXI domain a ``clk_core`` register loaded while an AXI strobe is
+       high loads twice, because the core cannot tell which of its edges is also an AXI edge (row 9), so a
+       counter such as LEG_ADDR's increment cannot be fixed in metal.
+     - minor
+     - None in metal. The limit is stated, and such a fix needs a base-layer change.
+     - The specification, section *Spare cells*, which states the limit.

@@ -733,14 +733,18 @@ holds. Spares are grouped, and every group contains the same cells.
    * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
      - ``spare_NN_inv``, ``_buf``
      - polarity and drive
+   * - ``sg13g2_antennanp``
+     - ``spare_NN_diode``
+     - an antenna diode that a fix can join to a long net in metal
    * - three ``sg13g2_tielo``, one ``sg13g2_tiehi``
      - ``spare_NN_tie_low_K``, ``spare_NN_tie_high``
      - ties, seven inputs at most to each
 
 No spare is a cell that the kit update bans (section *Kit update by ECO*), so the ECO leaves every spare as it
-is. That is why the inverter and buffer are drive 2. A group is about 34 x 8 um and 238 um\ :sup:`2`.
+is. That is why the inverter and buffer are drive 2. A group takes 243 um\ :sup:`2` of cells.
 
-Every data input is tied low and each flop's reset is tied high, and the outputs are left open. Gates, ties and
+Every data input is tied low and each flop's reset is tied high, and the outputs and the diode's pin are left
+open. Gates, ties and
 their tie nets are dont_touch from the start. The flops are sinks of ``clk_core`` at the port before the tree is
 built, so that the tree builder puts them on a local leaf like any other register. A used spare flop is then
 timed on the tree as built, and the tree does not change when it is used. A dont_touch flop stops the tree
@@ -779,43 +783,62 @@ holds two flops and eight gates, so the gates set the count.
      - 63
      - 8
 
-The counts are from the fifth clean run's sign-off. Revision 1.2 (interface specification, section *Revision
-1.2: CLIPPED*) takes four flops and about eight gates of the top, two groups.
+The counts are from the fifth clean run's sign-off. The reach below usually asks for more groups than this.
 
 Placement
 ~~~~~~~~~
 
-A late net runs from its source to a spare and from the spare to its load, so a spare must lie where both wires
-fit in the slack that a late fix can spend. We allow 0.5 ns for the two wires together. An ``sg13g2_nand2_1``
-adds about 4.3 ns/pF at the slow corner, and a signal wire is 0.173 fF/um, so each wire may be about 250 um
-(43 fF, 0.19 ns, plus 11 ps in the wire itself). With groups 250 um apart in x and y, every point of the rows is
-within 250 um of one.
+A late net runs from its source to a spare and from the spare to its load, so every cell must lie within reach
+of a group. We give a late path 1.0 ns for those two wires, 0.5 ns each. That fits in the worst setup slack that
+the kit-ECO databases keep (+1.252 ns in the partition, +1.499 ns at the top, fifth clean run), and a new path
+between registers has most of the 9.775 ns cycle. The slowest spare arc is the ``sg13g2_o21ai_1``'s rising
+output at 10.6 ns/pF (slow corner), and a signal wire is 0.194 fF/um with the kit update's 12%, so a spare gate
+drives 0.5 ns into about 240 um. The reach is therefore 240 um, Manhattan, from a cell's centre to a group's. An
+``sg13g2_nand2_1`` (6.8 ns/pF falling) drives the same wire in 0.32 ns.
 
-``spare_cells.tcl`` places the groups after global placement, by query over the standard-cell area. It scans the
-core every 20 um and every second row and takes each free footprint (clear of macro halos, placement blockages
-and other groups) unless a group already lies within the local pitch in both x and y. Narrow strips between
-macros get groups that way too. Where the level's count does not fit, the pitch shrinks in steps of 5%.
+``spare_cells.tcl`` places the groups after global placement. A group is a stack of four rows 18 um wide, so
+that it fits the top's channel. The script lists every free footprint, clear of macro halos and placement
+blockages, along each row's free stretches. It then puts a group at the free footprint nearest to the cell that
+is farthest from any group, against its reach, and repeats until every cell is within reach and the level has
+its count. A cell with no free footprint within reach is counted and left. The top's report corner east of the
+surface SRAM has a reach of 140 um, because the report logic and its ports lie there, and the spine 200 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Pitch
+     - Reach
      - Groups
+     - Farthest cell
      - Area
    * - ``acq_channel``
-     - 250 um over the rows
-     - 13
-     - 3,090 um\ :sup:`2`, 0.8% of the cell area
+     - 240 um
+     - 16
+     - 236 um
+     - 3,890 um\ :sup:`2`, 1.0% of the cell area
    * - ``acq_engine``
-     - 250 um in the band, 200 um up the spine, 125 um in the report corner east of the surface SRAM
-     - 29
-     - 6,893 um\ :sup:`2`, 2.0% of the cell area
+     - 240 um, 140 um in the report corner, 200 um in the spine
+     - 38
+     - 234 um
+     - 9,239 um\ :sup:`2`, 2.7% of the cell area
 
-The groups and areas are from the script run on the fifth clean run's global placement. The report corner is
-denser because the report logic and its ports lie there, and revision 1.2 uses it. The layout check counts the
-groups at each level and fails on a missing or changed cell, an input that is not tied, an output that drives
-anything but the scan chain, or a spare that is not dont_touch.
+These figures are from the script on the fifth clean run's global placements. There, 13 of the top's cells had
+no free footprint within reach, because global placement had put them over the surface SRAM, and legalisation
+moves them out. The layout check fails on a missing or changed cell, an input that is not tied, an output that
+drives anything but the scan chain, a spare that is not dont_touch, and a cell of the placement that lies beyond
+reach of every group.
+
+Limits
+~~~~~~
+
+Spare flops hang on ``clk_core`` only. A fix cannot add a register on ``clk_axi``, ``clk_fe`` or a gated branch
+of ``clk_core`` such as the results pipeline's, since that would change the tree's sinks. A fix maps its gates
+onto the group's cell types, and a mapped change uses them unevenly. Revision 1.2 mapped onto 25 gates (9 NAND2,
+5 AOI21, 5 inverters, 4 NOR2 and 2 MUX2) and four flops, so it needs at least five groups for its AOI21 gates.
+To spread the load, the fix may put a NAND2 or NOR2 on an AOI21 or OAI21 with one input tied, and an inverter or
+buffer on an XOR2. Antennas in a metal-only fix are repaired by jumpers, and the fix stage fails if any
+violation is left. Each group's diode is there for a fix that needs one, and the fix script does not yet join
+diodes by itself.
 
 Kit update by ECO
 -----------------

@@ -669,7 +669,7 @@ report supply_pins [expr {$pin_layers eq [list $top_supply_layer]}] "supply pins
 # the scan chain only, and become dont_touch once the tree is built.
 set spare_roles {
   flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1
-  oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2
+  oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2 diode sg13g2_antennanp
   tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo tie_low_2 sg13g2_tielo tie_high sg13g2_tiehi
 }
 # A metal-only fix lists the spares that it used, whose pins are then the fix's
@@ -724,7 +724,7 @@ dict for {group members} $spare_groups {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && $pin ni {CLK SCD SCE}} {
+      if {[$iterm isInputSignal] && $pin ni {CLK SCD SCE} && $role ne "diode"} {
         set tied 0
         if {$net ne "NULL"} {
           foreach driver [$net getITerms] {
@@ -749,6 +749,60 @@ dict for {group members} $spare_groups {
     }
   }
 }
+# Reach: every cell of the placement within the level's reach of a group, measured between centres (Manhattan).
+# Cells that the tree and the repairs add later are left out, because a fix does not rewire them.
+set reach [flow_setting SPARE_REACH]
+set dense [flow_setting SPARE_DENSE]
+set group_centres {}
+dict for {group members} $spare_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set box [[lindex $member 1] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend group_centres [list [um [expr {$sum_x / [llength $members]}]] [um [expr {$sum_y / [llength $members]}]]]
+}
+set reach_names [dict create]
+foreach inst [[expr {$stage eq "final" ? $placed_block : $block}] getInsts] {
+  dict set reach_names [$inst getName] 1
+}
+set beyond 0
+set worst_ratio 0.0
+set worst_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[cell_kind $master] ne "cell" || [string match spare_* [$inst getName]]
+      || ![dict exists $reach_names [$inst getName]] || ![llength $group_centres]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set local $reach
+  foreach region $dense {
+    lassign $region x0 y0 x1 y1 region_reach
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set local $region_reach
+      break
+    }
+  }
+  set nearest inf
+  foreach centre $group_centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $local} {
+    incr beyond
+  }
+  if {$nearest / $local > $worst_ratio} {
+    set worst_ratio [expr {$nearest / $local}]
+    set worst_cell [format "%s, %.0f um against %.0f" [$inst getName] $nearest $local]
+  }
+}
+report spare_reach [expr {[llength $group_centres] && $beyond == 0}] \
+  "$beyond cells beyond reach of a spare group, worst $worst_cell"
+
 set spare_wanted [flow_setting SPARE_MIN_GROUPS]
 report spares [expr {[dict size $spare_groups] >= $spare_wanted && [llength $spare_faults] == 0}] \
   [format "%d groups of at least %s, %.0f um2, %d cells used by a fix%s" [dict size $spare_groups] $spare_wanted \

@@ -29,6 +29,7 @@ engine-fix-run:
 	  { tail -5 $(FIX_LOGS)/7_fix_prepare.log; echo "fix: the cones were not prepared, see $(FIX_LOGS)/7_fix_prepare.log"; exit 1; }; \
 	cp $(KIT_ECO_RESULTS)/acq_engine/eco/6_final.sdc $(KIT_ECO_RESULTS)/acq_engine/eco/6_1_fill.sdc $(FIX_RESULTS)/; \
 	FIX_ECO_INPUT=$(KIT_ECO_RESULTS)/acq_engine/eco/6_final.odb FIX_CONE_DIR=$(FIX_RESULTS)/cone KIT_UPDATE=$(KIT_UPDATE) \
+	  FIX_ECO_SDC=$(FIX_RESULTS)/6_final.sdc \
 	  $(FIX_FLOW) run RUN_SCRIPT=$(ACQ_FLOW_DIR)/scripts/fix_eco.tcl RUN_LOG_NAME_STEM=7_fix_eco; \
 	grep -q '^FIX-ECO done' $(FIX_LOGS)/7_fix_eco.log && ! grep -q '^\[ERROR\|^Error' $(FIX_LOGS)/7_fix_eco.log || \
 	  { grep 'FIX-ECO FAIL' $(FIX_LOGS)/7_fix_eco.log; echo "fix: the ECO failed, see $(FIX_LOGS)/7_fix_eco.log"; exit 1; }; \

@@ -161,18 +161,23 @@ def cone(arguments):
 
     # Cones, cut at registers, ports, ties and nets that the routed design has under the same RTL name
     cone_cells, inputs, constants = set(), {}, {}
-    stack = [cells[name][1][pin] for name in new_registers for pin in REGISTER_DATA if pin in cells[name][1]]
+    stack = [(cells[name][1][pin], name) for name in new_registers for pin in REGISTER_DATA if pin in cells[name][1]]
     seen = set()
+    register_inputs = {name: set() for name in new_registers}
     while stack:
-        net = find(stack.pop())
-        if net in seen or net.startswith("1'b"):
+        net, owner = stack.pop()
+        net = find(net)
+        if net.startswith("1'b"):
             continue
-        seen.add(net)
+        if (net, owner) in seen:
+            continue
+        seen.add((net, owner))
         driver = drivers.get(net)
         kept = sorted(name for name in names_of(net) if name in routed_nets and not GENERATED.search(name))
         if driver is None:
             if any(name in ports for name in names_of(net)):
                 inputs[net] = ("port", sorted(n for n in names_of(net) if n in ports)[0])
+                register_inputs[owner].add(net)
                 continue
             raise ConeError(f"net {net} has no driver")
         name, pin = driver
@@ -181,11 +186,13 @@ def cone(arguments):
             constants[net] = TIE[cell_type]
         elif name in registers:
             inputs[net] = ("register", f"{name}/{pin}") if name in routed_cells else ("new", f"{name}/{pin}")
+            register_inputs[owner].add(net)
         elif kept:
             inputs[net] = ("net", kept[0])
+            register_inputs[owner].add(net)
         else:
             cone_cells.add(name)
-            stack.extend(net for input_pin, net in pins.items() if input_pin not in output_pins(cell_type))
+            stack.extend((net, owner) for input_pin, net in pins.items() if input_pin not in output_pins(cell_type))
 
     # Ports whose driver is new
     changed_ports = []
@@ -227,23 +234,15 @@ def cone(arguments):
     lines += [f"  wire {name};" for name in internal] + body + ["endmodule"]
     (out / "cone.v").write_text("\n".join(lines) + "\n")
 
-    # A reset net is taken in the routed design from the existing register on the same net whose name shares
-    # the longest prefix with the new one's, because the flow buffers and renames reset nets
+    # A reset is taken in the routed design from an existing register on the same reset net, because the flow
+    # buffers and renames reset nets. The ECO picks the nearest one whose reset net has room for a load.
     resets = {}
     for name in registers:
         if name in routed_cells and "RESET_B" in cells[name][1]:
             resets.setdefault(find(cells[name][1]["RESET_B"]), []).append(name)
 
-    def shared(first, second):
-        count = 0
-        for a, b in zip(first, second):
-            if a != b:
-                break
-            count += 1
-        return count
-
     with open(out / "registers.tsv", "w") as table:
-        table.write("output\tregister\ttype\tclock\treset\treset_peer\n")
+        table.write("output\tregister\ttype\tclock\treset\treset_peers\tinputs\n")
         for index, name in enumerate(new_registers):
             cell_type, pins = cells[name]
             reset = pins.get("RESET_B", "1'b1")
@@ -254,10 +253,11 @@ def cone(arguments):
             elif driver and cells[driver[0]][0] in TIE:
                 reset = TIE[cells[driver[0]][0]]
             elif resets.get(find(reset)):
-                peer = max(sorted(resets[find(reset)]), key=lambda other: shared(other, name))
+                peer = " ".join(sorted(resets[find(reset)]))
             else:
                 raise ConeError(f"no routed register shares the reset {reset} of {name}")
-            table.write(f"d{index}\t{name}\t{cell_type}\t{pins.get('CLK', '')}\t{reset}\t{peer}\n")
+            sources = " ".join(sorted(identifier(net) for net in register_inputs[name]))
+            table.write(f"d{index}\t{name}\t{cell_type}\t{pins.get('CLK', '')}\t{reset}\t{peer}\t{sources}\n")
     with open(out / "inputs.tsv", "w") as table:
         table.write("input\tkind\tsource\n")
         for net, (kind, source) in sorted(inputs.items(), key=lambda item: identifier(item[0])):

@@ -21,8 +21,8 @@ export PDN_TCL = $(ACQ_FLOW)/scripts/channel_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Spare groups every 250 um over the rows, at least 13 (specification, section Spare cells)
-export SPARE_PITCH = 250
+# Spare groups within 240 um of every cell, at least 13 (specification, section Spare cells)
+export SPARE_REACH = 240
 export SPARE_MIN_GROUPS = 13
 # Repair leaves a third of each slew limit spare, where the shared setting leaves a fifth. Routed wires to the
 # work banks' input pins add up to 0.14 ns over the repair's estimate: at a fifth, the fourth clean run's worst

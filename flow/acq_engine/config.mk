@@ -33,11 +33,11 @@ export PDN_TCL = $(ACQ_FLOW)/scripts/engine_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.58
-# Spare groups every 250 um, every 125 um in the report corner east of the surface SRAM and every 200 um up the
-# spine, at least 8 (specification, section Spare cells)
-export SPARE_PITCH = 250
+# Spare groups within 240 um of every cell, 140 um in the report corner east of the surface SRAM and 200 um in
+# the spine, at least 8 (specification, section Spare cells)
+export SPARE_REACH = 240
 export SPARE_MIN_GROUPS = 8
-export SPARE_DENSE = {2395.28 1015.48 3150.24 1449.08 125} {1540.24 1449.08 1620.08 2438.10 200}
+export SPARE_DENSE = {2395.28 1015.48 3150.24 1449.08 140} {1540.24 1449.08 1620.08 2438.10 200}
 # The antenna repair after global routing adds diodes to long top nets after the last timing repair. At 20%
 # spare the core reset net ended at 2.57 ns of slew with 16 diodes, over the 2.51 ns limit.
 export SLEW_MARGIN = 50

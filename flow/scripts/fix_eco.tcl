@@ -180,7 +180,21 @@ proc nearest {roles location} {
   return $best
 }
 
-# Registers onto spare flops, the port register beside its port
+proc mean_of {points fallback} {
+  if {![llength $points]} {
+    return $fallback
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Registers onto spare flops: each at the mean of the signals its cone reads, and a port's register beside its
+# port, where the port's output buffer goes too
 set port_of [dict create]
 foreach row $ports {
   lassign $row port source
@@ -188,14 +202,20 @@ foreach row $ports {
 }
 set flops [dict create]
 foreach row $registers {
-  lassign $row output name type clock reset peer
-  set location $anchor
+  lassign $row output name type clock reset peers sources
+  set points {}
+  foreach id $sources {
+    if {[dict exists $known $id]} {
+      lappend points [dict get $known $id]
+    }
+  }
+  set location [mean_of $points $anchor]
   if {[dict exists $port_of $name]} {
     set box [[lindex [[find_object BTerm [dict get $port_of $name]] getBPins] 0] getBBox]
     set location [list [$box xMin] [$box yMin]]
   }
   set spare [nearest {flop_0 flop_1} $location]
-  dict set flops $name [list $spare $output $reset $peer]
+  dict set flops $name [list $spare $output $reset $peers]
   dict set known $output [centre [$block findInst $spare]]
   puts "FIX-ECO register $name on $spare"
 }
@@ -297,6 +317,17 @@ proc group_of {inst} {
   return $group
 }
 
+# Loads that the fix adds to nets of the kit-ECO database, by net
+set added_loads [dict create]
+proc attach {iterm net} {
+  upvar #0 added_loads added_loads net_pins net_pins
+  $iterm disconnect
+  $iterm connect $net
+  if {[dict exists $net_pins [$net getName]]} {
+    dict lappend added_loads [$net getName] $iterm
+  }
+}
+
 set used {}
 foreach gate $gates {
   lassign $gate name type pins spare fit
@@ -311,9 +342,7 @@ foreach gate $gates {
       set spare_pins [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
     }
     foreach spare_pin $spare_pins {
-      set iterm [$inst findITerm $spare_pin]
-      $iterm disconnect
-      $iterm connect $net
+      attach [$inst findITerm $spare_pin] $net
     }
   }
   # Spare inputs are tied low already, so only a high tie moves
@@ -327,36 +356,86 @@ foreach gate $gates {
   lappend used $inst
 }
 
+set max_fanout 8
 foreach {name entry} $flops {
-  lassign $entry spare output reset peer
+  lassign $entry spare output reset peers
   set inst [$block findInst $spare]
   unlock $inst
-  set d [$inst findITerm D]
-  $d disconnect
-  $d connect [cone_net $output]
+  attach [$inst findITerm D] [cone_net $output]
   if {$reset ne "1'b1"} {
-    set peer_inst [find_object Inst $peer]
-    if {$peer_inst eq "NULL"} {
-      fail "reset peer $peer of $name is not in the database"
+    set best ""
+    foreach peer $peers {
+      set peer_inst [find_object Inst $peer]
+      if {$peer_inst eq "NULL"} {
+        continue
+      }
+      set reset_net [[$peer_inst findITerm RESET_B] getNet]
+      set loads 0
+      foreach iterm [$reset_net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      set cost [distance [centre $peer_inst] [centre $inst]]
+      if {$loads < $max_fanout && ($best eq "" || $cost < $best_cost)} {
+        set best $reset_net
+        set best_cost $cost
+      }
     }
-    set reset_pin [$inst findITerm RESET_B]
-    $reset_pin disconnect
-    $reset_pin connect [[$peer_inst findITerm RESET_B] getNet]
+    if {$best eq ""} {
+      fail "no register on the reset net of $name has room for another load"
+    }
+    attach [$inst findITerm RESET_B] $best
+    puts [format "FIX-ECO reset of %s from %s, %.0f um away" $spare [$best getName] [expr {$best_cost / double($units)}]]
   }
   lappend used $inst
 }
 
-# Ports that a new register drives take its Q net; their old driver, a tie cell, is left in place
+# Each port that a new register drives keeps its net, whose tie cell is disconnected and left in place, and is
+# driven through a spare buffer beside the port, since every switching port has a buffer of its own
 foreach row $ports {
   lassign $row port source
   set spare [lindex [dict get $flops [regsub {/Q$} $source ""]] 0]
   set bterm [find_object BTerm $port]
-  set q [[$block findInst $spare] findITerm Q]
-  if {[$q getNet] eq "NULL"} {
-    $q connect [odb::dbNet_create $block "fix_[lindex [dict get $flops [regsub {/Q$} $source ""]] 1]_q"]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+    }
   }
-  $bterm disconnect
-  $bterm connect [$q getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [$block findInst [nearest {buf xor2} [list [$box xMin] [$box yMin]]]]
+  unlock $buffer
+  attach [$buffer findITerm A] [[[$block findInst $spare] findITerm Q] getNet]
+  set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
+  attach [$buffer findITerm $output] $port_net
+  lappend used $buffer
+  puts "FIX-ECO port $port from $spare through [$buffer getName]"
+}
+
+# Nets that the fix loads past the kit's fanout limit give their new loads a spare buffer of their own
+dict for {name iterms} $added_loads {
+  set net [$block findNet $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads <= $max_fanout} {
+    continue
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [centre [$iterm getInst]]
+  }
+  set buffer [$block findInst [nearest {buf xor2} [mean_of $points $anchor]]]
+  unlock $buffer
+  set branch [odb::dbNet_create $block "fix_[llength $used]_branch"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]] $branch
+  lappend used $buffer
+  puts "FIX-ECO $name had $loads loads, [llength $iterms] of them now behind [$buffer getName]"
 }
 
 foreach inst $used {
@@ -365,6 +444,17 @@ foreach inst $used {
 foreach net [$block getNets] {
   if {[regexp {^spare_[0-9]+_(low_[0-9]+|high)$} [$net getName]]} {
     $net setDoNotTouch 1
+  }
+}
+
+# Setup of the changed paths at the slow corner, on placement estimates, for the log; sign-off times them
+set ::clock_tree_built 1
+read_sdc $::env(FIX_ECO_SDC)
+estimate_parasitics -placement
+foreach inst $used {
+  if {[string match *flop* [$inst getName]]} {
+    report_checks -path_delay max -through [get_pins [$inst getName]/D] -format end
+    report_checks -path_delay max -from [get_pins [$inst getName]/CLK] -format end
   }
 }
 
@@ -412,6 +502,9 @@ while {[check_antennas] && $round < 3} {
   incr round
 }
 set antennas [check_antennas]
+if {$antennas} {
+  fail "$antennas antenna violations left after the jumpers"
+}
 set file [open $::env(REPORTS_DIR)/7_fix_eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file

@@ -1,6 +1,6 @@
 # Spare cell groups for metal-only fixes, placed by query over the standard-cell area after global placement.
-# SPARE_PITCH is the spacing in um, SPARE_DENSE lists regions {x0 y0 x1 y1 pitch} in um with a spacing of
-# their own, and SPARE_MIN_GROUPS is the level's share of groups.
+# SPARE_REACH is the farthest that a standard cell may lie from a group in um (Manhattan), SPARE_DENSE lists
+# regions {x0 y0 x1 y1 reach} in um with a reach of their own, and SPARE_MIN_GROUPS is the level's share of groups.
 # Inputs are tied low, resets high, outputs left open. Gates and ties are dont_touch at once. The flops stay
 # free until the tree is built, because a dont_touch flop stops the tree builder, and post_cts.tcl fixes them.
 
@@ -23,6 +23,7 @@ set group_cells {
   xor2   sg13g2_xor2_1    {A B}
   inv    sg13g2_inv_2     {A}
   buf    sg13g2_buf_2     {A}
+  diode  sg13g2_antennanp {}
 }
 set tie_fanout 7
 
@@ -51,64 +52,125 @@ proc overlaps {box boxes} {
   return 0
 }
 
-# Footprint: the two flops on one row and the gates and ties on the row above, with a row of margin each side
-set footprint_width [expr {round(40.0 * $units)}]
+# Footprint: a stack of four rows, a flop on each of the first two and the gates and ties on the other two, narrow
+# enough for the top's channel
+set footprint_width [expr {round(18.0 * $units)}]
 set footprint_height [expr {4 * $row_height}]
 
-# Pitch at a point: a dense region's own, else the plain one
+# Reach at a point: a dense region's own, else the plain one
 set dense {}
 if {[info exists ::env(SPARE_DENSE)]} {
   set dense $::env(SPARE_DENSE)
 }
-proc pitch_at {x y pitch} {
+proc reach_at {x y} {
   upvar #0 dense dense units units
   foreach region $dense {
-    lassign $region x0 y0 x1 y1 region_pitch
+    lassign $region x0 y0 x1 y1 reach
     if {$x >= $x0 * $units && $x < $x1 * $units && $y >= $y0 * $units && $y < $y1 * $units} {
-      return [expr {round($region_pitch * $units)}]
+      return [expr {$reach * $units}]
     }
   }
-  return [expr {round($pitch * $units)}]
+  return [expr {$::env(SPARE_REACH) * $units}]
 }
 
-# Footprints by a raster over the core, every 20 um and every second row. A free footprint is taken unless one
-# already taken lies within the local pitch in both x and y, so narrow strips between macros get groups too.
-proc footprints {pitch} {
-  upvar #0 core core units units keepouts keepouts row_height row_height
-  upvar #0 footprint_width footprint_width footprint_height footprint_height
-  set step [expr {round(20 * $units)}]
-  set taken {}
-  for {set y [$core yMin]} {$y + $footprint_height <= [$core yMax]} {incr y [expr {2 * $row_height}]} {
-    for {set x [$core xMin]} {$x + $footprint_width <= [$core xMax]} {incr x $step} {
-      set box [list $x $y [expr {$x + $footprint_width}] [expr {$y + $footprint_height}]]
-      if {[overlaps $box $keepouts]} {
-        continue
-      }
-      set local [pitch_at [expr {$x + $footprint_width / 2}] [expr {$y + $footprint_height / 2}] $pitch]
-      set near 0
-      foreach other $taken {
-        if {abs([lindex $other 0] - $x) < $local && abs([lindex $other 1] - $y) < $local} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} {
-        lappend taken $box
-      }
+# Free footprints, row by row: in each stretch of core that no keep-out crosses, every 10 um and flush with both
+# ends, so that narrow channels get one too
+set free_boxes {}
+set step [expr {round(10 * $units)}]
+for {set y [$core yMin]} {$y + $footprint_height <= [$core yMax]} {incr y $row_height} {
+  set blocked {}
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$ky0 < $y + $footprint_height && $y < $ky1} {
+      lappend blocked [list $kx0 $kx1]
     }
   }
-  return $taken
+  set start [$core xMin]
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list [$core xMax] [$core xMax]]]] {
+    lassign $span bx0 bx1
+    set end [expr {min($bx0, [$core xMax])}]
+    if {$end - $start >= $footprint_width} {
+      for {set x $start} {$x + $footprint_width <= $end} {incr x $step} {
+        lappend free_boxes [list $x $y [expr {$x + $footprint_width}] [expr {$y + $footprint_height}]]
+      }
+      lappend free_boxes [list [expr {$end - $footprint_width}] $y $end [expr {$y + $footprint_height}]]
+    }
+    set start [expr {max($start, $bx1)}]
+  }
 }
 
-# The plain pitch shrinks in steps of 5% until the level's share of groups fits
-set pitch $::env(SPARE_PITCH)
-set boxes [footprints $pitch]
-while {[llength $boxes] < $::env(SPARE_MIN_GROUPS)} {
-  set pitch [expr {$pitch * 0.95}]
-  if {$pitch < 50} {
-    utl::error FLW 930 "[llength $boxes] spare groups fit at a pitch of 50 um, $::env(SPARE_MIN_GROUPS) wanted"
+# Standard cells as placed, each with its reach and its distance to the nearest group
+set targets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]] || [string match *SPACER* [$master getType]]} {
+    continue
   }
-  set boxes [footprints $pitch]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend targets [list $x $y [reach_at $x $y]]
+}
+set distances [lrepeat [llength $targets] inf]
+
+# Farthest first: the cell worst off against its reach gets a group at the free footprint nearest to it, until
+# every cell is within reach and the level has its share of groups
+set boxes {}
+set unreachable {}
+while 1 {
+  set worst -1
+  set worst_ratio 0.0
+  set index 0
+  foreach target $targets distance $distances {
+    set ratio [expr {$distance / double([lindex $target 2])}]
+    if {$ratio > $worst_ratio} {
+      set worst_ratio $ratio
+      set worst $index
+    }
+    incr index
+  }
+  if {$worst_ratio <= 1.0 && [llength $boxes] >= $::env(SPARE_MIN_GROUPS)} {
+    break
+  }
+  lassign [lindex $targets $worst] x y
+  set best ""
+  foreach box $free_boxes {
+    set distance [expr {abs(([lindex $box 0] + [lindex $box 2]) / 2 - $x) + abs(([lindex $box 1] + [lindex $box 3]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $box
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 930 "no free footprint for spare group [llength $boxes]"
+  }
+
+  # A cell that no free footprint is within reach of is left, and counted
+  if {$best_distance > [lindex $targets $worst 2] && $worst_ratio > 1.0} {
+    lset distances $worst 0
+    lappend unreachable [lindex $targets $worst]
+    continue
+  }
+  lappend boxes $best
+  set kept {}
+  foreach box $free_boxes {
+    if {![overlaps $box [list $best]]} {
+      lappend kept $box
+    }
+  }
+  set free_boxes $kept
+  lassign $best x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2}]
+  set centre_y [expr {($y0 + $y1) / 2}]
+  set updated {}
+  foreach target $targets distance $distances {
+    lappend updated [expr {min($distance, abs([lindex $target 0] - $centre_x) + abs([lindex $target 1] - $centre_y))}]
+  }
+  set distances $updated
+}
+set farthest 0.0
+foreach target $targets distance $distances {
+  set farthest [expr {max($farthest, $distance / double($units))}]
 }
 
 # Groups
@@ -118,20 +180,26 @@ foreach box $boxes {
   lassign $box x0 y0
   set prefix [format "spare_%02d" $group]
 
-  # Cells: flops on the first row, gates on the second
+  # Cells: a flop on each of the first two rows, gates on the third and fourth
   set tied {}
   set untouched {}
-  set flop_x [expr {$x0 + $row_height}]
-  set gate_x $flop_x
+  set flop_row 0
+  set gate_x $x0
+  set gate_row 2
   foreach {role master_name inputs} $group_cells {
     set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_$role"]
+    set width [[$inst getMaster] getWidth]
     if {[string match flop_* $role]} {
-      $inst setLocation $flop_x [expr {$y0 + $row_height}]
-      set flop_x [expr {$flop_x + [[$inst getMaster] getWidth]}]
+      $inst setLocation $x0 [expr {$y0 + $flop_row * $row_height}]
+      incr flop_row
       [$inst findITerm CLK] connect $clock_net
     } else {
-      $inst setLocation $gate_x [expr {$y0 + 2 * $row_height}]
-      set gate_x [expr {$gate_x + [[$inst getMaster] getWidth]}]
+      if {$gate_x + $width > $x0 + $footprint_width} {
+        set gate_x $x0
+        incr gate_row
+      }
+      $inst setLocation $gate_x [expr {$y0 + $gate_row * $row_height}]
+      set gate_x [expr {$gate_x + $width}]
       lappend untouched $inst
     }
     $inst setPlacementStatus PLACED
@@ -144,7 +212,7 @@ foreach box $boxes {
   set ties 0
   for {set first 0} {$first < [llength $tied]} {incr first $tie_fanout} {
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_tie_low_$ties"]
-    $tie setLocation $gate_x [expr {$y0 + 2 * $row_height}]
+    $tie setLocation $gate_x [expr {$y0 + $gate_row * $row_height}]
     set gate_x [expr {$gate_x + [[$tie getMaster] getWidth]}]
     set net [odb::dbNet_create $block "${prefix}_low_$ties"]
     [$tie findITerm L_LO] connect $net
@@ -156,7 +224,7 @@ foreach box $boxes {
     incr ties
   }
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${prefix}_tie_high"]
-  $tie setLocation $gate_x [expr {$y0 + 2 * $row_height}]
+  $tie setLocation $gate_x [expr {$y0 + $gate_row * $row_height}]
   set net [odb::dbNet_create $block "${prefix}_high"]
   [$tie findITerm L_HI] connect $net
   foreach role {flop_0 flop_1} {
@@ -171,4 +239,5 @@ foreach box $boxes {
   }
   incr group
 }
-puts [format "Spare cells: %d groups, plain pitch %.0f um" $group $pitch]
+puts [format "Spare cells: %d groups, the farthest cell %.0f um from a group, %d cells with no free footprint within reach" \
+  $group $farthest [llength $unreachable]]
