@@ -149,7 +149,9 @@ signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 	  --engine build/signoff/acq_engine_eco --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/eco)
 	$(call own_check,ECO counts acq_engine,grep -q '^ECO-COUNTS PASS' $(FLOW_RESULTS)/acq_engine/eco/eco_counts.txt)
 
-# Revision 1.2 in metal only (flow/fix.mk), on the top's kit-ECO database and the partition's ECO views
+# Revision 1.2 in metal only (flow/fix.mk), on the top's kit-ECO database and the partition's ECO views. The
+# reset X-check and the latency check take the patched copies of the RTL files that the patch changes.
+FIX_REPLACE = $(patsubst %,--replace $(FIX_SOURCES)/%,$(shell sed -n 's|^+++ b/||p' eco/fix/rtl.patch))
 signoff-fix-engine: signoff-eco-engine engine-fix
 	$(call signoff_level,acq_engine_fix)
 	$(call own_check,layout acq_engine_fix,$(SUBMAKE) engine-layout-check FLOW_VARIANT=fix \
@@ -161,6 +163,8 @@ signoff-fix-engine: signoff-eco-engine engine-fix
 	$(call own_check,view agreement fix,bash tests/view_agreement/run.sh --channel build/signoff/acq_channel_eco \
 	  --engine build/signoff/acq_engine_fix --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/fix)
 	$(call own_check,fix unit benches,$(SUBMAKE) fix-unit)
+	$(call own_check,reset X-check fix,bash tests/reset_xcheck/run.sh $(FIX_REPLACE))
+	$(call own_check,latency fix,bash tests/latency/run.sh $(FIX_REPLACE))
 	$(call own_check,fix counts acq_engine,grep -q '^FIX-COUNTS spares_used=[1-9]' $(FLOW_RESULTS)/acq_engine/fix/fix_counts.txt)
 
 # The layout checks run as a make of their own, which make -n leaves out
