@@ -139,7 +139,10 @@ and then the own scripts (layout checks, scan shift, flat timing, view agreement
 scaled RC, reset X-check, latency), and prints a summary from `build/signoff/summary.log`. It then runs the kit ECO
 stages (`channel-kit-eco`, `engine-kit-eco`), `signoff run` on `signoff/acq_channel_eco.toml` and
 `signoff/acq_engine_eco.toml`, and the layout checks, scan shift, flat timing, view agreement and ECO counts on
-the ECO databases. `signoff` fails unless every line passes. `release` runs `signoff run --release` on each
+the ECO databases. Last it makes revision 1.2 in metal only on the top's kit-ECO database (`engine-fix`, below)
+and runs `signoff run` on `signoff/acq_engine_fix.toml` with the layout check, scan shift, flat timing, view
+agreement, the patched unit benches, the reset X-check and the latency check on the patched RTL. `signoff` fails
+unless every line passes. `release` runs `signoff run --release` on each
 configuration after its sign-off run, in `build/signoff/release_NAME`, the tops one after the other on
 `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs go on when the
 sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
@@ -157,9 +160,10 @@ that crosses a partition pin is joined across it (`tests/flat_timing/stitch_spef
 budgets' reference registers from the views session.
 `tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause.
 
-`make handoff` runs no flow step. It copies the judged views into `build/handoff/frozen/` and
-`build/handoff/eco/`, one folder a level: GDS, LEF, final netlist, Liberty and SPEF by corner (`slow`, `typ`,
-`fast`; the SPEF from that level's sign-off run), and for the ECO its `eco_counts.txt`. It stops on any missing
+`make handoff` runs no flow step. It copies the judged views into `build/handoff/frozen/`,
+`build/handoff/eco/` and, for the top with revision 1.2, `build/handoff/fix/`, one folder a level: GDS, LEF, final netlist, Liberty and SPEF by corner (`slow`, `typ`,
+`fast`; the SPEF from that level's sign-off run), for the kit ECO its `eco_counts.txt` and for the fix its
+`fix_counts.txt`. It stops on any missing
 file, and when a GDS differs from the one that its sign-off run judged. The SDC by mode is written by
 `constraints/standalone_sdc.py`: the project's SDC with the clock references resolved on the routed database
 and without the flow's own commands, read back in `sta` on the level's netlist and Liberty.
@@ -171,3 +175,12 @@ a session. Each stage keeps a hash of its inputs (committed files, the stage's s
 before) in `stamps/` of its results folder, and runs again only when that hash changes, so a fresh checkout
 reuses the build folder (`make stamp-status` tells what would run). `make adopt-stamps` stamps
 results that were built before the stamps, and is only for a build folder known to match the checkout.
+
+Revision 1.2 (interface specification, section *Revision 1.2: CLIPPED*) is kept as patches in `eco/fix/`, so
+that the frozen `rtl/`, `model/` and `tb/` stay as released. `make fix-sources` writes a patched copy to
+`build/fix/src`, and `make fix-unit` runs its unit benches. `make engine-fix` synthesises the patched RTL,
+cuts the new registers' cones where the routed top already has the signals and maps them onto the spare gates
+(`eco/fix/prepare.sh`), and puts them on the nearest free spare cells of the kit-ECO database and routes the
+changed nets (`flow/scripts/fix_eco.tcl`). It adds, removes, moves and resizes no instance, and stops if any
+instance changes or an antenna violation is left. Both levels hold spare groups from global placement on
+(specification, section *Spare cells*).
