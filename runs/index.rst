@@ -460,3 +460,36 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 342,680
      - ``fifth_clean_signoff.rst``
+   * - sixth clean ``make signoff``, partition (sign-off PASS, release PASS; ECO sign-off PASS, release PASS)
+     - a76a064
+     - partition
+     - sign-off
+     - +0.959 ns, ECO +1.252 ns
+     - 0
+     - +0.076 ns, ECO +0.050 ns
+     - 0
+     - 0
+     - 386,569 and 388,236
+     - ``sixth_clean_signoff.rst``
+   * - sixth clean ``make signoff``, frozen top (sign-off PASS; view agreement FAIL, 16.2 ps)
+     - a76a064
+     - top
+     - sign-off
+     - +0.688 ns
+     - 0
+     - +0.061 ns
+     - 0
+     - 0
+     - 341,234
+     - ``sixth_clean_signoff.rst``
+   * - sixth clean ``make signoff``, top after the kit ECO (sign-off PASS; view agreement PASS, 6.4 ps)
+     - a76a064
+     - top
+     - sign-off
+     - +1.538 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 340,559
+     - ``sixth_clean_signoff.rst``

@@ -28,30 +28,30 @@ acq_channel_eco,synth_cells,20566
 acq_channel_eco,timed_endpoints,14195
 acq_channel_eco,wire_length_um,950191
 acq_engine,bench_pass_cycles,31317
-acq_engine,cell_area_um2,342642
+acq_engine,cell_area_um2,341234
 acq_engine,core_area_um2,7.62158e+06
 acq_engine,die_area_um2,7.742e+06
 acq_engine,excepted_endpoints,2628
 acq_engine,exceptions,11
-acq_engine,hold_slack_ns,0.059845
+acq_engine,hold_slack_ns,0.06081
 acq_engine,max_delays_ns,9.775
 acq_engine,period_ns,9.775
-acq_engine,power_mw,89.6766
-acq_engine,setup_slack_ns,0.687797
+acq_engine,power_mw,88.9175
+acq_engine,setup_slack_ns,0.687848
 acq_engine,synth_cells,13253
 acq_engine,timed_endpoints,17432
-acq_engine,wire_length_um,1.43417e+06
+acq_engine,wire_length_um,1.42837e+06
 acq_engine_eco,bench_pass_cycles,31317
-acq_engine_eco,cell_area_um2,342680
+acq_engine_eco,cell_area_um2,340559
 acq_engine_eco,core_area_um2,7.62158e+06
 acq_engine_eco,die_area_um2,7.742e+06
-acq_engine_eco,excepted_endpoints,2636
+acq_engine_eco,excepted_endpoints,2650
 acq_engine_eco,exceptions,11
-acq_engine_eco,hold_slack_ns,0.04502
+acq_engine_eco,hold_slack_ns,0.049488
 acq_engine_eco,max_delays_ns,9.775
 acq_engine_eco,period_ns,9.775
-acq_engine_eco,power_mw,91.2379
-acq_engine_eco,setup_slack_ns,1.49864
+acq_engine_eco,power_mw,90.4529
+acq_engine_eco,setup_slack_ns,1.53758
 acq_engine_eco,synth_cells,13253
-acq_engine_eco,timed_endpoints,17436
-acq_engine_eco,wire_length_um,1.43533e+06
+acq_engine_eco,timed_endpoints,17443
+acq_engine_eco,wire_length_um,1.42794e+06

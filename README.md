@@ -9,51 +9,51 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the fifth clean run (commit 1fdc323): four `acq_channel` placements, the top's band
+The routed frozen top of the sixth clean run (commit a76a064): four `acq_channel` placements, the top's band
 between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
 north partitions and the plain channel between the south ones. The picture is the flow's final report image, and
 `runs/acq_engine_clock_structure.png` shows the top's clock from the same run.
 
 ## Status
 
-Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit 1fdc323 with an
-empty build folder and the locked limits beside it (run record *Fifth clean sign-off run*,
-`runs/fifth_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded. Every sign-off
-run judged the lock and passed it. All four sign-off runs passed, but `make signoff` exits with a
-failure on two own checks, the tree-stage report and view agreement after the kit ECO (below); both have fixes
-on main that no clean run has confirmed yet, and `signoff/pending` lists them.
+Figures are from one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit a76a064 with an
+empty build folder and the locked limits beside it (run record *Sixth clean sign-off run*,
+`runs/sixth_clean_signoff.rst`); `runs/signoff.csv` holds the sign-off figures that it recorded. Every sign-off
+run judged the lock and passed it, and all four configurations are signed off. `make signoff` failed on one own
+check, view agreement on the frozen databases, on a fault of the check itself (below), which is listed in
+`signoff/pending`.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, and `signoff run --release` gave
   `SIGNOFF PASS acq_channel: 30 passed`: setup +0.959 ns, hold +0.076 ns. Its layout check, scan shift and
   scaled-RC check pass. Its clock enters through a buffer at its pin and its scan chains through buffers at
   their pins (specification, sections *Clock tree* and *Scan*).
-- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.688 ns at the slow corner, hold
-  +0.060 ns at the fast corner, clock skew 0.384 ns, port skew 0.21 ns, IR drop 0.16%, 89.7 mW, DRC and LVS
-  clean; hold cells 2.47% of the cell area. The top's `clk_core` is a designed structure (specification,
-  section *Top clock structure*), and at the tree stage its registers spread over 0.262, 0.236 and 0.229 ns at
-  the slow, typical and fast corners.
-- **View agreement passes on the frozen databases:** the top on the partition's views and flat timing agree
-  within 8.9 ps on the 20 worst boundary paths of every mode, corner and check, against 10 ps. **After the kit
-  ECO it fails by 0.3 ps** on one path (10.3 ps, `u_chan_l5_q/scan_in[2]`, slow setup), where the views'
-  slew tables had no point between 0.8 and 1.6 ns. Commit bd9f77a adds one at 1.2 ns; with that run's slow
-  view written again with it, both sets agree within 7.5 ps, but no clean run has confirmed it yet.
-- **Flat timing passes** on the frozen databases, on one SPEF joined across the partition pins: setup
-  +0.695 ns, hold +0.040 ns, every boundary register within 0.19 ns of the flat mean at the slow corner.
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`, and `signoff run --release` gave `SIGNOFF
+  PASS acq_engine: 31 passed`: setup +0.688 ns at the slow corner, hold +0.061 ns, clock skew 0.284 ns, port skew
+  0.15 ns, IR drop 0.14%, 88.9 mW, DRC and LVS clean; hold cells 2.60% of the cell area. The top's `clk_core` is a
+  designed structure (specification, section *Top clock structure*), and at the tree stage its registers spread
+  over 0.316, 0.235 and 0.221 ns at the slow, typical and fast corners.
+- **View agreement failed in the run on the frozen databases**, by 6.2 ps: three of the 20 worst boundary paths
+  in `func` slow setup (`u_command_decoder/cfg_data[16]` and `[30]` into the L5 partitions) differed by 10.4 to
+  16.2 ps against 10 ps. The fault lay in the comparison's flat model, whose timer left out the coupling
+  capacitance of each partition port net joined to a top net. Commit 44ba3c2 writes those as grounded
+  capacitances, and on the run's databases the check then passes within 7.7 ps, but no clean run has confirmed
+  it. **After the kit ECO view agreement passed** in the run, within 6.4 ps.
+- **Flat timing passes** on both database sets, on one SPEF joined across the partition pins: frozen setup
+  +0.764 ns and hold +0.076 ns, every boundary register within 0.22 ns of the flat mean at the slow corner.
 - **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 30 passed` and
-  `SIGNOFF PASS acq_engine_eco: 31 passed`: the top's setup +1.499 ns and hold +0.045 ns, clock skew 0.442 ns.
-  No banned cell is left at either level. Beyond the replacements, none of the partition's instances and 14 of
-  the top's (0.07%) changed, against 5%. Flat timing passes on the ECO
-  databases too (hold +0.039 ns).
-- **Own checks:** layout checks, scan shift, flat timing, view agreement, scaled RC, reset X-check, latency, the
-  top's floorplan-time global route, the ECO's timing against sign-off and the ECO counts pass. **The
-  tree-stage report failed in the run** on a fault of its own input (the partition's flow netlist leaves out the
-  antenna diodes, and one of its clock nets then had no parasitics); commit 34f2989 writes the netlist from the
-  final database, and on the run's databases the report then passes, 0.262 ns at the slow corner.
+  `SIGNOFF PASS acq_engine_eco: 31 passed`, and their release runs passed: the top's setup +1.538 ns and hold
+  +0.049 ns, clock skew 0.323 ns. No banned cell is left at either level. Beyond the replacements, none of the
+  partition's instances and 8 of the top's (0.04%) changed, against 5%.
+- **Own checks:** layout checks, scan shift, flat timing, view agreement after the kit ECO, the tree-stage report
+  (confirming commit 34f2989), scaled RC, reset X-check, latency, the top's floorplan-time global route, the ECO's
+  timing against sign-off and the ECO counts pass.
 - **Known weakness, antennas:** the kit's antenna deck made stricter (a diode counts only where it joins the gate's
-  net at the metal level judged or below), run by hand on the third clean run's top, flagged 60 shapes over a
-  ratio of 220, the worst 742, on partition input nets whose boundary diodes join above Metal3. Sign-off's own
-  antenna check passes. The router chooses the layer on which a diode joins its net, and no rebuild here makes it
-  join low. The stricter deck has not been run on this run's GDS.
+  net at the metal level judged or below), run by hand on this run's two top GDS files, flagged 44 shapes over a
+  ratio of 220 on the frozen top (worst 812) and 46 after the kit ECO (worst 446), on partition input nets inside
+  the partitions' pin rows whose boundary diodes join above Metal3. Sign-off's own antenna check passes. The
+  router chooses the layer on which a diode joins its net, and no rebuild here makes it join low.
+- **Revision 1.2 is not built yet.** Main holds spare groups at both levels and the metal-only fix of revision
+  1.2 (below), which no flow run has built. Its configuration `acq_engine_fix` is listed in `signoff/pending`.
 
 ## Releases
 
@@ -61,16 +61,19 @@ on main that no clean run has confirmed yet, and `signoff/pending` lists them.
 |---|---|---|---|
 | 1.0 | af0e004 | All four configurations signed off, the top's clock from the stock tree builder with local branches | *Third clean sign-off run* (`runs/third_clean_signoff.rst`) |
 
-Release 1.1 is not named. The fifth clean run (commit 1fdc323, run record *Fifth clean sign-off run*) signs off
+Release 1.1 is not named. The sixth clean run (commit a76a064, run record *Sixth clean sign-off run*) signed off
 all four configurations with the lock judged, and `signoff run --release` passed on each: `SIGNOFF PASS
 acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco: 31 passed`, `SIGNOFF PASS acq_engine: 31 passed` and
-`SIGNOFF PASS acq_engine_eco: 32 passed`; `make handoff` wrote both view sets. But its `make signoff` ends with
-two own-check failures, and the release's bar is one clean run that exits 0 with `signoff/pending` empty: the
-tree-stage report failed on its own input (fixed by commit 34f2989) and view agreement after the kit ECO missed
-by 0.3 ps on one path (fixed by commit bd9f77a, checked on that run's databases only).
+`SIGNOFF PASS acq_engine_eco: 32 passed`; `make handoff` wrote both view sets. It confirmed both fixes that the fifth run waited for. But
+its `make signoff` ended with one own-check failure, view agreement on the frozen databases, whose fault lay in
+the comparison's flat model (fixed by commit 44ba3c2, checked on that run's databases only), and the release's
+bar is one clean run that exits 0 with `signoff/pending` empty. Main has since taken the spare groups of release
+1.2, so the next candidate for 1.1 is commit a76a064 with that fix alone.
 Release 1.0 stays buildable at commit af0e004.
 
 **RTL freeze** is declared at commit c4438db.
+
+The figures below are from the sixth clean run (commit a76a064, run record *Sixth clean sign-off run*).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -79,22 +82,22 @@ Release 1.0 stays buildable at commit af0e004.
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
 | Top cells of its own, synthesis | 14,000 estimate | 13,253 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.098 ns, top +0.451 ns | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.028 ns, top +0.060 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.26 ns | sign-off |
-| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.492 ns (2.05 ns at release 1.0) | sign-off's clock skew figure |
-| Boundary registers from the flat mean | within 0.5 ns | at most 0.31 ns (0.83 ns at release 1.0) | `tests/flat_timing` |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +0.959 ns, top +0.688 ns | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.076 ns, top +0.061 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.15 ns | sign-off |
+| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.284 ns (2.05 ns at release 1.0) | sign-off's clock skew figure |
+| Boundary registers from the flat mean | within 0.5 ns | at most 0.22 ns (0.83 ns at release 1.0) | `tests/flat_timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at both levels | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.20% | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.14% | sign-off |
 | DRC, LVS, router violations | none | none at both levels | sign-off |
-| Power on the workload | | partition 17.8 mW, top 90.2 mW in all, 12.0 mW of it clock (92.5 and 14.2 mW at release 1.0) | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.857 ns, top +0.358 ns | `tests/scaled_rc` |
+| Power on the workload | | partition 17.7 mW, top 88.9 mW in all, 11.0 mW of it clock (92.5 and 14.2 mW at release 1.0) | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.702 ns, top +0.586 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.01%, top 0.09% | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.378 ns and +0.043 ns, top +1.352 ns and +0.041 ns | sign-off of the ECO |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.04% | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.252 ns and +0.050 ns, top +1.538 ns and +0.049 ns | sign-off of the ECO |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 51.9%, 45.4% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.83% and 2.60% (6.09% at release 1.0), ECO 0.39% and 0.59% | layout check, counts |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.88% and 2.60% (6.09% at release 1.0), ECO 0.48% and 0.56% | layout check, counts |
 | Scan chains, balance | 4 a level, within 10% | 4 x 630 a partition, 677 to 678 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 28 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | sign-off |
@@ -147,7 +150,7 @@ configuration after its sign-off run, in `build/signoff/release_NAME`, the tops 
 `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs go on when the
 sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
 clean run, and the release runs of the tops 49 minutes more (215 minutes in all); the fifth took 218 minutes in
-all. The lock is judged only where the checkout has the locked copy of the limits and the
+all and the sixth 226. The lock is judged only where the checkout has the locked copy of the limits and the
 testbench beside it; elsewhere sign-off reports it as not applicable.
 
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
