@@ -13,7 +13,8 @@ Views
 -----
 
 ``make handoff`` copies the views that sign-off judged into ``build/handoff/frozen/`` and
-``build/handoff/eco/``, one folder a level (``acq_channel``, ``acq_engine``). It runs no flow step, and it stops
+``build/handoff/eco/``, one folder a level (``acq_channel``, ``acq_engine``), and the top with revision 1.2
+(interface specification, section *Revision 1.2: CLIPPED*) into ``build/handoff/fix/``. It runs no flow step, and it stops
 when a file is missing or the GDS is not the one that the level's sign-off run judged.
 
 .. list-table::
@@ -49,6 +50,9 @@ when a file is missing or the GDS is not the one that the level's sign-off run j
    * - ECO counts
      - ``eco_counts.txt``, in ``eco/`` only
      - banned instances left, instances replaced and other instances changed, against the frozen database
+   * - fix counts
+     - ``fix_counts.txt``, in ``fix/`` only
+     - spare cells used by the metal-only fix, by type, the nets routed again and the antenna violations left
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAMs are the kit's
 ``RM_IHPSG13_*_c2_bm_bist`` macros, whose views are taken from the kit and not copied.
