@@ -9,7 +9,6 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $units)}]
 
 # Cells of a group, each with its tied inputs
 set group_cells {
@@ -27,13 +26,12 @@ set group_cells {
 }
 set tie_fanout 7
 
-# Keep-outs: macros and hardened blocks with their halos, and placement blockages
+# Keep-outs: macros and hardened blocks, and the placement blockages, which hold their halos (macro_halos.tcl)
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 foreach blockage [$block getBlockages] {
