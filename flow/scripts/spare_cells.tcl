@@ -60,8 +60,7 @@ set dense {}
 if {[info exists ::env(SPARE_DENSE)]} {
   set dense $::env(SPARE_DENSE)
 }
-proc reach_at {x y} {
-  upvar #0 dense dense units units
+proc reach_at {x y dense units} {
   foreach region $dense {
     lassign $region x0 y0 x1 y1 reach
     if {$x >= $x0 * $units && $x < $x1 * $units && $y >= $y0 * $units && $y < $y1 * $units} {
@@ -107,7 +106,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend targets [list $x $y [reach_at $x $y]]
+  lappend targets [list $x $y [reach_at $x $y $dense $units]]
 }
 set distances [lrepeat [llength $targets] inf]
 
