@@ -1,8 +1,9 @@
 # Spare cell groups for metal-only fixes, placed by query over the standard-cell area after global placement.
 # SPARE_REACH is the farthest that a standard cell may lie from a group in um (Manhattan), SPARE_DENSE lists
 # regions {x0 y0 x1 y1 reach} in um with a reach of their own, and SPARE_MIN_GROUPS is the level's share of groups.
-# Inputs are tied low, resets high, outputs left open. Gates and ties are dont_touch at once. The flops stay
-# free until the tree is built, because a dont_touch flop stops the tree builder, and post_cts.tcl fixes them.
+# Inputs are tied low, resets high, outputs left open but for the flops' Q nets, which the scan chains take.
+# Gates and ties are dont_touch at once. The flops stay free until the tree is built, because a dont_touch flop
+# stops the tree builder, and post_cts.tcl fixes them.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -173,6 +174,7 @@ foreach target $targets distance $distances {
 # Groups
 set clock_net [[$block findBTerm clk_core] getNet]
 set group 0
+set locked {}
 foreach box $boxes {
   lassign $box x0 y0
   set prefix [format "spare_%02d" $group]
@@ -190,6 +192,7 @@ foreach box $boxes {
       $inst setLocation $x0 [expr {$y0 + $flop_row * $row_height}]
       incr flop_row
       [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm Q] connect [odb::dbNet_create $block "${prefix}_${role}_q"]
     } else {
       if {$gate_x + $width > $x0 + $footprint_width} {
         set gate_x $x0
@@ -230,11 +233,14 @@ foreach box $boxes {
   $tie setPlacementStatus PLACED
   lappend untouched $tie $net
 
-  # dont_touch only once connected, since it locks the pins
-  foreach object $untouched {
-    $object setDoNotTouch 1
-  }
+  lappend locked {*}$untouched
   incr group
+}
+
+# dont_touch only once connected, supplies included, since it locks the pins and global_connect skips such cells
+global_connect
+foreach object $locked {
+  $object setDoNotTouch 1
 }
 puts [format "Spare cells: %d groups, the farthest cell %.0f um from a group, %d cells with no free footprint within reach" \
   $group $farthest [llength $unreachable]]
