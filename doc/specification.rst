@@ -744,11 +744,12 @@ No spare is a cell that the kit update bans (section *Kit update by ECO*), so th
 is. That is why the inverter and buffer are drive 2. A group takes 243 um\ :sup:`2` of cells.
 
 Every data input is tied low and each flop's reset is tied high, and the outputs and the diode's pin are left
-open. Gates, ties and
-their tie nets are dont_touch from the start. The flops are sinks of ``clk_core`` at the port before the tree is
-built, so that the tree builder puts them on a local leaf like any other register. A used spare flop is then
-timed on the tree as built, and the tree does not change when it is used. A dont_touch flop stops the tree
-builder, so the flops become dont_touch only once the tree is built (``post_cts.tcl``).
+open. Gates, ties and their tie nets are dont_touch from the start. The flops are sinks of ``clk_core`` at the
+port before the tree is built, so that the tree builder puts them on a local leaf like any other register. A used
+spare flop is then timed on the tree as built, and the tree does not change when it is used. The flops are left
+free of dont_touch, because a dont_touch flop stops the tree builder, and the hold repair stopped on the scan path
+into one (RSZ-3009, first build with spares). Repairs do not remove a flop, and the kit ECO's counts fail if one is
+resized.
 
 Scan treats a spare flop like any other. It is stitched into its chain by location, and while it is unused it
 captures 0 in functional mode and shifts with the chain. A fix that uses it rewires only its D input, reset and
@@ -825,7 +826,7 @@ surface SRAM has a reach of 140 um, because the report logic and its ports lie t
 These figures are from the script on the fifth clean run's global placements. There, 13 of the top's cells had
 no free footprint within reach, because global placement had put them over the surface SRAM, and legalisation
 moves them out. The layout check fails on a missing or changed cell, an input that is not tied, an output that
-drives anything but the scan chain, a spare that is not dont_touch, and a cell of the placement that lies beyond
+drives anything but the scan chain, a spare gate or tie that is not dont_touch, and a cell of the placement that lies beyond
 reach of every group.
 
 Limits

@@ -666,7 +666,7 @@ report grid_layers [expr {"Metal1" in $grid_layers && $highest_level == [[$tech 
 report supply_pins [expr {$pin_layers eq [list $top_supply_layer]}] "supply pins on $pin_layers"
 
 # Spare groups: each complete, with its own masters, inputs on its ties and outputs open. Flops may drive
-# the scan chain only, and become dont_touch once the tree is built.
+# the scan chain only, and are left free of dont_touch.
 set spare_roles {
   flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1
   oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2 diode sg13g2_antennanp
@@ -715,7 +715,7 @@ dict for {group members} $spare_groups {
     if {[[$inst getMaster] getName] ne $master_name} {
       lappend spare_faults "[$inst getName] is [[$inst getMaster] getName]"
     }
-    if {!([$inst isDoNotTouch] || ($stage eq "place" && [string match flop_* $role]))} {
+    if {![$inst isDoNotTouch] && ![string match flop_* $role]} {
       lappend spare_faults "[$inst getName] is not dont_touch"
     }
     if {[dict exists $spares_used [$inst getName]]} {

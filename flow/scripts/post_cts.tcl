@@ -3,13 +3,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ACQ_FLOW_SDC)
 estimate_parasitics -placement
 
-# Spare flops are on the tree now, so they can be fixed like the other spares
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # The top's clock structure matched, its SRAM clock pins included, and clk_axi to clk_core. The partition's
 # SRAM clock pins move to a shorter branch of its tree.
 set top_level [expr {[[ord::get_db_block] findBTerm clk_axi] ne "NULL"}]

@@ -2,8 +2,8 @@
 # SPARE_REACH is the farthest that a standard cell may lie from a group in um (Manhattan), SPARE_DENSE lists
 # regions {x0 y0 x1 y1 reach} in um with a reach of their own, and SPARE_MIN_GROUPS is the level's share of groups.
 # Inputs are tied low, resets high, outputs left open but for the flops' Q nets, which the scan chains take.
-# Gates and ties are dont_touch at once. The flops stay free until the tree is built, because a dont_touch flop
-# stops the tree builder, and post_cts.tcl fixes them.
+# Gates and ties are dont_touch at once. The flops stay free: a dont_touch flop stops the tree builder, and the
+# hold repair stops on a scan path into one (RSZ-3009).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
