@@ -826,8 +826,8 @@ surface SRAM has a reach of 140 um, because the report logic and its ports lie t
 These figures are from the script on the fifth clean run's global placements. There, 13 of the top's cells had
 no free footprint within reach, because global placement had put them over the surface SRAM, and legalisation
 moves them out. The layout check fails on a missing or changed cell, an input that is not tied, an output that
-drives anything but the scan chain, a spare gate or tie that is not dont_touch, and a cell of the placement that lies beyond
-reach of every group.
+drives anything but the scan chain, a spare gate or tie that is not dont_touch, and a cell of the placement that
+lies beyond reach of every group.
 
 Limits
 ~~~~~~
