@@ -748,8 +748,9 @@ open. Gates, ties and their tie nets are dont_touch from the start. The flops ar
 port before the tree is built, so that the tree builder puts them on a local leaf like any other register. A used
 spare flop is then timed on the tree as built, and the tree does not change when it is used. The flops are left
 free of dont_touch, because a dont_touch flop stops the tree builder, and the hold repair stopped on the scan path
-into one (RSZ-3009, first build with spares). Repairs do not remove a flop, and the kit ECO's counts fail if one is
-resized.
+into one (RSZ-3009, first build with spares). Repairs do not remove a flop, but the placement repair may size one up
+(the first build did so to a chain's last flop, which drives ``scan_out``), and the kit ECO's counts fail if it
+resizes one.
 
 Scan treats a spare flop like any other. It is stitched into its chain by location, and while it is unused it
 captures 0 in functional mode and shifts with the chain. A fix that uses it rewires only its D input, reset and

@@ -712,7 +712,9 @@ dict for {group members} $spare_groups {
       continue
     }
     set inst [dict get $roles $role]
-    if {[[$inst getMaster] getName] ne $master_name} {
+    # Repairs may size a spare flop up, as the one that drives a chain's scan_out
+    if {[[$inst getMaster] getName] ne $master_name
+        && !([string match flop_* $role] && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]])} {
       lappend spare_faults "[$inst getName] is [[$inst getMaster] getName]"
     }
     if {![$inst isDoNotTouch] && ![string match flop_* $role]} {
