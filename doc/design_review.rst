@@ -221,8 +221,9 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
        footprint nearest the cell that is farthest from every group, until every cell is within reach.
      - *open*: the layout check's ``spare_reach`` item, which fails when a cell of the placement lies beyond reach
        of every group. It passed on the partition's and failed on the top's global placement of the fifth clean
-       run with the groups added by script, where 13 cells lay over the surface SRAM. No flow run has placed the
-       groups yet.
+       run with the groups added by script, where 13 cells lay over the surface SRAM. On the partition as the flow
+       placed it with its groups (commit a9677e1) it passed, the farthest cell 236 um against 240. No flow run has
+       placed the top's groups yet.
    * - 27
      - The 0.5 ns allows for one spare between a source and its load, but a fix is a chain of spares, and the fix
        script puts each gate beside the mean of its placed inputs and every register beside the mean of all the
