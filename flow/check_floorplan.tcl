@@ -666,7 +666,8 @@ report grid_layers [expr {"Metal1" in $grid_layers && $highest_level == [[$tech 
 report supply_pins [expr {$pin_layers eq [list $top_supply_layer]}] "supply pins on $pin_layers"
 
 # Spare groups: each complete, with its own masters, inputs on its ties and outputs open. Flops may drive
-# the scan chain only, and are left free of dont_touch.
+# the scan chain only, and are left free of dont_touch. Groups in the level's regions without flops hold the gates
+# and their ties only.
 set spare_roles {
   flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1
   oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2 diode sg13g2_antennanp
@@ -699,14 +700,39 @@ foreach inst [$block getInsts] {
     set spare_area [expr {$spare_area + [cell_area [$inst getMaster]]}]
   }
 }
+# A group whose centre lies in a region of SPARE_NO_FLOPS holds gates only, without the flops and their tie
+set no_flops [flow_setting SPARE_NO_FLOPS]
+set gate_groups 0
 set spare_faults {}
 dict for {group members} $spare_groups {
   set roles [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
   foreach member $members {
     lassign $member role inst
     dict set roles $role $inst
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
+  set x [um [expr {$sum_x / [llength $members]}]]
+  set y [um [expr {$sum_y / [llength $members]}]]
+  set flops 1
+  foreach region $no_flops {
+    lassign $region x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set flops 0
+    }
+  }
+  incr gate_groups [expr {!$flops}]
   foreach {role master_name} $spare_roles {
+    set wanted [expr {$flops || $role ni {flop_0 flop_1 tie_high}}]
+    if {!$wanted} {
+      if {[dict exists $roles $role]} {
+        lappend spare_faults "spare_${group}_$role in a group without flops"
+      }
+      continue
+    }
     if {![dict exists $roles $role]} {
       lappend spare_faults "spare_${group}_$role missing"
       continue
@@ -811,8 +837,8 @@ report spare_reach [expr {[llength $group_centres] && $beyond == 0}] \
 
 set spare_wanted [flow_setting SPARE_MIN_GROUPS]
 report spares [expr {[dict size $spare_groups] >= $spare_wanted && [llength $spare_faults] == 0}] \
-  [format "%d groups of at least %s, %.0f um2, %d cells used by a fix%s" [dict size $spare_groups] $spare_wanted \
-    $spare_area [dict size $spares_used] \
+  [format "%d groups of at least %s, %d without flops, %.0f um2, %d cells used by a fix%s" [dict size $spare_groups] \
+    $spare_wanted $gate_groups $spare_area [dict size $spares_used] \
     [expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 4]" : ""}]]
 
 if {$failures} {

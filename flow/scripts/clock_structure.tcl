@@ -154,9 +154,18 @@ if {[llength $spine_sinks]} {
   set spine_net [structure_leg clock_spine $band_root_net $channel_x $strip_y $spine_x $spine_y $node_cell $max_segment]
 }
 
-# The tap of a sink: the spine's above the band, else the band tap nearest in x
+# The tap of a sink: the spine's above the band, else the band tap nearest in x. The structure has no tap below
+# the band: a register there would join the band tap nearest in x, whose tree would then span the channel (three
+# channel spare groups' flops did so in the revision 1.2 staged build and spread the top's registers over
+# 0.710 ns), so the spare plan keeps flops out of it and a register there stops the structure.
+set ::clock_band_bottom $band_bottom
 proc column_of {iterm band_top tap_x} {
   lassign [$iterm getAvgXY] found x y
+  if {$y < $::clock_band_bottom} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::error FLW 967 [format "%s/%s lies below the band at (%.1f, %.1f) um, where the clock structure has no tap" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
   if {$y > $band_top} {
     return [llength $tap_x]
   }

@@ -1,6 +1,7 @@
 # Spare cell groups for metal-only fixes, placed by query over the standard-cell area after global placement.
 # SPARE_REACH is the farthest that a standard cell may lie from a group in um (Manhattan), SPARE_DENSE lists
-# regions {x0 y0 x1 y1 reach} in um with a reach of their own, and SPARE_MIN_GROUPS is the level's share of groups.
+# regions {x0 y0 x1 y1 reach} in um with a reach of their own, SPARE_MIN_GROUPS is the level's share of groups,
+# and a group whose centre lies in one of the regions {x0 y0 x1 y1} (um) of SPARE_NO_FLOPS holds no flops.
 # Inputs are tied low, resets high, outputs left open but for the flops' Q nets, which the scan chains take.
 # Gates and ties are dont_touch at once. The flops stay free: a dont_touch flop stops the tree builder, and the
 # hold repair stops on a scan path into one (RSZ-3009).
@@ -182,21 +183,47 @@ foreach target $targets distance $distances {
   set farthest [expr {max($farthest, $distance / double($units))}]
 }
 
+# Regions whose groups hold gates only: the clock structure has no tap there (specification, section Spare cells)
+set no_flops {}
+if {[info exists ::env(SPARE_NO_FLOPS)]} {
+  set no_flops $::env(SPARE_NO_FLOPS)
+}
+proc holds_flops {box no_flops units} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0 / $units}]
+  set y [expr {($y0 + $y1) / 2.0 / $units}]
+  foreach region $no_flops {
+    lassign $region rx0 ry0 rx1 ry1
+    if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Groups
 set clock_net [[$block findBTerm clk_core] getNet]
 set group 0
+set gate_groups 0
 set locked {}
 foreach box $boxes {
   lassign $box x0 y0
   set prefix [format "spare_%02d" $group]
+  set flops [holds_flops $box $no_flops $units]
+  if {!$flops} {
+    incr gate_groups
+  }
 
-  # Cells: a flop on each of the first two rows, gates on the third and fourth
+  # Cells: a flop on each of the first two rows, gates on the third and fourth; without flops, gates on the first two
   set tied {}
   set untouched {}
   set flop_row 0
   set gate_x $x0
-  set gate_row 2
+  set gate_row [expr {$flops ? 2 : 0}]
   foreach {role master_name inputs} $group_cells {
+    if {!$flops && [string match flop_* $role]} {
+      continue
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_$role"]
     set width [[$inst getMaster] getWidth]
     if {[string match flop_* $role]} {
@@ -234,15 +261,17 @@ foreach box $boxes {
     lappend untouched $tie $net
     incr ties
   }
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${prefix}_tie_high"]
-  $tie setLocation $gate_x [expr {$y0 + $gate_row * $row_height}]
-  set net [odb::dbNet_create $block "${prefix}_high"]
-  [$tie findITerm L_HI] connect $net
-  foreach role {flop_0 flop_1} {
-    [[$block findInst "${prefix}_$role"] findITerm RESET_B] connect $net
+  if {$flops} {
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${prefix}_tie_high"]
+    $tie setLocation $gate_x [expr {$y0 + $gate_row * $row_height}]
+    set net [odb::dbNet_create $block "${prefix}_high"]
+    [$tie findITerm L_HI] connect $net
+    foreach role {flop_0 flop_1} {
+      [[$block findInst "${prefix}_$role"] findITerm RESET_B] connect $net
+    }
+    $tie setPlacementStatus PLACED
+    lappend untouched $tie $net
   }
-  $tie setPlacementStatus PLACED
-  lappend untouched $tie $net
 
   lappend locked {*}$untouched
   incr group
@@ -253,5 +282,5 @@ global_connect
 foreach object $locked {
   $object setDoNotTouch 1
 }
-puts [format "Spare cells: %d groups, the farthest cell %.0f um from a group, %d cells with no free footprint within reach" \
-  $group $farthest [llength $unreachable]]
+puts [format "Spare cells: %d groups, %d of them without flops, the farthest cell %.0f um from a group, %d cells with no free footprint within reach" \
+  $group $gate_groups $farthest [llength $unreachable]]
