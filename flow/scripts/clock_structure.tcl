@@ -157,11 +157,12 @@ if {[llength $spine_sinks]} {
 # The tap of a sink: the spine's above the band, else the band tap nearest in x. The structure has no tap below
 # the band: a register there would join the band tap nearest in x, whose tree would then span the channel (three
 # channel spare groups' flops did so in the revision 1.2 staged build and spread the top's registers over
-# 0.710 ns), so the spare plan keeps flops out of it and a register there stops the structure.
+# 0.710 ns), so the spare plan keeps flops out of it and a register there stops the structure. A clock gate may
+# stand there, since its input moves to a node of the structure after the tree.
 set ::clock_band_bottom $band_bottom
 proc column_of {iterm band_top tap_x} {
   lassign [$iterm getAvgXY] found x y
-  if {$y < $::clock_band_bottom} {
+  if {$y < $::clock_band_bottom && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     utl::error FLW 967 [format "%s/%s lies below the band at (%.1f, %.1f) um, where the clock structure has no tap" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$x / double($units)}] [expr {$y / double($units)}]]
