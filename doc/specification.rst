@@ -693,6 +693,25 @@ registers, the partition pins' arrival, each boundary register's offset from the
 registers counted at their pin's arrival plus their own latency) and ``clk_axi`` against ``clk_core``. The run
 record of each clean run gives its figures.
 
+Two targets of the top bound what the structure achieves. Sign-off measures both but bounds neither, so they are
+the specification's own:
+
+* The top's ``clk_core`` registers spread over at most 0.5 ns at the slow corner (sign-off's clock skew figure,
+  the latest register's arrival less the earliest's). Sign-off counts the port budgets from the tree's mean and
+  allows a port register 0.5 ns from it in ``func`` mode, and flat timing (``tests/flat_timing``) allows a
+  boundary register 0.5 ns from the flat mean, which the partitions' registers are balanced to reach. A spread
+  within 0.5 ns keeps every register of the top within both limits wherever it stands, including a spare flop
+  that a late fix turns into a port or boundary register (``rpt_data[32]`` in revision 1.2), which the fix cannot
+  balance again.
+* The top's hold cells stay under 3% of its cell area, within the 8% that the requirements allow each level. Of
+  the top's 543 hold cells at release 1.1 (seventh clean run, ``tests/hold_cells``), 286 are set by the design:
+  at the partition pins (the views' hold requirements), the SRAM inputs (whose clock leads by
+  ``SRAM_CLOCK_LEAD``) and the input ports, about 1.4% of the cell area in proportion to their count. The other
+  257, about 1.2%, serve paths whose requirement clock skew makes: inside a unit, between units and at the test
+  clock mux. The target lets skew cause no more hold cells than the design sets, twice 1.4% rounded up, because
+  those cells measure how well the structure is balanced and each costs area, power and a detour in the band's
+  crowded routing.
+
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``, one gate for each unit
 enable. The Legendre server's clock is gated off while no stream is requested or running, no store read is in
 flight and no LEG_DATA write waits, so it runs for at most 600 cycles of a pass and stops within 32 core cycles of
@@ -713,7 +732,8 @@ Spare cells
 -----------
 
 Late fixes after the design is frozen are made in metal only, on spare cells that the frozen layout already
-holds. Spares are grouped, and every group contains the same cells.
+holds. Spares are grouped, and every group contains the same cells, but for the top's groups below its band, which
+hold no flops (below).
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +776,18 @@ Scan treats a spare flop like any other. It is stitched into its chain by locati
 captures 0 in functional mode and shifts with the chain. A fix that uses it rewires only its D input, reset and
 Q loads. Its scan input, scan enable and the chain wire from its Q stay as they are, so the chains keep their
 order and length and the new register is scanned.
+
+The top's groups below the band, in the south channel and along the south edge (``SPARE_NO_FLOPS``), hold the
+gates, the diode and the low ties only, without the two flops and their high tie. The cells within their reach are
+the placement repair's buffers on the long partition and port nets down the channel, which a fix can only
+rebuffer, and the top's clock structure has no tap there (section *Top clock structure*). In the revision 1.2
+staged build the flops of the three channel groups, the lowest at the core's edge, joined the two band taps
+nearest in x. The tree builder spans its sinks' box, so those two column trees reached 1,440 um down the channel,
+their registers spread over 0.70 and 0.42 ns at the tree stage, every tap was padded to the later one, and the
+top's registers spread over 0.710 ns at sign-off against the 0.5 ns allowed (run record *Revision 1.2 staged
+build*). ``clock_structure.tcl`` stops on any register below the band (FLW-0967), and the layout check fails on a
+flop in such a group. On the second staged build's placement the top keeps 45 groups with flops, 90 flops
+against the 14 that the count needs.
 
 Count
 ~~~~~
