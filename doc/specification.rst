@@ -680,6 +680,14 @@ estimate, and buffers are only added, ahead of a branch, so that no trial leaves
 Pad buffers are ``sg13g2_buf_4`` (about 0.12 ns each at the slow corner), and the matching stops within half a
 stage. Delay cells are not used in the clock, because the late kit update bans every delay cell.
 
+Once legal, the structure's buffers (its nodes, legs and pads, all named ``clock_*``) are FIRM, so that the repairs
+after the tree place their cells around them and the structure keeps the delays that it was matched with. In the
+fourth staged build of revision 1.2 the repairs after the tree moved the band root's eleven pads at the crowded
+mouth of the south channel up to 27 um apart (2 um in release 1.1), the routed top registers came 0.10 ns later
+than at the tree stage (0.005 ns in release 1.1) while the test clock muxes' legs kept their delay, and in
+``shift`` mode the sample clock mux's registers led the mean by 0.31 ns and the AXI mux's by 0.20 ns, against the
+0.1 ns matched, which spread the top's registers over 0.514 ns (run record *Revision 1.2 staged build*).
+
 ``clk_axi`` enters at the north edge with a short tree of its own and is timed as synchronous to ``clk_core``, so
 buffers are added ahead of the AXI mux's functional input until its registers' mean lies within half a stage of
 the ``clk_core`` mean. ``clk_fe`` is asynchronous and is left as the tree builder makes it.
@@ -780,13 +788,13 @@ order and length and the new register is scanned.
 The top's groups below the band, in the south channel and along the south edge (``SPARE_NO_FLOPS``), hold the
 gates, the diode and the low ties only, without the two flops and their high tie. The cells within their reach are
 the placement repair's buffers on the long partition and port nets down the channel, which a fix can only
-rebuffer, and the top's clock structure has no tap there (section *Top clock structure*). In the revision 1.2
-staged build the flops of the three channel groups, the lowest at the core's edge, joined the two band taps
+rebuffer, and the top's clock structure has no tap there (section *Top clock structure*). In the third staged
+build of revision 1.2 the flops of the three channel groups, the lowest at the core's edge, joined the two band taps
 nearest in x. The tree builder spans its sinks' box, so those two column trees reached 1,440 um down the channel,
 their registers spread over 0.70 and 0.42 ns at the tree stage, every tap was padded to the later one, and the
 top's registers spread over 0.710 ns at sign-off against the 0.5 ns allowed (run record *Revision 1.2 staged
 build*). ``clock_structure.tcl`` stops on any register below the band (FLW-0967), and the layout check fails on a
-flop in such a group. On the second staged build's placement the top keeps 45 groups with flops, 90 flops
+flop in such a group. On the fourth staged build's placement the top keeps 45 groups with flops, 90 flops
 against the 14 that the count needs.
 
 Count

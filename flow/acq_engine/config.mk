@@ -44,7 +44,7 @@ export SPARE_DENSE = {2395.28 1015.48 3150.24 1449.08 140} {1540.24 1449.08 1620
 export SPARE_COVER_FREE = 1
 # Groups below the band (the south channel and the south edge) hold no flops. The cells that they reach are the
 # placement repair's buffers on long partition and port nets, and the clock structure has no tap there: in the
-# revision 1.2 staged build, three channel groups' flops, down to the core's edge, joined the two band taps
+# third staged build of revision 1.2, three channel groups' flops, down to the core's edge, joined the two band taps
 # nearest in x, whose trees then spanned 1,440 um, and the top's registers spread over 0.710 ns.
 export SPARE_NO_FLOPS = {9.60 11.34 3150.24 1005.48}
 # The antenna repair after global routing adds diodes to long top nets after the last timing repair. At 20%

@@ -28,11 +28,11 @@ global_connect
 puts [format "Clock balance: clk_axi at %.3f ns, clk_core at %.3f ns" $axi $core]
 
 # The structure is held where it was matched: once legal, its nodes, legs and pads are FIRM, so that the repairs
-# after the tree place their cells around them. In the second staged build of revision 1.2 those repairs moved the
+# after the tree place their cells around them. In the fourth staged build of revision 1.2 those repairs moved the
 # band root's pads at the crowded mouth of the south channel up to 27 um apart (release 1.1: 2 um), the routed
 # top registers came 0.10 ns later than at the tree stage (release 1.1: 0.005 ns) while the test clock muxes' legs
-# kept their delay, and in shift mode the muxes' registers led the mean by 0.31 ns, which spread the top's
-# registers over 0.514 ns.
+# kept their delay, and in shift mode the sample clock mux's registers led the mean by 0.31 ns against the 0.1 ns
+# matched, which spread the top's registers over 0.514 ns.
 detailed_placement -max_displacement {1000 1000}
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {

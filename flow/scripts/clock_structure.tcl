@@ -156,7 +156,7 @@ if {[llength $spine_sinks]} {
 
 # The tap of a sink: the spine's above the band, else the band tap nearest in x. The structure has no tap below
 # the band: a register there would join the band tap nearest in x, whose tree would then span the channel (three
-# channel spare groups' flops did so in the revision 1.2 staged build and spread the top's registers over
+# channel spare groups' flops did so in the third staged build of revision 1.2 and spread the top's registers over
 # 0.710 ns), so the spare plan keeps flops out of it and a register there stops the structure. A clock gate may
 # stand there, since its input moves to a node of the structure after the tree.
 set ::clock_band_bottom $band_bottom
