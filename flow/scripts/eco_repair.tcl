@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The test clock muxes matched again on the routing's parasitics, ahead of the repairs that follow
+if {$corner eq "slow"} {
+  source $::env(ACQ_FLOW)/scripts/eco_clock_lead.tcl
+}
+
 # Setup and then hold at the slow corner, hold at the others, then slews and loads over their limit by a
 # stronger driver, or by a buffer after a driver that has none. Hold at the slow corner binds at the SRAM data
 # inputs, whose hold time grows with the input slew (0.85 ns at ring L5's A_DIN, which missed by 0.011 ns in
@@ -116,7 +121,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of every new or moved cell are routed again
+# Nets of every new or moved cell are routed again, and the clock nets of the test clock muxes' new buffers
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -126,7 +131,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [string match clock_eco_lead_* $name])} {
       dict set touched [$net getName] $net
     }
   }
