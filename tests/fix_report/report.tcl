@@ -162,6 +162,9 @@ foreach inst $used {
   if {[string match *flop* $name]} {
     puts "FIX-REPORT timing $side $name $master D [worst $side -to [get_pins $name/D]]"
     puts "FIX-REPORT timing $side $name $master Q [worst $side -from [get_pins $name/CLK]]"
+  } elseif {[string match sg13g2_antennanp* $master]} {
+    # A diode has no output and no timing arc, only the net it joins
+    puts "FIX-REPORT timing $side $name $master DIODE no arc"
   } else {
     set output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
     puts "FIX-REPORT timing $side $name $master $output [worst $side -through [get_pins $name/$output]]"
