@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, and each fault below came with a
 case that fails. A second reading of the plan added rows 17 to 21, row 22 was found while the specification was
-written, and row 23 after the first release. Rows 25 to 31 came from a reading of revision 1.2 and the spare plan.
+written, and row 23 after the first release. Rows 25 to 31 came from a reading of revision 1.2 and the spare plan, and row 32 from its staged build.
 The plan was fixed as the table says. A test or run named in the last column is one
 of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorded in
 ``runs/``. Where a row says *open*, the cover is not in place yet and the row is also listed in
@@ -289,3 +289,18 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - minor
      - None in metal. The limit is stated, and such a fix needs a base-layer change.
      - The specification, section *Spare cells*, which states the limit.
+   * - 32
+     - With the spare groups in, the top's ``clk_core`` registers spread over 0.710 ns at the slow corner against
+       the 0.5 ns allowed, and its hold cells took 3.50% of its cell area against 3% (third staged build of
+       revision 1.2). The flops of three groups in the south channel joined the two band taps nearest in x, whose
+       trees then reached 1,440 um down the channel and spread their registers over 0.70 and 0.42 ns, and every
+       other tap was padded to the later.
+     - serious
+     - The top's groups below the band hold no flops, and the clock structure stops on any register there. Once
+       legal, the structure's buffers are FIRM, so that the repairs after the tree do not move its pads apart. In
+       each slow round of the ECO on the routed top, the test clock muxes' inputs get buffers until their
+       registers lead the core registers' mean by ``TEST_CLOCK_LEAD`` on the routing's parasitics.
+     - Run record *Revision 1.2 staged build*, sixth build: spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%,
+       ``spare_reach`` and ``spares`` passing, and sign-off of ``acq_engine`` passed. The fourth build (no flops
+       below the band alone) gave 0.514 ns and the fifth (held in place) 0.538 ns. Open until a clean run of the
+       five configurations confirms it.

@@ -688,6 +688,17 @@ than at the tree stage (0.005 ns in release 1.1) while the test clock muxes' leg
 ``shift`` mode the sample clock mux's registers led the mean by 0.31 ns and the AXI mux's by 0.20 ns, against the
 0.1 ns matched, which spread the top's registers over 0.514 ns (run record *Revision 1.2 staged build*).
 
+Held in place, the structure still came later once routed than the test clock muxes' legs: in the fifth staged
+build the sample mux's registers led the mean of the top's registers by 0.24 ns in ``shift`` mode, and the spread
+there was 0.538 ns. The ECO
+on the routed top therefore matches the muxes again (``eco_clock_lead.tcl``): in each slow round it takes the
+core registers' mean on the routing's parasitics, each arrival midway between early and late as sign-off gives
+it, and puts ``sg13g2_buf_4`` buffers in front of each mux's test input until its registers lead by
+``TEST_CLOCK_LEAD``, within half a buffer's delay. Buffers are only added. On the sixth staged build the first slow
+round added one to the sample mux, whose registers' lead on the core registers' mean fell from 0.27 to 0.13 ns on
+the next extraction, and none to the AXI mux (0.15 ns); the second added none, and the top's registers spread over
+0.434 ns at sign-off.
+
 ``clk_axi`` enters at the north edge with a short tree of its own and is timed as synchronous to ``clk_core``, so
 buffers are added ahead of the AXI mux's functional input until its registers' mean lies within half a stage of
 the ``clk_core`` mean. ``clk_fe`` is asynchronous and is left as the tree builder makes it.

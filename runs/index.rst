@@ -570,3 +570,58 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 363,061
      - ``revision_1_2_staged_build.rst``
+   * - revision 1.2 staged build, fourth, frozen top without flops below the band (sign-off PASS, spread 0.514 ns)
+     - a7006f2
+     - top
+     - sign-off
+     - +0.490 ns
+     - 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 356,608
+     - ``revision_1_2_staged_build.rst``
+   * - revision 1.2 staged build, fifth, frozen top with the clock structure held in place (sign-off PASS, spread 0.538 ns)
+     - 0b0cf6c
+     - top
+     - sign-off
+     - +1.173 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0
+     - 357,698
+     - ``revision_1_2_staged_build.rst``
+   * - revision 1.2 staged build, sixth, frozen top with the test clock muxes matched in the ECO (sign-off PASS, spread 0.434 ns)
+     - cc2cffd
+     - top
+     - sign-off
+     - +1.173 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0
+     - 357,713
+     - ``revision_1_2_staged_build.rst``
+   * - revision 1.2 staged build, sixth, kit-ECO top (sign-off PASS, spread 0.474 ns)
+     - cc2cffd
+     - top
+     - sign-off
+     - +1.333 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 356,002
+     - ``revision_1_2_staged_build.rst``
+   * - revision 1.2 staged build, sixth, fix on its kit-ECO top (sign-off PASS, 35 spares)
+     - b84dfb0
+     - top
+     - sign-off
+     - +1.333 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 356,002
+     - ``revision_1_2_staged_build.rst``

@@ -52,16 +52,18 @@ section.
   the partitions' pin rows whose boundary diodes join above Metal3. Sign-off's own antenna check passes. The
   router chooses the layer on which a diode joins its net, and no rebuild here makes it join low.
 - **Revision 1.2 is built in stages, not released** (run record *Revision 1.2 staged build*). Main holds spare
-  groups at both levels and the metal-only fix of revision 1.2 (below). A staged build of main, not a clean run,
-  placed 16 groups in the partition (3,892 um², farthest cell 239 um against 240) and 48 at the top
-  (11,677 um², farthest 181 um against 200 in the spine), and signed off `acq_channel` (29 passed),
-  `acq_channel_eco` (30), `acq_engine` (30: setup +0.444 ns, hold +0.051 ns), `acq_engine_eco` (31: +1.298 ns,
-  +0.049 ns) and `acq_engine_fix` (31: +1.193 ns, +0.049 ns; base layers, ports, pins, outline and clock tree
-  kept, equivalent to the patched RTL's synthesis). No spare changed in the kit ECO. The fix used 31 spares in 16
-  groups, added, removed, moved and resized no instance, and drives `rpt_data[32]` through a spare buffer. The groups cost the top 6.4% of cell area and
-  6.7% of wire, and two of the specification's targets are missed with them: the top's clock skew is 0.710 ns
-  against 0.5 ns, and its hold cells are 3.50% against 3%; both are listed in `signoff/pending`, with the clean
-  run of the five configurations.
+  groups at both levels and the metal-only fix of revision 1.2 (below). Staged builds of main, not a clean run,
+  placed 16 groups in the partition (3,892 um², farthest cell 239 um against 240) and 48 at the top, and signed off
+  `acq_channel` (29 passed) and `acq_channel_eco` (30). With the groups as first placed, the top's registers spread
+  over 0.710 ns against 0.5 ns and its hold cells took 3.50% against 3% (third build): the flops of three groups in
+  the south channel had stretched two column trees of the clock 1,440 um down the channel. Three further
+  attempts followed: no flops in the groups below the band (fourth build, 0.514 ns), the clock structure held in
+  place after its balance (fifth, 0.538 ns), and the test clock muxes matched again on the routing in the ECO
+  (sixth). The sixth build's top (48 groups, 3 without flops, 11,273 um², farthest cell 182 um against 200) signed
+  off `acq_engine` (30: setup +1.173 ns, hold +0.072 ns, spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%),
+  `acq_engine_eco` (31: +1.333 ns, +0.048 ns, spread 0.474 ns; no spare changed, 3 other changes) and
+  `acq_engine_fix` (31: +1.333 ns, +0.049 ns; 35 spares used, no instance added, removed, moved or resized). The groups cost the top 4.8% of cell area and 4.7% of wire against release 1.1. The clean run
+  of the five configurations on the commit that holds these fixes is listed in `signoff/pending`.
 
 ## Releases
 
@@ -124,6 +126,7 @@ run*), whose databases are the sixth run's.
 | `tests/flat_timing/`, `tests/scaled_rc/` | flat timing of both levels, and timing with Metal2 to Metal5 capacitance 12% higher |
 | `tests/eco_timing/`, `tests/hold_cells/`, `tests/fp_grt/` | ECO-session timing against sign-off's, hold cells by cause, the top's floorplan-time global route |
 | `tests/fix_report/` | what the metal-only fix changed, on sign-off's layouts |
+| `tests/clock_trace/` | sign-off's clock arrivals at the top's registers by place and unit, a diagnostic |
 | `eco/` | the kit update and the ECO's counts |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
 | `flow/` | ORFS configurations, Tcl hooks, and the floorplan and layout check |
@@ -171,6 +174,9 @@ with `--trace ROWS` it writes chosen paths from both models and splits them into
 that crosses a partition pin is joined across it (`tests/flat_timing/stitch_spef.py`), and takes the port
 budgets' reference registers from the views session.
 `tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause.
+`tests/clock_trace/trace.py SIGNOFF_DIR DEF FLAT_DIR MODE CORNER` gives sign-off's clock arrival at each of the
+top's registers against the flat mean, by place (band, spine, south channel) and by unit; it passes or fails
+nothing.
 
 `make handoff` runs no flow step. It copies the judged views into `build/handoff/frozen/`,
 `build/handoff/eco/` and, for the top with revision 1.2, `build/handoff/fix/`, one folder a level: GDS, LEF, final netlist, Liberty and SPEF by corner (`slow`, `typ`,
