@@ -21,7 +21,7 @@ d64202a with an empty build folder and the locked limits beside it, which exited
 *Seventh clean sign-off run*, `runs/seventh_clean_signoff.rst`). Its databases are those of the sixth clean run
 (commit a76a064), and `runs/signoff.csv` holds the sign-off figures that both recorded. Every sign-off run judged
 the lock and passed it, all four configurations are signed off, and every own check passed. Main has since taken
-the spare groups and the metal-only fix of revision 1.2, whose staged build is described at the end of this
+the spare groups and the metal-only fix of revision 1.2, whose staged builds are described at the end of this
 section.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, and `signoff run --release` gave
