@@ -596,6 +596,14 @@ passed sign-off (31): setup +1.333 ns, hold +0.049 ns, spread 0.473 ns. Every ow
 among them within 8.3, 8.0 and 8.0 ps. The tree-stage report was not run again; the fifth build's, on the same
 tree stage, passed.
 
+The stricter antenna deck (the kit's deck with a diode counted only where it joins the gate's net at the metal
+level judged or below, as in the seventh clean run's record) was run by hand on the sixth build's frozen and fix
+GDS files. It flagged 102 shapes on each, 66 and 72 of them over a ratio of 220 (worst 1,502 and 734), at 22
+places, 12 of them at partition pin rows and 10 inside the outlines of ring L1C and the Legendre store, up to 45 um
+from their pin edges; release 1.1's frozen top
+had 70 shapes, 44 over 220 (worst 812), at 16 places, 8 at pin rows. Sign-off's own antenna check passes on all
+three sets. The kit-ECO GDS was not run.
+
 ``runs/acq_engine_spares_clock_slow_sixth.png`` is the flow's own picture of the sixth build's top clock at the
 slow corner (``cts_slow_clk_core_layout``, written by its final report stage), copied unchanged: only the trunk
 runs down the south channel.
@@ -740,5 +748,6 @@ Not run
 - The reset X-check and the latency check on the frozen RTL, which the staged build does not change; they pass in
   the seventh clean run.
 - ``signoff run --release`` was not run on any configuration of the staged build, and ``make handoff`` not for it.
-- The stricter antenna deck was not run on the staged build's GDS files.
+- The stricter antenna deck was not run on the first to fifth builds' GDS files, nor on the sixth build's kit-ECO
+  GDS.
 - Release 1.1's layout pictures stand; none was made of the staged build.
