@@ -63,7 +63,7 @@ section.
   off `acq_engine` (30: setup +1.173 ns, hold +0.072 ns, spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%),
   `acq_engine_eco` (31: +1.333 ns, +0.048 ns, spread 0.474 ns; no spare changed, 3 other changes) and
   `acq_engine_fix` (31: +1.333 ns, +0.049 ns; 35 spares used, no instance added, removed, moved or resized). The groups cost the top 4.8% of cell area and 4.7% of wire against release 1.1. The clean run
-  of the five configurations on the commit that holds these fixes is listed in `signoff/pending`.
+  of the five configurations runs on the commit that empties `signoff/pending` for it.
 
 ## Releases
 
