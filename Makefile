@@ -192,14 +192,15 @@ handoff:
 	$(call handoff_level,frozen,base,acq_engine,acq_engine)
 	$(call handoff_level,eco,eco,acq_channel,acq_channel_eco)
 	$(call handoff_level,eco,eco,acq_engine,acq_engine_eco)
-	$(call handoff_level,fix,fix,acq_engine,acq_engine_fix)
+	$(call handoff_level,fix,fix,acq_engine,acq_engine_fix,eco)
 	@ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/* $(HANDOFF)/fix/*
 
 handoff_need = [ -f "$(1)" ] || { echo "handoff: $(1) is missing"; exit 1; }
 handoff_copy = { $(call handoff_need,$(1)) && cp "$(1)" $(2); }
 
-# $(call handoff_level,SET,VARIANT,LEVEL,SIGNOFF): GDS, LEF, netlist, Liberty and the sign-off run's SPEF
-# by corner, SDC by mode, and for the ECO its counts. The GDS must be the one that the sign-off run judged.
+# $(call handoff_level,SET,VARIANT,LEVEL,SIGNOFF[,PARTITION_VARIANT]): GDS, LEF, netlist, Liberty and the
+# sign-off run's SPEF by corner, SDC by mode, and for the ECO its counts. The GDS must be the one that the
+# sign-off run judged. The fix's top sits on the partition's ECO views, which PARTITION_VARIANT names.
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)/$(3)
 	@$(call handoff_copy,$(HANDOFF_RESULTS)/$(3)/$(2)/6_final.gds,$(HANDOFF)/$(1)/$(3)/$(3).gds)
@@ -211,7 +212,7 @@ define handoff_level
 	@$(foreach corner,slow typ fast,$(call handoff_copy,$(HANDOFF_RESULTS)/$(3)/$(2)/$(3)_$(corner).lib,$(HANDOFF)/$(1)/$(3)/) && ) true
 	@$(foreach corner,slow typ fast,$(call handoff_copy,$(or $(wildcard build/signoff/$(4)/parasitics/$(corner)_*.spef),build/signoff/$(4)/parasitics/$(corner)_*.spef),$(HANDOFF)/$(1)/$(3)/$(3)_$(corner).spef) && ) true
 	@python3 constraints/standalone_sdc.py --level $(3) --variant $(2) --spef-dir build/signoff/$(4)/parasitics \
-	  --out $(HANDOFF)/$(1)/$(3) --logs $(HANDOFF)/logs/$(1)
+	  $(if $(5),--channel-variant $(5)) --out $(HANDOFF)/$(1)/$(3) --logs $(HANDOFF)/logs/$(1)
 	$(if $(filter eco,$(1)),@$(call handoff_copy,$(HANDOFF_RESULTS)/$(3)/$(2)/eco_counts.txt,$(HANDOFF)/$(1)/$(3)/))
 	$(if $(filter fix,$(1)),@$(call handoff_copy,$(HANDOFF_RESULTS)/$(3)/$(2)/fix_counts.txt,$(HANDOFF)/$(1)/$(3)/))
 endef

@@ -14,7 +14,7 @@ PLATFORM = "ihp-sg13g2"
 CORNERS = ["slow", "typ", "fast"]
 TIMEOUT = 1800
 
-# Left in a generated file, any of these would tie it to our tools
+# Left in a generated file, any of these would tie it to the project's flow
 FORBIDDEN = [r"^\s*source\b", r"::", r"\$env\b", r"\bat_mean_arrival\b", r"\bmean_clock_arrival\b",
              r"\binfo\s+exists\b", r"\{\*\}", r"\bclock_tree_built\b"]
 
@@ -61,12 +61,16 @@ def fail(message):
     sys.exit(1)
 
 
-def libraries(level, variant):
-    """The level's Liberty files by corner, as the flow reads them."""
+def libraries(level, variant, channel_variant=None):
+    """The level's Liberty files by corner, as the flow reads them. The top reads the partition's views of its own
+    variant unless channel_variant names another, as for the fix, whose top sits on the partition's ECO views."""
     if not os.environ.get("FLOW_HOME"):
         fail("FLOW_HOME is not set")
     command = ["make", "-s", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
                f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", f"FLOW_VARIANT={variant}"]
+    if channel_variant:
+        command.append("CHANNEL_RESULTS=" + os.path.join(ROOT, "build", "flow", "results", PLATFORM, "acq_channel",
+                                                         channel_variant))
     command += [f"print-{corner.upper()}_LIB_FILES" for corner in CORNERS]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
     found = {}
@@ -188,13 +192,16 @@ def main():
     parser.add_argument("--logs", help="folder of the tool logs, by default the output folder")
     parser.add_argument("--check", metavar="SDC", help="only read this SDC back, against the clocks of --mode")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--channel-variant", help="the partition's flow variant under the top, by default --variant")
     args = parser.parse_args()
 
     results = os.path.join(ROOT, "build", "flow", "results", PLATFORM, args.level, args.variant)
     netlist = os.path.join(results, "6_final.v")
     if not os.path.isfile(netlist):
         fail(f"{netlist} is missing")
-    libs = libraries(args.level, args.variant)
+    if args.channel_variant and args.level != "acq_engine":
+        fail("--channel-variant is for the top, acq_engine")
+    libs = libraries(args.level, args.variant, args.channel_variant)
     logs = args.logs or args.out
     os.makedirs(args.out, exist_ok=True)
     os.makedirs(logs, exist_ok=True)
