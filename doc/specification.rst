@@ -811,7 +811,7 @@ against the 14 that the count needs.
 Count
 ~~~~~
 
-We size the spares for a late fix of up to 0.5% of a level's registers and 0.5% of its logic cells. A group
+The spares are sized for a late fix of up to 0.5% of a level's registers and 0.5% of its logic cells. A group
 holds two flops and eight gates, so the gates set the count.
 
 .. list-table::
@@ -842,7 +842,7 @@ Placement
 ~~~~~~~~~
 
 A late net runs from its source to a spare and from the spare to its load, so every cell must lie within reach
-of a group. We give a late path 1.0 ns for those two wires, 0.5 ns each. That fits in the worst setup slack that
+of a group. A late path is given 1.0 ns for those two wires, 0.5 ns each. That fits in the worst setup slack that
 the kit-ECO databases keep (+1.252 ns in the partition, +1.499 ns at the top, fifth clean run), and a new path
 between registers has most of the 9.775 ns cycle. The slowest spare arc is the ``sg13g2_o21ai_1``'s rising
 output at 10.6 ns/pF (slow corner), and a signal wire is 0.194 fF/um with the kit update's 12%, so a spare gate

@@ -149,7 +149,7 @@ def hooks(level):
             text = handle.read().replace("\\\n", " ")
         for variable, value in re.findall(r"^\s*export\s+(\w+)\s*[:?+]?=(.*)$", text, re.M):
             step = re.fullmatch(r"(?:PRE|POST)_(\w+)_TCL", variable)
-            # A script named by a variable we don't know is taken as a synthesis input, so that it rebuilds everything
+            # A script named by a variable not known here is taken as a synthesis input, so that it rebuilds everything
             stage = STEP_STAGES.get(step.group(1)) if step else HOOK_STAGES.get(variable)
             for script in re.findall(r"\$\(ACQ_FLOW\)/([\w./-]+)", value):
                 found.setdefault(stage or "synth", []).append(os.path.normpath(os.path.join("flow", script)))

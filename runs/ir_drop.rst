@@ -3,7 +3,7 @@ Static IR drop of the partition: flow estimate and sign-off
 
 The flow's final report of the signed-off partition prints a static drop of 9.64% on VDD and 7.89% on VSS, at
 the energy unit near the partition's pins. Sign-off of the same routed database gives 0.069% and 0.072%, against a
-share of 2.0%. We repeated both analyses in OpenROAD on ``6_final.odb`` of the partition (the database that the
+share of 2.0%. Both analyses were repeated in OpenROAD on ``6_final.odb`` of the partition (the database that the
 partition's sign-off judged, same checksum) to find what each one feeds the solver, and then read the grid
 itself.
 
@@ -41,7 +41,7 @@ The two analyses
 
 Both figures were reproduced exactly on VDD: the flow's with its libraries, SDC, SPEF and layer RC loaded and
 the default sources, and sign-off's from its own solver script with the workload powers and sources that it wrote
-(in the sign-off run folder of the partition, ``ir/VDD.tcl``). We then swapped one input at a time:
+(in the sign-off run folder of the partition, ``ir/VDD.tcl``). Then one input at a time was swapped:
 
 .. list-table:: VDD drop, one input changed at a time
    :header-rows: 1
@@ -80,7 +80,7 @@ that counts, and it leaves the partition a factor of 29 under its share.
 The grid
 --------
 
-We read the supply wires of the routed database in OpenROAD and counted the vias on each strap.
+The supply wires of the routed database were read in OpenROAD and the vias on each strap counted.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ script adds them in a second pass for that reason, so no rail reaches them. In s
 current in any Metal5 segment of the logic band is 1e-16 A, while the band's via stacks carry up to 40 uA each.
 They cost Metal5 tracks and carry no current, which is a waste but no weakness: the cells are fed through the
 stacks at every TopMetal1 crossing, every 75.6 um along each rail, and the drop stays at 0.07%. Metal4 straps
-across the band, with via stacks at the rails and Via4 to these straps, would put them to use. We see no need for
+across the band, with via stacks at the rails and Via4 to these straps, would put them to use. There is no need for
 that at 0.07% against 2.0%.
 
 Not checked

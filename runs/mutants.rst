@@ -6,11 +6,11 @@ bench caught enough of the 30 mutants drawn over all modules and of the 20 drawn
 survived. With the better test for survivor 12 (commit 6da7837) the run at commit c4438db took 291 s and left
 eight. Each needs a better test, and the design is not changed to remove any of them.
 
-The same run at commit 5a440eb (261 s) still left those eight. We then gave four of them better tests in the
+The same run at commit 5a440eb (261 s) still left those eight. Four of them then got better tests in the
 cases, without a new bench run and without changing the RTL, and the run on the changed bench took 256 s and left
 four.
 
-For the last four we added two runs and two proofs. The design's bench already has its twelve runs, so the runs
+For the last four, two runs and two proofs were added. The design's bench already has its twelve runs, so the runs
 ``+test=test_mode`` and ``+test=clock_gating`` stand as an extra bench in ``signoff/acq_engine.toml``, on the same
 testbench with ``tb/acq_legendre_clock_probe.sv`` added. An extra bench counts for coverage and mutants but not at a
 release. The run at commit c3952d7 with these changes took 592 s on three cores and left survivors 90 and 102, and

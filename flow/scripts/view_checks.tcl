@@ -1,7 +1,7 @@
 # Input checks and clock-to-output arcs of a timing view, timed again with derates, pin slews and modes
 
 # write_timing_model puts the SDC's derates aside and times every pin from an ideal edge, and the top can
-# neither derate a setup or hold value nor see the slew behind it. We time the input checks again the
+# neither derate a setup or hold value nor see the slew behind it. The input checks are timed again the
 # way the writer does, with the derates on, and write them back as tables of clock and data slew. The
 # clock tree and output arcs stay as written: the top derates them itself.
 #
