@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, and each fault below came with a
-case that fails. A second reading of the plan added rows 17 to 21, row 22 was found while the specification was
-written, and row 23 after the first release. Rows 25 to 31 came from a reading of revision 1.2 and the spare plan, and row 32 from its staged build.
-The plan was fixed as the table says. A test or run named in the last column is one
-of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorded in
-``runs/``. Where a row says *open*, the cover is not in place yet and the row is also listed in
-``signoff/pending``.
+The plan was read against the requirements, and each fault below came with a case that fails. A second reading of
+the plan added rows 17 to 21, row 22 was found while the specification was written, and row 23 after the first
+release. Rows 25 to 31 came from a reading of revision 1.2 and the spare plan, and row 32 from its staged build.
+The plan was fixed as the table says. A test or run named in the last column is one of the top-level testbench's
+runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorded in ``runs/``. Where a row says
+*open*, the cover is not in place yet and the row is also listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +205,11 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - serious
      - The fix script disconnects the tie from the port's net, keeps that net and its name, and drives it through
        a spare buffer of the group nearest the pin, so every port that a fix rewires keeps a buffer of its own.
-     - Sign-off of ``acq_engine_fix`` on the staged build (run record *Revision 1.2 staged build*): structure 7
-       of 7, electrical 19 of 19 and LVS 13 of 13 pass. ``tests/fix_report`` on its layout finds ``rpt_data[32]``
-       driven by ``spare_36_buf`` (``sg13g2_buf_2``) over 60 um of wire, and the tie that held it detached and
-       left in place. Open until a clean run of the five configurations confirms it.
+     - Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): sign-off of ``acq_engine_fix`` passed (31), structure 7 of 7, electrical 19 of 19 and LVS 13 of
+       13 among its items, and its release run passed. ``tests/fix_report`` on its layout finds ``rpt_data[32]``
+       driven by ``spare_36_buf`` (``sg13g2_buf_2``) over 35 um of wire, and the tie that held it detached and
+       left in place. The third staged build had given the same with 60 um (run record *Revision 1.2 staged
+       build*).
    * - 26
      - Every point is said to lie within 250 um of a group, but the raster skips a footprint only when a group lies
        within the pitch in both x and y, so groups can stand nearly twice the pitch apart, and halos remove more.
@@ -237,12 +237,13 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - minor
      - Each register of a fix goes beside the mean of the signals its own cone reads, and a port's register beside
        its port. The fix log reports setup of every changed path at the slow corner before routing.
-     - Sign-off of ``acq_engine_fix`` on the staged build: setup +1.193 ns, hold +0.049 ns. Through the used spares
-       (``tests/fix_report``) the worst setup at the slow corner is +1.884 ns (``rpt_ready`` into the new
-       ``rpt_data[32]`` register, a port budget) and +4.807 ns between registers; the worst hold at the fast corner
-       +0.185 ns in func and +0.202 ns in shift mode. The longest new net is the clip flag's, 932 um to four
-       loads, and the longest existing nets that the fix loads are ``record_valid`` (877 um) and
-       ``last_block_held`` (856 um). Open until a clean run of the five configurations confirms it.
+     - Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): sign-off of ``acq_engine_fix`` gives setup +1.333 ns and hold +0.049 ns. Through the used
+       spares (``tests/fix_report``) the worst setup at the slow corner in func is +1.870 ns (``rpt_ready`` into
+       the new ``rpt_data[32]`` register, a port budget) and +4.983 ns from a register; the worst hold at the
+       fast corner +0.149 ns in func and +0.157 ns in shift mode, both at the ``rpt_data[32]`` port. The longest
+       new net is the clip flag's, 962 um to three gate inputs and four diodes, and the longest existing nets
+       that the fix loads are ``last_block_held`` (853 um) and ``record_valid`` (818 um). The third staged build
+       had given +1.193 ns and +0.049 ns.
    * - 28
      - The count takes any gate of a group as fit for any function, and the specification puts revision 1.2 at
        about eight gates in two groups. Mapped onto the spare gates it takes 25: nine NAND2, five AOI21, five
@@ -253,9 +254,9 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - The specification gives revision 1.2's mapped size and the least number of groups it needs, and lets a NAND2
        or NOR2 sit on an AOI21 or OAI21 and an inverter or buffer on an XOR2, so that a fix uses a group's cells
        more evenly.
-     - The staged build's fix used 31 spares in 16 groups (``fix_counts.txt``): the 25 mapped gates are 9 NAND2
-       (one of them on an OAI21), 5 AOI21, 5 inverters (one on a NAND2), 4 NOR2 and 2 MUX2, with 4 flops and 2
-       buffers. Open until a clean run of the five configurations confirms it.
+     - Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): the fix used 35 spares in 16 groups (``fix_counts.txt``). The 25 mapped gates are 9 NAND2 (two
+       of them on an AOI21), 5 AOI21, 5 inverters (one on an XOR2), 4 NOR2 (one on an OAI21) and 2 MUX2, with 4
+       flops, 2 buffers and 4 diodes. The third staged build's fix had used 31 spares in 16 groups.
    * - 29
      - The fix takes a new register's reset from an existing register of the same name prefix and adds cone
        inputs to existing nets regardless of their loads. In the dry run the spare for ``rpt_data[32]`` joins a
@@ -265,10 +266,11 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - serious
      - A new register's reset comes from the nearest register on the same reset net whose net has fewer than
        eight loads, and a net that a fix loads past eight gives the new loads a spare buffer of their own.
-     - Sign-off's electrical check of ``acq_engine_fix`` passes on the staged build (19 of 19). The two new
-       resets come from leaves 56 and 54 um away, which then drive 4 and 7 loads; ``final_valid`` had 9 loads, and
-       3 of them now hang behind ``spare_14_buf``. No net that the fix loads drives more than 7. Open until a
-       clean run of the five configurations confirms it.
+     - Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): sign-off's electrical check of ``acq_engine_fix`` passes (19 of 19). The two new resets come
+       from leaves 55 and 51 um away, which then drive 4 and 7 loads; ``final_valid`` had 9 loads, and 3 of them
+       now hang behind ``spare_14_buf``. The most loaded net that the fix joins, the clip flag's, has 8 loads,
+       four of them diodes, at the kit's limit of 8 (``tests/fix_report``). The third staged build had given
+       leaves 56 and 54 um away.
    * - 30
      - Antenna repair in the fix can only add jumpers, since a diode is a new cell, and the groups hold no diode.
        When three rounds of jumpers leave a violation, the fix script still ends with ``FIX-ECO done`` and the
@@ -280,7 +282,8 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
      - The fix stage stopped on its first run on a routed top, with 4 violations left after the jumpers, and
        now joins spare diodes beside the loads of such a net (commit a445d5a): on the second staged build's
        kit-ECO top it used 7 and left none. On the third the jumpers left none. Sign-off's antenna check passes on
-       both fixes. Open until a clean run of the five configurations confirms it.
+       both fixes. Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): the fix joined 4 spare diodes and left no violation (``FIX-ECO done spares_used=35
+       nets_rerouted=79 antenna_violations=0``), and sign-off's antenna check of ``acq_engine_fix`` passes.
    * - 31
      - Every spare flop is a sink of ``clk_core``, and the fix's sign-off keeps the clock tree's sinks, so no spare
        can become a ``clk_fe`` register. In the AXI domain a ``clk_core`` register loaded while an AXI strobe is
@@ -302,5 +305,6 @@ of the top-level testbench's runs (by its plusargs), a unit bench under ``tests/
        registers lead the core registers' mean by ``TEST_CLOCK_LEAD`` on the routing's parasitics.
      - Run record *Revision 1.2 staged build*, sixth build: spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%,
        ``spare_reach`` and ``spares`` passing, and sign-off of ``acq_engine`` passed. The fourth build (no flops
-       below the band alone) gave 0.514 ns and the fifth (held in place) 0.538 ns. Open until a clean run of the
-       five configurations confirms it.
+       below the band alone) gave 0.514 ns and the fifth (held in place) 0.538 ns. Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*), built
+       from nothing, gives the same databases and figures: spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%,
+       with all five configurations signed off.

@@ -625,3 +625,58 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 356,002
      - ``revision_1_2_staged_build.rst``
+   * - revision 1.2 clean ``make signoff``, partition (release 1.2; sign-off PASS, release PASS)
+     - 6e249ef
+     - partition
+     - sign-off
+     - +1.238 ns
+     - 0
+     - +0.083 ns
+     - 0
+     - 0
+     - 391,818
+     - ``revision_1_2_clean_signoff.rst``
+   * - revision 1.2 clean ``make signoff``, partition after the kit ECO (release 1.2; sign-off PASS, release PASS)
+     - 6e249ef
+     - partition
+     - sign-off
+     - +1.389 ns
+     - 0
+     - +0.047 ns
+     - 0
+     - 0
+     - 393,574
+     - ``revision_1_2_clean_signoff.rst``
+   * - revision 1.2 clean ``make signoff``, frozen top (release 1.2; sign-off PASS, release PASS; spread 0.434 ns, hold cells 2.93%, view agreement 8.3 ps)
+     - 6e249ef
+     - top
+     - sign-off
+     - +1.173 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0
+     - 357,713
+     - ``revision_1_2_clean_signoff.rst``
+   * - revision 1.2 clean ``make signoff``, top after the kit ECO (release 1.2; sign-off PASS, release PASS; view agreement 8.0 ps)
+     - 6e249ef
+     - top
+     - sign-off
+     - +1.333 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 356,002
+     - ``revision_1_2_clean_signoff.rst``
+   * - revision 1.2 clean ``make signoff``, fix on the kit-ECO top (release 1.2; sign-off PASS, release PASS; view agreement 8.0 ps; 35 spares)
+     - 6e249ef
+     - top
+     - sign-off
+     - +1.333 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 356,002
+     - ``revision_1_2_clean_signoff.rst``

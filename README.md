@@ -9,61 +9,60 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the sixth clean run (commit a76a064): four `acq_channel` placements, the top's band
+The routed frozen top of release 1.2's clean run (commit 6e249ef): four `acq_channel` placements, the top's band
 between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
-north partitions and the plain channel between the south ones. The picture is the flow's final report image, and
-`runs/acq_engine_clock_structure.png` shows the top's clock from the same run.
+north partitions and the plain channel between the south ones, with the spare groups spread over both levels.
+The picture is the flow's final report image, and `runs/acq_engine_clock_structure.png` shows the top's clock
+from the same run.
 
 ## Status
 
-Figures are from release 1.1: one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit
-d64202a with an empty build folder and the locked limits beside it, which exited with status 0 (run record
-*Seventh clean sign-off run*, `runs/seventh_clean_signoff.rst`). Its databases are those of the sixth clean run
-(commit a76a064), and `runs/signoff.csv` holds the sign-off figures that both recorded. Every sign-off run judged
-the lock and passed it, all four configurations are signed off, and every own check passed. Main has since taken
-the spare groups and the metal-only fix of revision 1.2, whose staged builds are described at the end of this
-section.
+Figures are from release 1.2: one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit
+6e249ef with an empty build folder and the locked limits beside it, which exited with status 0 (run record
+*Revision 1.2 clean sign-off run*, `runs/revision_1_2_clean_signoff.rst`). Its databases are the same, file for
+file, as those of the sixth staged build of revision 1.2 (run record *Revision 1.2 staged build*), and
+`runs/signoff.csv` holds the figures that its sign-off runs wrote. Every sign-off run judged the lock and passed
+it, all five configurations are signed off, and every own check passed (31 items).
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, and `signoff run --release` gave
-  `SIGNOFF PASS acq_channel: 30 passed`: setup +0.959 ns, hold +0.076 ns. Its layout check, scan shift and
-  scaled-RC check pass. Its clock enters through a buffer at its pin and its scan chains through buffers at
-  their pins (specification, sections *Clock tree* and *Scan*).
+  `SIGNOFF PASS acq_channel: 30 passed`: setup +1.238 ns, hold +0.083 ns, 16 spare groups (3,892 um², every cell
+  within 239 um of a group against 240). Its layout check, scan shift and scaled-RC check pass. Its clock enters
+  through a buffer at its pin and its scan chains through buffers at their pins (specification, sections *Clock
+  tree* and *Scan*).
 - **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`, and `signoff run --release` gave `SIGNOFF
-  PASS acq_engine: 31 passed`: setup +0.688 ns at the slow corner, hold +0.061 ns, clock skew 0.284 ns, port skew
-  0.15 ns, IR drop 0.14%, 88.9 mW, DRC and LVS clean; hold cells 2.60% of the cell area. The top's `clk_core` is a
-  designed structure (specification, section *Top clock structure*), and at the tree stage its registers spread
-  over 0.316, 0.235 and 0.221 ns at the slow, typical and fast corners.
-- **View agreement passes** on both database sets: within 7.7 ps on the frozen databases and 6.5 ps after the
-  kit ECO, against 10 ps. The sixth clean run had missed on the frozen set by 6.2 ps, on a fault of the
-  comparison's flat model (it left out the coupling of partition port nets joined to a top net), which commit
-  44ba3c2 fixes.
-- **Flat timing passes** on both database sets, on one SPEF joined across the partition pins: frozen setup
-  +0.764 ns and hold +0.076 ns, every boundary register within 0.22 ns of the flat mean at the slow corner.
+  PASS acq_engine: 31 passed`: setup +1.173 ns at the slow corner, hold +0.072 ns, clock skew 0.434 ns, port skew
+  0.29 ns, IR drop 0.20%, 92.8 mW, DRC and LVS clean; hold cells 2.93% of the cell area, against 3%; 48 spare
+  groups (11,273 um², 3 of them without flops, every cell within 182 um of a group against 200). The top's
+  `clk_core` is a designed structure (specification, section *Top clock structure*), and at the tree stage its
+  registers spread over 0.439, 0.268 and 0.221 ns at the slow, typical and fast corners.
 - **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 30 passed` and
-  `SIGNOFF PASS acq_engine_eco: 31 passed`, and their release runs passed: the top's setup +1.538 ns and hold
-  +0.049 ns, clock skew 0.323 ns. No banned cell is left at either level. Beyond the replacements, none of the
-  partition's instances and 8 of the top's (0.04%) changed, against 5%.
-- **Own checks:** layout checks, scan shift, flat timing, view agreement after the kit ECO, the tree-stage report
-  (confirming commit 34f2989), scaled RC, reset X-check, latency, the top's floorplan-time global route, the ECO's
-  timing against sign-off and the ECO counts pass.
+  `SIGNOFF PASS acq_engine_eco: 31 passed`, and their release runs passed (31 and 32): the top's setup +1.333 ns
+  and hold +0.048 ns, clock skew 0.474 ns. No banned cell is left at either level, and no spare changed. Beyond
+  the replacements, 1 of the partition's instances (0.00%) and 3 of the top's (0.01%) changed, against 5%.
+- **Revision 1.2 is signed off in metal only:** `SIGNOFF PASS acq_engine_fix: 31 passed`, and its release run
+  gave `SIGNOFF PASS acq_engine_fix: 32 passed`: setup +1.333 ns, hold +0.049 ns, clock skew 0.473 ns. The fix on the top's kit-ECO database used
+  35 spares (4 registers, 27 gates and 4 diodes) and rerouted 79 nets with no antenna violation left, and added,
+  removed, moved or resized no instance (section *Use*).
+- **View agreement passes** on the three database sets: within 8.3 ps on the frozen databases, 8.0 ps after the
+  kit ECO and 8.0 ps with the fix, against 10 ps.
+- **Flat timing passes** on the three sets, on one SPEF joined across the partition pins: frozen setup +1.178 ns
+  and hold +0.049 ns, every boundary register within 0.18 ns of the flat mean at the slow corner in `func`.
+- **Own checks:** layout checks with the spare items, scan shift, flat timing, view agreement, the tree-stage
+  report, scaled RC, reset X-check and latency (on the frozen RTL and with the fix), the top's floorplan-time
+  global route, the ECO's timing against sign-off, the ECO counts, the fix's unit benches, the fix counts and the
+  fix report pass.
 - **Known weakness, antennas:** the kit's antenna deck made stricter (a diode counts only where it joins the gate's
-  net at the metal level judged or below), run by hand on this run's two top GDS files, flagged 44 shapes over a
-  ratio of 220 on the frozen top (worst 812) and 46 after the kit ECO (worst 446), on partition input nets inside
-  the partitions' pin rows whose boundary diodes join above Metal3. Sign-off's own antenna check passes. The
-  router chooses the layer on which a diode joins its net, and no rebuild here makes it join low.
-- **Revision 1.2 is built in stages, not released** (run record *Revision 1.2 staged build*). Main holds spare
-  groups at both levels and the metal-only fix of revision 1.2 (below). Staged builds of main, not a clean run,
-  placed 16 groups in the partition (3,892 um², farthest cell 239 um against 240) and 48 at the top, and signed off
-  `acq_channel` (29 passed) and `acq_channel_eco` (30). With the groups as first placed, the top's registers spread
-  over 0.710 ns against 0.5 ns and its hold cells took 3.50% against 3% (third build): the flops of three groups in
-  the south channel had stretched two column trees of the clock 1,440 um down the channel. Three further
-  attempts followed: no flops in the groups below the band (fourth build, 0.514 ns), the clock structure held in
-  place after its balance (fifth, 0.538 ns), and the test clock muxes matched again on the routing in the ECO
-  (sixth). The sixth build's top (48 groups, 3 without flops, 11,273 um², farthest cell 182 um against 200) signed
-  off `acq_engine` (30: setup +1.173 ns, hold +0.072 ns, spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%),
-  `acq_engine_eco` (31: +1.333 ns, +0.048 ns, spread 0.474 ns; no spare changed, 3 other changes) and
-  `acq_engine_fix` (31: +1.333 ns, +0.049 ns; 35 spares used, no instance added, removed, moved or resized). The groups cost the top 4.8% of cell area and 4.7% of wire against release 1.1. The clean run
-  of the five configurations runs on the commit that empties `signoff/pending` for it.
+  net at the metal level judged or below), run by hand on this run's three top GDS files, flagged 102 shapes on each, 66 of them over a ratio of 220
+  on the frozen top (worst 1,502), 72 after the kit ECO and 72 with the fix (worst 734), at 22 places: 12 at the
+  partitions' pin rows, whose boundary diodes join above Metal3, and 10 inside the outlines of ring L1C and the
+  Legendre store (release 1.1's frozen top: 70 shapes, 44 over 220, worst 812).
+  Sign-off's own antenna check passes on all three. The router chooses the layer on which a diode joins its net,
+  and no rebuild here makes it join low.
+- **Known weakness, the spare groups' cost:** against release 1.1 the groups cost the top 4.8% of cell area and
+  4.7% of wire, and its registers' spread rose from 0.284 to 0.434 ns and its hold cells from 2.60% to 2.93%,
+  within the targets. 52 of the top's hold cells sit on the report stream's outputs (`u_results/u_report` to
+  `rpt_*`), where release 1.1 had none; their cause was not traced. Six registers at the west end of the sample
+  path (decimator and writer) arrive 0.28 ns after the flat mean in `shift` mode, behind a long-wire repair buffer.
 
 ## Releases
 
@@ -71,18 +70,19 @@ section.
 |---|---|---|---|
 | 1.0 | af0e004 | All four configurations signed off, the top's clock from the stock tree builder with local branches | *Third clean sign-off run* (`runs/third_clean_signoff.rst`) |
 | 1.1 | d64202a | The top's `clk_core` as a designed structure (registers' spread 0.284 ns, from 2.05 ns), port skew 0.15 ns, boundary registers within 0.22 ns of the flat mean, hold cells 2.60% (from 6.09%); every own check passes | *Seventh clean sign-off run* (`runs/seventh_clean_signoff.rst`) |
+| 1.2 | 6e249ef | Spare groups at both levels, and revision 1.2 (interface specification, section *Revision 1.2: CLIPPED*) made in metal only on the top's kit-ECO database as a fifth configuration, `acq_engine_fix`; the top's spread 0.434 ns, port skew 0.29 ns, hold cells 2.93%; every own check passes | *Revision 1.2 clean sign-off run* (`runs/revision_1_2_clean_signoff.rst`) |
 
-Release 1.1 is commit d64202a: commit a76a064 with the flat-model fix of commit 44ba3c2 alone, which main's
-history takes in by a merge that keeps main's content (commit a406c52). Its clean run exited with
-status 0 with `signoff/pending` empty and the lock judged, and `signoff run --release` passed on each
-configuration: `SIGNOFF PASS acq_channel: 30 passed`, `SIGNOFF PASS acq_channel_eco: 31 passed`, `SIGNOFF PASS
-acq_engine: 31 passed` and `SIGNOFF PASS acq_engine_eco: 32 passed`; `make handoff` wrote both view sets. Check it out with `git checkout
-d64202a`. Release 1.0 stays buildable at commit af0e004. Revision 1.2 is not released (section *Status*).
+Release 1.2 is commit 6e249ef. Its clean run exited with status 0 with `signoff/pending` empty and the lock
+judged, and `signoff run --release` passed on each configuration: `SIGNOFF PASS acq_channel: 30 passed`, `SIGNOFF
+PASS acq_channel_eco: 31 passed`, `SIGNOFF PASS acq_engine: 31 passed`, `SIGNOFF PASS acq_engine_eco: 32 passed`
+and `SIGNOFF PASS acq_engine_fix: 32 passed`. `make handoff` of commit 112e2dd, which lets the fix's standalone SDC
+read the partition's ECO views and changes nothing that the flow or sign-off runs, wrote the three view sets from
+that run's build folder. Check it out with `git checkout 6e249ef`.
+Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 
 **RTL freeze** is declared at commit c4438db.
 
-The figures below are from release 1.1 (seventh clean run, commit d64202a, run record *Seventh clean sign-off
-run*), whose databases are the sixth run's.
+The figures below are from release 1.2 (run record *Revision 1.2 clean sign-off run*, commit 6e249ef).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -91,26 +91,28 @@ run*), whose databases are the sixth run's.
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
 | Top cells of its own, synthesis | 14,000 estimate | 13,253 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +0.959 ns, top +0.688 ns | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.076 ns, top +0.061 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.19 ns, top 0.15 ns | sign-off |
-| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.284 ns (2.05 ns at release 1.0) | sign-off's clock skew figure |
-| Boundary registers from the flat mean | within 0.5 ns | at most 0.22 ns (0.83 ns at release 1.0) | `tests/flat_timing` |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at both levels | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.07%, 0.14% | sign-off |
-| DRC, LVS, router violations | none | none at both levels | sign-off |
-| Power on the workload | | partition 17.7 mW, top 88.9 mW in all, 11.0 mW of it clock (92.5 and 14.2 mW at release 1.0) | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.702 ns, top +0.586 ns | `tests/scaled_rc` |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.238 ns, top +1.173 ns | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.083 ns, top +0.072 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.20 ns, top 0.29 ns | sign-off |
+| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.434 ns (0.284 ns at release 1.1, 2.05 ns at release 1.0) | sign-off's clock skew figure |
+| Boundary registers from the flat mean | within 0.5 ns | at most 0.18 ns (0.22 ns at release 1.1) | `tests/flat_timing` |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at all five configurations | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.20% | sign-off |
+| DRC, LVS, router violations | none | none at all five configurations | sign-off |
+| Power on the workload | | partition 18.3 mW, top 92.8 mW in all, 12.0 mW of it clock (88.9 and 11.0 mW at release 1.1) | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +1.070 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.04% | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.252 ns and +0.050 ns, top +1.538 ns and +0.049 ns | sign-off of the ECO |
-| Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 51.9%, 45.4% | layout check |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.01%; no spare changed | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.333 ns and +0.048 ns | sign-off of the ECO |
+| Revision 1.2 in metal: setup and hold | not negative | +1.333 ns and +0.049 ns; 35 spares used, no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
+| Spare reach | 240 um partition, 200 um top | farthest cell 239 and 182 um | layout check `spare_reach` |
+| Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.2% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.88% and 2.60% (6.09% at release 1.0), ECO 0.48% and 0.56% | layout check, counts |
-| Scan chains, balance | 4 a level, within 10% | 4 x 630 a partition, 677 to 678 at the top | layout check, scan shift |
-| Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 28 records | `tests/latency` |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.93% (2.60% at release 1.1), ECO 0.53% and 0.69% | layout check, counts |
+| Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 4 x 700 at the top, 8.9% apart over all 20 | layout check, scan shift |
+| Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 26 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top 30 of 30 and 18 of 20 (survivors 90 and 102, proved equivalent in `runs/mutants.rst`) | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 29 of 30 and 17 of 20 by the design's own bench, which binds at a release, and 30 of 30 and 18 of 20 with the extra bench (survivors 90 and 102, proved equivalent in `runs/mutants.rst`) | sign-off |
 
 ## Layout of the repository
 
@@ -162,7 +164,8 @@ configuration after its sign-off run, in `build/signoff/release_NAME`, the tops 
 `RELEASE_JOBS` cores (12), and fails unless every release run passes; `-k` lets the release runs go on when the
 sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
 clean run, and the release runs of the tops 49 minutes more (215 minutes in all); the fifth took 218 minutes in
-all and the sixth 226, and the seventh 297 with staged builds beside it. The lock is judged only where the checkout has the locked copy of the limits and the
+all and the sixth 226, the seventh 297 with staged builds beside it, and release 1.2's, with the kit ECO and
+the fix of all five configurations, 273. The lock is judged only where the checkout has the locked copy of the limits and the
 testbench beside it; elsewhere sign-off reports it as not applicable.
 
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
