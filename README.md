@@ -39,10 +39,10 @@ it, all five configurations are signed off, and every own check passed (31 items
   `SIGNOFF PASS acq_engine_eco: 31 passed`, and their release runs passed (31 and 32): the top's setup +1.333 ns
   and hold +0.048 ns, clock skew 0.474 ns. No banned cell is left at either level, and no spare changed. Beyond
   the replacements, 1 of the partition's instances (0.00%) and 3 of the top's (0.01%) changed, against 5%.
-- **Revision 1.2 is signed off in metal only:** `SIGNOFF PASS acq_engine_fix: 31 passed`, and its release run
-  gave `SIGNOFF PASS acq_engine_fix: 32 passed`: setup +1.333 ns, hold +0.049 ns, clock skew 0.473 ns. The fix on the top's kit-ECO database used
-  35 spares (4 registers, 27 gates and 4 diodes) and rerouted 79 nets with no antenna violation left, and added,
-  removed, moved or resized no instance (section *Use*).
+- **Revision 1.2 is signed off in metal only:** `SIGNOFF PASS acq_engine_fix: 31 passed`, and its release run gave
+  `SIGNOFF PASS acq_engine_fix: 32 passed`: setup +1.333 ns, hold +0.049 ns, clock skew 0.473 ns. The fix on the
+  top's kit-ECO database used 35 spares (4 registers, 27 gates and 4 diodes) and rerouted 79 nets with no antenna
+  violation left, and added, removed, moved or resized no instance (section *Use*).
 - **View agreement passes** on the three database sets: within 8.3 ps on the frozen databases, 8.0 ps after the
   kit ECO and 8.0 ps with the fix, against 10 ps.
 - **Flat timing passes** on the three sets, on one SPEF joined across the partition pins: frozen setup +1.178 ns
@@ -52,12 +52,12 @@ it, all five configurations are signed off, and every own check passed (31 items
   global route, the ECO's timing against sign-off, the ECO counts, the fix's unit benches, the fix counts and the
   fix report pass.
 - **Known weakness, antennas:** the kit's antenna deck made stricter (a diode counts only where it joins the gate's
-  net at the metal level judged or below), run by hand on this run's three top GDS files, flagged 102 shapes on each, 66 of them over a ratio of 220
-  on the frozen top (worst 1,502), 72 after the kit ECO and 72 with the fix (worst 734), at 22 places: 12 at the
-  partitions' pin rows, whose boundary diodes join above Metal3, and 10 inside the outlines of ring L1C and the
-  Legendre store (release 1.1's frozen top: 70 shapes, 44 over 220, worst 812).
-  Sign-off's own antenna check passes on all three. The router chooses the layer on which a diode joins its net,
-  and no rebuild here makes it join low.
+  net at the metal level judged or below), run by hand on this run's three top GDS files, flagged 102 shapes on
+  each, 66 of them over a ratio of 220 on the frozen top (worst 1,502), 72 after the kit ECO and 72 with the fix
+  (worst 734), at 22 places: 12 at the partitions' pin rows, whose boundary diodes join above Metal3, and 10
+  inside the outlines of ring L1C and the Legendre store (release 1.1's frozen top: 70 shapes, 44 over 220, worst
+  812). Sign-off's own antenna check passes on all three. The router chooses the layer on which a diode joins its
+  net, and no rebuild here makes it join low.
 - **Known weakness, the spare groups' cost:** against release 1.1 the groups cost the top 4.8% of cell area and
   4.7% of wire, and its registers' spread rose from 0.284 to 0.434 ns and its hold cells from 2.60% to 2.93%,
   within the targets. 52 of the top's hold cells sit on the report stream's outputs (`u_results/u_report` to
