@@ -306,6 +306,8 @@ module acq_engine (
     .done(command_done),
     .error(command_error),
     .settled(link_settled),
+    .rst_core_n(rst_core_n),
+    .test_mode(test_mode),
     .core_ready(core_ready),
     .request(command_request),
     .core_armed(core_armed),
@@ -397,6 +399,7 @@ module acq_engine (
   acq_sample_path u_sample_path (
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
+    .rst_core_raw_n(rst_core_n),
     .clk_fe(fe_clock),
     .rst_fe_n(rst_fe_n),
     .fe_l1c_i(fe_l1c_i),

@@ -22,8 +22,12 @@ module acq_readout_request
   logic issuing;
   logic [5:0] lead_count;
 
-  // (k + R) mod 10, so the L1C lag steps without a divider
+  // (k + R) mod 10, so the L1C lag steps without a divider. R of 10 to 15 is split at the start into one lag step
+  // and R - 10.
   logic [3:0] chip_remainder;
+  logic r_carry;
+
+  assign r_carry = (r >= 4'd10);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,9 +43,9 @@ module acq_readout_request
       waiting <= 1'b1;
       issuing <= 1'b0;
       lead_count <= LEAD_CYCLES;
-      chip_remainder <= r;
+      chip_remainder <= r_carry ? r - 4'd10 : r;
       nrg_req <= 1'b0;
-      nrg_req_lag_l1c <= j0;
+      nrg_req_lag_l1c <= j0 + {8'd0, r_carry};
       nrg_req_lag_l5 <= '0;
       nrg_req_shift <= shift;
     end else if (waiting) begin

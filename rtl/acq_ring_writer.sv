@@ -1,8 +1,9 @@
 // Writers of the two capture rings and the snapshot control.
 // Each band packs four samples into a word, oldest in the low byte, and writes it on port A at the next ring
 // address. Rings change state only at a block end, the last raw sample of an L1C word (40 raw samples), where
-// the L5 ring has just completed a word too. An armed capture freezes both rings at the first block end at
-// which the L1C ring holds 1024 words, and a capture while frozen restarts both at address 0 at the next one.
+// the L5 ring has just completed a word too. A capture restarts both rings at address 0 at the next block end,
+// unless they hold no complete word yet (after a reset or a restart), and then freezes them at the first block end
+// at which the L1C ring holds 1024 words.
 module acq_ring_writer (
   input  logic clk,
   input  logic rst_n,
@@ -37,6 +38,8 @@ module acq_ring_writer (
   logic [31:0] block_position_next;
   logic freeze;
   logic restart;
+  logic restart_pending;
+  logic rings_empty;
 
   // packers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,10 +75,23 @@ module acq_ring_writer (
   end
 
   // snapshot control
-  // A flush while a restart is pending starts the rings at once, because it also restarts the sample grid.
-  assign freeze = block_end & ~frozen & capture_busy & (fill >= 11'd1023);
-  assign restart = frozen & capture_busy & (block_end | flush);
+  // A capture marks a restart unless the rings are already at word 0 with no word completed; frozen rings always
+  // hold words. A flush while a restart is pending starts the rings at once, because it also restarts the sample
+  // grid. A capture in the cycle of a restart finds the rings empty.
+  assign rings_empty = ~frozen & (fill == 11'd0);
+  assign freeze = block_end & ~frozen & capture_busy & ~restart_pending & (fill >= 11'd1023);
+  assign restart = restart_pending & (block_end | flush);
   assign block_position_next = block_position + 32'd40;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b0;
+    end else if (capture_start) begin
+      restart_pending <= ~rings_empty & ~restart;
+    end else if (restart) begin
+      restart_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

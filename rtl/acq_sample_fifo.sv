@@ -8,6 +8,7 @@ module acq_sample_fifo (
   input  logic rst_fe_n,
   input  logic clk_core,
   input  logic rst_core_n,
+  input  logic rst_core_raw_n,
   input  logic test_mode,
   input  logic [3:0] fe_l1c_i,
   input  logic [3:0] fe_l1c_q,
@@ -34,8 +35,10 @@ module acq_sample_fifo (
   logic pop;
 
   // write side reset
-  // Either reset clears the write side, so the two pointers always restart together.
-  assign write_reset_request_n = rst_fe_n & rst_core_n;
+  // Either raw reset clears the write side, so the two pointers always restart together, and raw sample 0 is
+  // counted from the later of the two releases. The read side, on the synchronised core reset, is released two
+  // core cycles after rst_core_n, well before the write side's first entry.
+  assign write_reset_request_n = rst_fe_n & rst_core_raw_n;
 
   acq_reset_sync u_write_reset (
     .clk(clk_fe),

@@ -2,6 +2,7 @@
 module acq_sample_path (
   input  logic clk_core,
   input  logic rst_core_n,
+  input  logic rst_core_raw_n,
   input  logic clk_fe,
   input  logic rst_fe_n,
   input  logic [3:0] fe_l1c_i,
@@ -61,6 +62,7 @@ module acq_sample_path (
     .rst_fe_n(rst_fe_n),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .rst_core_raw_n(rst_core_raw_n),
     .test_mode(test_mode),
     .fe_l1c_i(fe_l1c_i),
     .fe_l1c_q(fe_l1c_q),

@@ -236,10 +236,10 @@ module acq_scheduler (
   // A capture that arrives while a dwell is queued belongs behind that dwell when the dwell has a snapshot to
   // use (the current one, or one already on its way), so it is kept apart and moves up when the queued dwell
   // starts. Otherwise the queued dwell waits for exactly this capture, which then goes ahead of it. A capture is
-  // carried out only when no pass of a running dwell is left.
+  // carried out only when no pass of a running dwell is left; one that finds a capture running restarts it.
   assign queue_stays = queue_valid && !start_new
                        && (capture_first || capture_issued || capture_busy || snapshot_valid);
-  assign capture_issue = capture_first && !pass_running && !remaining && !capture_busy && !capture_issued;
+  assign capture_issue = capture_first && !pass_running && !remaining && !capture_issued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

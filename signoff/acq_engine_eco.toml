@@ -96,9 +96,10 @@ reason = "test mode bypasses every reset synchroniser so that the tester drives 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage",
+  "u_command_request.u_core_reset_sync.first_stage", "u_command_request.u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset asserts at once and is released through the two-stage synchroniser u_core_reset_sync"
+reason = "the core reset asserts at once and is released through the two-stage synchroniser u_core_reset_sync on clk_core, and through u_command_request.u_core_reset_sync on the AXI clock, whose output refuses core-side accesses from the reset's assertion"
 
 [[crossing]]
 scheme = "other"
@@ -116,10 +117,10 @@ reason = "the AXI reset asserts at once and is released through the two-stage sy
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_fe_n", "u_core_reset_sync.second_stage"]
+from = ["rst_fe_n", "rst_core_n"]
 to = ["u_sample_path.u_fifo.u_write_reset.first_stage", "u_sample_path.u_fifo.u_write_reset.second_stage"]
 modes = ["func"]
-reason = "either reset clears the FIFO's write side, which releases through its own synchroniser on clk_fe, so both pointers restart together"
+reason = "either raw reset clears the FIFO's write side, which releases through its own synchroniser on clk_fe, so both pointers restart together and raw sample 0 follows the later release"
 
 [[crossing]]
 scheme = "synchroniser"
