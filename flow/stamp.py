@@ -59,6 +59,13 @@ INPUTS = {
                 "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
 }
 
+# Inputs of one level's stage alone
+LEVEL_INPUTS = {
+    ("acq_engine", "views"): ["flow/scripts/top_view_checks.tcl"],
+    ("acq_engine", "kit-eco"): ["flow/scripts/top_view_checks.tcl"],
+    ("acq_engine", "fix"): ["flow/scripts/top_view_checks.tcl", "flow/scripts/view_checks.tcl"],
+}
+
 # ORFS hook variables by the stage that reads them
 STEP_STAGES = {
     "SYNTH": "synth", "SYNTH_CANONICALIZE": "synth",
@@ -182,6 +189,7 @@ NOT_SOURCED = {
 def inputs(stage):
     patterns = ["flow/common.mk", f"flow/{stage.level}/config.mk"]
     patterns += [pattern.format(level=stage.level) for pattern in INPUTS.get(stage.name, [])]
+    patterns += LEVEL_INPUTS.get((stage.level, stage.name), [])
     patterns += hooks(stage.level).get(stage.name, [])
     paths = set()
     for pattern in patterns:

@@ -8,8 +8,8 @@
 # The writer times the block without the SDC's derates and from ideal edges at the pins, and takes each check's
 # worst over both values of test_mode, so the partition's input checks are timed again with derates, as slew
 # tables and under test_mode where the two modes differ, and its clock-to-output arcs get the clock pin's slew
-# (flow/scripts/view_checks.tcl).
-# The top's own views, for chip integration, are left as written: that session has not been run on the top.
+# (flow/scripts/view_checks.tcl). The top's views get the same session through flow/scripts/top_view_checks.tcl,
+# which only the top's stamps hash, so that work on the top's views leaves the partition's results standing.
 # $(call write_views,FLOW,RESULTS,RULES,LOGS)
 define write_views
 	@set -e; \
@@ -29,11 +29,10 @@ define write_views
 	  grep -q '^read_sdc .*/6_view.sdc' $(4)/generate_abstract.log && grep -q '^read_spef .*/6_view.spef' $(4)/generate_abstract.log || \
 	    { echo "views: the $$corner view was not timed on its extraction, see $(4)/generate_abstract.log"; exit 1; }; \
 	  cp $(4)/generate_abstract.log $(4)/generate_abstract_$$corner.log; \
-	  case $(2) in */acq_channel/*) \
-	    VIEW_LOG=$(4)/generate_abstract_$$corner.log VIEW_CONDITION=test_mode openroad -no_init -no_splash -threads $(FLOW_THREADS) \
-	      -exit $(ACQ_FLOW_DIR)/scripts/view_checks.tcl > $(4)/view_checks_$$corner.log 2>&1 || true; \
-	    grep -q '^VIEW-CHECKS-DONE' $(4)/view_checks_$$corner.log || \
-	      { echo "views: the $$corner view's input checks and output arcs were not written again, see $(4)/view_checks_$$corner.log"; exit 1; } ;; \
-	  esac; \
+	  case $(2) in */acq_channel/*) checks=view_checks.tcl ;; *) checks=top_view_checks.tcl ;; esac; \
+	  VIEW_LOG=$(4)/generate_abstract_$$corner.log VIEW_CONDITION=test_mode openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -exit $(ACQ_FLOW_DIR)/scripts/$$checks > $(4)/view_checks_$$corner.log 2>&1 || true; \
+	  grep -q '^VIEW-CHECKS-DONE' $(4)/view_checks_$$corner.log || \
+	    { echo "views: the $$corner view's input checks and output arcs were not written again, see $(4)/view_checks_$$corner.log"; exit 1; }; \
 	done
 endef
