@@ -88,9 +88,11 @@ AXI4-Lite slave
 
 The slave handles one transaction at a time. It accepts a write once both address and data have arrived, and a
 read once its address has arrived. If a read address and a write are presented in the same cycle, the read is
-done first, so it returns the value before the write. A write to a plain register writes only the bytes whose
-strobe is set. A command (CONTROL, STATUS_CLEAR, LEG_DATA and the partition registers) takes the whole word.
-Unmapped addresses read 0 and ignore writes, both with OKAY.
+done first, so it returns the value before the write. Address bits [1:0] are ignored. A write to a plain register
+writes only the bytes whose strobe is set. A command (CONTROL, STATUS_CLEAR, LEG_DATA and the partition
+registers) takes the whole word. Unmapped addresses read 0 and ignore writes, both with OKAY. Writes to read-only
+registers are ignored and answered OKAY, or SLVERR for a core register while the core is in reset (section
+Resets gives when the AXI side sees that).
 
 Registers
 ---------
@@ -109,16 +111,20 @@ Registers
    * - 0x004
      - CONTROL
      - command
-     - [0] CAPTURE, [1] DWELL. With both set the capture is done first.
+     - [0] CAPTURE, [1] DWELL. With both set the capture is done first. Reads return 0.
    * - 0x008
      - STATUS
      - RO
      - [0] SNAPSHOT_VALID, [1] CAPTURE_BUSY, [2] DWELL_BUSY, [3] READOUT_BUSY, [4] DWELL_QUEUED,
        [8] LOCKSTEP_ERROR, [9] SATURATED, [10] CONFIG_ERROR, [11] COMMAND_REFUSED. Bits 8 to 11 are sticky.
+       CAPTURE_BUSY is 1 from an accepted CAPTURE, while it waits behind dwells too, until its snapshot freezes.
+       DWELL_BUSY is 1 while a dwell has passes to run. READOUT_BUSY is 1 from the end of a block's last pass
+       until its last sum is written, a held final readout included. DWELL_QUEUED is 1 while an accepted dwell
+       has not started, so it can be 1 with DWELL_BUSY 0.
    * - 0x00C
      - STATUS_CLEAR
      - command
-     - a 1 clears the sticky bit of the same position in STATUS
+     - a 1 clears the sticky bit of the same position in STATUS. Reads return 0.
    * - 0x010
      - DWELL_CONFIG
      - RW
@@ -154,11 +160,11 @@ Registers
    * - 0x030
      - LEG_ADDR
      - RW
-     - [9:0] Legendre word for the next LEG_DATA write, incremented by each write
+     - [9:0] Legendre word for the next LEG_DATA write, incremented by each LEG_DATA write answered OKAY
    * - 0x034
      - LEG_DATA
      - command
-     - [15:0] Legendre word; bit *t* mod 16 of word *t* div 16 is L(*t*)
+     - [15:0] Legendre word. Bit *t* mod 16 of word *t* div 16 is L(*t*). Reads return 0.
    * - 0x038
      - DWELL_COUNT
      - RO
@@ -176,20 +182,27 @@ Commands
 
 A command crosses to the core as a request level that stays up until the core acknowledges it. The write
 response is sent when the acknowledge rises. BRESP is SLVERR (2'b10) when the core refused the command and OKAY
-otherwise.
+otherwise. Every transaction is answered within 64 ``clk_axi`` cycles of its last handshake.
 
-- CAPTURE makes a new snapshot (specification, Sample path). A capture while a dwell runs or is queued is carried
-  out after the passes of those dwells.
+- CAPTURE makes a new snapshot. Once the core carries it out, both rings restart at word 0 at the next L1C word
+  end (every 40 raw samples) that the core sees, unless they hold no completed word, and freeze when the L1C
+  ring holds 4,096 samples. The specification (Sample path) gives SNAPSHOT_END for every state of the rings. A
+  CAPTURE while a capture runs restarts it the same way, unless it is ordered behind a queued dwell. A capture
+  while a dwell runs or is queued is carried out after the passes of those dwells, except ahead of a queued
+  dwell that waits for it (DWELL, below).
 - DWELL latches DWELL_CONFIG and COMBINE and starts a dwell on the snapshot, waiting for a capture in progress.
-  PASSES or BLOCK outside 1 to 7 is refused with SLVERR and sets CONFIG_ERROR. A dwell while one runs is queued
-  and starts back to back. A dwell while one is already queued is refused with SLVERR and sets
-  COMMAND_REFUSED.
+  With no snapshot and no capture the dwell is queued and waits for the next CAPTURE, which goes ahead of it.
+  PASSES or BLOCK outside 1 to 7 is refused with SLVERR. A bad configuration sets CONFIG_ERROR alone, whether or
+  not a dwell is queued. A dwell while one runs is queued and starts back to back. A dwell while one is already
+  queued is refused with SLVERR and sets COMMAND_REFUSED. A refused CONTROL write does nothing, its capture
+  included.
 - LEG_DATA writes a Legendre word. The server reads the store while a pass generates an L1C replica, and writes
   go into the cycles it leaves free. A write that lands while a replica uses the same word is seen by that pass
-  either before or after the write. Software loads the sequence before the first L1C dwell.
+  either before or after the write. Software loads the sequence before the first L1C dwell. The store keeps its
+  contents through every reset.
 - A partition register write reaches partition *i* as one ``cfg_write`` cycle and lands in a pending copy. The
   active copy is loaded at the first pass of the next dwell, so a write during a dwell changes nothing until the
-  dwell ends.
+  dwell ends. A write in the cycle of that load may or may not reach the dwell.
 
 Report stream
 -------------
@@ -210,7 +223,7 @@ A word moves when ``rpt_valid`` and ``rpt_ready`` are both 1. While ``rpt_valid`
      - dwell number, from 0 after the core reset
      - dwell number
    * - [53:51]
-     - block index within the dwell
+     - block index within the dwell. The final record carries its dwell's last block index.
      - lag [53:45]
    * - [50:42]
      - peak lag
@@ -229,8 +242,8 @@ A peak-update record follows every change of the peak or the second during a blo
 ``rpt_ready`` high it is on ``rpt_data`` nine cycles after the energies of its lag left the partitions, so the
 records of one block come at two-cycle steps of lag. While ``rpt_ready`` is low, a newer update replaces an unsent
 one. The final record of a dwell follows its last block and is never replaced. A dwell's plane words follow its
-final record in lag order, 0 to 511. When several words are waiting, the final record goes first, then a peak
-update, then a plane word.
+final record in lag order, 0 to 511. When several words are waiting, the final record goes first, except behind a
+waiting update of its own dwell, then a peak update, then a plane word.
 
 A readout plane that has not drained when the next dwell's final readout is due holds that readout, and so the
 first pass of the dwell after it, until all 512 words and the final record have been accepted. HOLD_CYCLES
@@ -286,11 +299,16 @@ two edges of its own clock.
      - Minimum length
    * - ``rst_core_n``
      - Scheduler, partitions, rings, surface and report restart. Snapshot, queued dwell, sticky core flags,
-       HOLD_CYCLES, DWELL_COUNT and the PEAK registers clear. ``rpt_valid`` falls.
-     - The AXI side answers SLVERR to every command and core register read while the core is in reset, and to a
-       command whose request was up when the reset came (it may or may not have been done). After the release the
-       core takes no request until it has seen the request low. The FIFO is cleared on both sides and the next FE
-       sample written is raw index 0 again.
+       HOLD_CYCLES, DWELL_COUNT and the PEAK registers clear, and SNAPSHOT_END reads 0 until a capture ends.
+       Partition registers clear to 0, so software writes them again. ``rpt_valid`` falls.
+     - The AXI side takes ``rst_core_n`` through a reset synchroniser of its own on ``clk_axi``
+       (``u_command_request.u_core_reset_sync``), asserted asynchronously. An access's answer is taken at the
+       ``clk_axi`` edge after its handshake, so every command and core-register access whose handshake is at a
+       ``clk_axi`` edge after ``rst_core_n`` falls answers SLVERR (read data 0). A fall within the setup window of
+       that edge can give either answer, with undefined read data. A command whose request was up when the reset
+       came also answers SLVERR (it may or may not have been done). After the release the core takes no request
+       until it has seen the request low. The FIFO is cleared on both sides and the next FE sample written is raw
+       index 0 again.
      - 3 ``clk_fe`` cycles (147 ns), which covers 2 ``clk_axi`` cycles and 15 core cycles
    * - ``rst_axi_n``
      - Slave, register file and request level clear. A transaction in flight is dropped.
@@ -299,15 +317,19 @@ two edges of its own clock.
      - 2 ``clk_axi`` cycles (39.1 ns)
    * - ``rst_fe_n``
      - Input registers and the FIFO write side clear.
-     - The core flushes the FIFO read side, the decimator and both ring writers in one core cycle, and the rings
-       restart filling at word 0 with raw index 0. A capture in progress waits for the rings to fill again. A
-       frozen snapshot stays valid and dwells go on.
+     - The core flushes the FIFO read side, the decimator and both ring writers in one core cycle, and raw index 0
+       is the next sample written. Rings that are not frozen restart filling at word 0, and a capture in progress
+       waits for them to fill again. A frozen snapshot stays valid and dwells go on.
      - 3 ``clk_fe`` cycles (147 ns)
 
 After ``rst_axi_n`` rises, the slave takes its first transfer by the twelfth ``clk_axi`` edge and holds its
-ready outputs low until then. After ``rst_core_n`` rises, core registers and commands answer SLVERR for at most
-32 core cycles (the present design takes about 21). The first FE sample after a reset is the one on the pins at
-the third rising ``clk_fe`` edge after the later of ``rst_fe_n`` and ``rst_core_n`` rises.
+ready outputs low until then. After ``rst_core_n`` rises, core registers and commands answer SLVERR until the
+AXI side's synchroniser has released, two ``clk_axi`` edges after the release at the earliest, and the core has
+re-armed, at most 32 core cycles after the release (the present design takes about 21). The FIFO write side takes
+both raw resets, so the first FE sample after a reset is the one on the pins at the third rising ``clk_fe`` edge
+after the later of ``rst_fe_n`` and ``rst_core_n`` rises. That holds for every release phase outside the
+resolution window of the write side's reset synchroniser (the setup and hold of its first stage around the
+``clk_fe`` edge). Inside it the sample can be the one at the fourth edge.
 
 The minimum lengths cover the synchronisers of every domain that must see the reset. A reset of one domain alone
 never leaves another domain waiting on a handshake and never creates or repeats a command.
@@ -375,7 +397,7 @@ ports. All are on ``clk_core``.
      - Bits
    * - 0
      - MODE
-     - [1:0] 0 L1C data, 1 L1C pilot, 2 L5 I, 3 L5 Q
+     - [1:0] 0 L1C data, 1 L1C pilot, 2 L5 I, 3 L5 Q. Partitions 2 and 3 take only MODE 2 and 3.
    * - 1
      - DOPPLER
      - [31:0] signed carrier step per L1C sample
@@ -390,10 +412,11 @@ ports. All are on ``clk_core``.
      - [13:0] Weil index, [29:16] insertion index (from 1)
    * - 5
      - L5_START
-     - [12:0] XA state and [28:16] XB state at CODE_CHIP
+     - [12:0] XA state and [28:16] XB state at CODE_CHIP. In each field bit *k* holds stage *k* + 1, so stage 13,
+       the output, is bit 12.
    * - 6
      - L5_XB_INIT
-     - [12:0] the PRN's XB state at chip 0
+     - [12:0] the PRN's XB state at chip 0, bit *k* holding stage *k* + 1
 
 A pass starts with ``pass_start`` in cycle 0. An L1C partition raises ``leg_req`` in cycle 2. Sample-bus word *w*
 arrives in cycle 10,820 + 4\ *w*. ``pass_done`` comes in cycle 31,315, the same cycle in every mode. Energy

@@ -92,11 +92,11 @@ Clocks, resets and modes
    * - ``clk_axi``
      - 19.55 ns
      - AXI4-Lite slave and register file
-     - ``rst_axi_n``
+     - ``rst_axi_n``, and ``rst_core_n`` for the core's readiness
    * - ``clk_fe``
      - 48.876 ns (20.46 MHz)
      - sample input registers and the FIFO write side
-     - ``rst_fe_n``
+     - ``rst_fe_n`` and ``rst_core_n``
 
 ``clk_axi`` is divided by two from the core clock by the chip's clock controller and arrives on its own port
 with its rising edges on rising core edges. Paths between the two are timed as synchronous with a single core
@@ -105,12 +105,18 @@ the two. Commands cross as a four-phase level handshake (request up, acknowledge
 down), and the core's status and result registers are read directly. ``clk_fe`` is asynchronous to both. Its
 only crossing is the Gray-pointer FIFO of eight entries.
 
-Every reset asserts asynchronously and is released through a two-flop synchroniser in its own domain. Each
-partition synchronises ``rst_core_n`` itself. The synchronisers may release a cycle apart, so the scheduler
-drives no partition input for four cycles after its own release. The FIFO write side takes both raw resets. The
-core side never takes ``rst_fe_n`` asynchronously. A synchronised copy of it flushes the read pointer, the
-decimator and both ring writers in one core cycle, so the two rings stay aligned to the sample. What each reset
-does to the other domains, and its minimum length, is in the interface specification.
+Every reset asserts asynchronously and is released through a two-flop synchroniser on each clock whose logic it
+clears. ``rst_core_n`` is released on ``clk_core`` by the top's ``u_core_reset_sync``, whose output resets every
+core unit of the top (the FIFO read side, decimator, ring writers and reader, Legendre server, command decoder,
+scheduler and results), and by each partition's own synchroniser. The synchronisers may release a cycle apart,
+so the scheduler drives no partition input for four cycles after its own release. The AXI side takes
+``rst_core_n`` through ``u_command_request.u_core_reset_sync`` on ``clk_axi``, whose output refuses every
+core-side access from the reset's assertion. ``rst_axi_n`` is released by ``u_axi_reset_sync`` and resets the
+slave, the register file and the command request. The FIFO write side takes both raw resets, ANDed into its own
+synchroniser on ``clk_fe``, so raw sample 0 follows the later release. The core side never takes ``rst_fe_n``
+asynchronously. A synchronised copy of it flushes the read pointer, the decimator and both ring writers in one
+core cycle, so the two rings stay aligned to the sample. What each reset does to the other domains, and its
+minimum length, is in the interface specification.
 
 The ``func`` mode runs the three clocks as above. In the ``shift`` mode (scan at 20 MHz, 50 ns) ``test_mode`` is
 1 and a test clock mux in front of the AXI and sample domains selects ``clk_core``, so every flop runs on one
@@ -123,20 +129,42 @@ Sample path
 
 Samples are 8 bits, a 4-bit two's complement I in bits [3:0] and Q in bits [7:4]. The input registers sample
 ``fe_l1c_i``, ``fe_l1c_q``, ``fe_l5_i`` and ``fe_l5_q`` on every rising ``clk_fe`` edge once the write side is out
-of reset. The first sample written after a reset is the one present at the third rising edge of ``clk_fe``
-after the later of ``rst_fe_n`` and ``rst_core_n`` rises. Raw sample index *n* counts from that sample.
+of reset. Raw sample index *n* counts from the first sample written after the last reset of either domain,
+which the interface specification gives under Resets.
 
 L1C is decimated by 10. Sample *m* of the decimated stream sums raw samples 10\ *m* to 10\ *m* + 9 for I and Q
 separately (a range of -80 to 70), shifts the sum right arithmetically by two and saturates it to -8 to 7. L5
 keeps the raw samples.
 
-Each band writes a ring of 4,096 samples, four samples a 32-bit word with the oldest in bits [7:0]. A capture
-request unfreezes the rings if they are frozen, restarts both at word 0, and freezes them at the first instant
-when the L1C ring holds 4,096 samples and has just completed a word. L1C completes a word every 40 raw samples,
-and the L5 ring completes one at the same instant. Each ring then holds its last 4,096 samples, the oldest at the
-write address. ``SNAPSHOT_END`` gives the raw index after the snapshot's last sample. The first capture after
-reset takes 40,960 raw samples, 204,800 core cycles, and gives L1C samples 0 to 4,095 and L5 raw samples
-36,864 to 40,959.
+Each band writes a ring of 4,096 samples, four samples a 32-bit word with the oldest in bits [7:0]. L1C
+completes a word every 40 raw samples, and the L5 ring completes one at the same instant. We call the raw index
+after such a word's last sample, a multiple of 40, a word end. A capture restarts both rings at word 0 at the
+first word end that the core sees after it carries out the capture, and unfreezes them if they are frozen.
+Rings that hold no completed word (after power-up, a core reset, an ``rst_fe_n`` release or a restart, before
+the first word completes) are kept as they are. The rings then freeze when the L1C ring holds 4,096 samples,
+40,960 raw samples after their start, and each holds its last 4,096 samples, the oldest at the write address.
+``SNAPSHOT_END`` gives the raw index after the snapshot's last sample, counted from the last reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rings when the core carries out the capture
+     - SNAPSHOT_END
+   * - no word completed since power-up, a core reset or an ``rst_fe_n`` release, not frozen (within the first 40
+       raw samples)
+     - 40,960
+   * - no word completed since a restart at word end *R*
+     - *R* + 40,960
+   * - filling with words completed, capturing, or frozen
+     - *B* + 40,960, with *B* the first word end that the core sees after the capture
+
+A capture carried out at raw index 51,076 on filling rings gives 92,040, and one at raw index 2 after an
+``rst_fe_n`` release on frozen rings gives 41,000. An ``rst_fe_n`` release during a capture starts the rings again
+at raw index 0, so that capture ends at 40,960. A snapshot that ends at *E* holds L1C samples (*E* - 40,960)/10 to
+*E*/10 - 1 of the decimated stream and L5 raw samples *E* - 4,096 to *E* - 1. So a CAPTURE that the core carries
+out before the first word completes after power-up, a core reset or an ``rst_fe_n`` release on rings that are not
+frozen takes 40,960 raw samples, 204,800 core cycles, and gives L1C samples 0 to 4,095 and L5 raw samples 36,864
+to 40,959.
 
 Sample *s* of a snapshot counts from its oldest sample. Pass *p* of a dwell (*p* = 0 to 6) reads samples
 512\ *p* to 512\ *p* + 1023, so a dwell holds at most seven passes.
@@ -181,10 +209,9 @@ Carrier NCO
 
 The DOPPLER register is a signed carrier step per L1C sample, 2\ :sup:`32` to a cycle. L1C partitions step by it.
 L5 has 115/154 of the carrier frequency at ten times the sample rate, so the L5 partitions step by
-(DOPPLER x 320,728,077) >> 32, that is DOPPLER x 23/308 with the product floored. They compute it once a dwell
-by a sequential multiply. Passes overlap by 512 samples, so pass *p* starts at phase 512\ *p*\ *f*. The partition
-keeps the phase reached at sample 512 as the start of the next pass, and a second accumulator runs 512 samples
-ahead for the upper sample of each pair.
+(DOPPLER x 320,728,077) >> 32. They compute it once a dwell by a sequential multiply. Passes overlap by 512
+samples, so pass *p* starts at phase 512\ *p*\ *f*. The partition keeps the phase reached at sample 512 as the
+start of the next pass, and a second accumulator runs 512 samples ahead for the upper sample of each pair.
 
 For a sample with phase φ, the carrier index is φ[31:27] (32 steps a cycle), with *c* = floor(15 cos(2π x/32) +
 0.5) and *s* = floor(15 sin(2π x/32) + 0.5). The wiped sample is y\ :sub:`I` = x\ :sub:`I` *c* + x\ :sub:`Q` *s*,
@@ -320,7 +347,9 @@ Combiner and surface
 
 One L1C lag is ten L5 lags. For L5 lag *k* the combiner asks the L5 partitions for lag *k* and both L1C
 partitions for lag *j* = (J0 + (*k* + R) div 10) mod 512, in the same cycle and with the same shift, once every
-two cycles. The four energies add to a 34-bit sum *E*.
+two cycles. The rule holds for every R from 0 to 15, the whole of COMBINE[19:16]. With J0 = 243 and R = 12, for
+example, L5 lags 0 to 7 take L1C lag 244, lags 8 to 17 lag 245 and lags 18 to 27 lag 246. The four energies add
+to a 34-bit sum *E*.
 
 The surface SRAM holds two planes of 512 32-bit sums. The first block of a dwell writes min(*E*, 2\ :sup:`32` -
 1) without reading, which also covers the unknown contents after power-up. Later blocks read, add, saturate and
@@ -328,10 +357,11 @@ write, one access a cycle. A clipped sum sets the sticky SATURATED flag. At the 
 the accumulating plane becomes the readout plane, and its 512 sums are sent on the report stream in cycles when
 the surface is not in use.
 
-Peaks restart at the start of each block's readout. For each sum written, in lag order, a sum above the peak
-moves the peak to second place and becomes the peak, and a sum above only the second becomes the second. Equal
-sums do not move. Every change gives a peak-update record. After the last block of a dwell the final peak record
-carries the top two of the dwell's final sums, and the same values go to the PEAK registers.
+Peaks restart at the start of each block's readout. At a restart the peak and second are empty, so the block's
+first sum becomes the peak and the next the second, even at zero. For each sum written, in lag order, a sum above
+the peak moves the peak to second place and becomes the peak, and a sum above only the second becomes the second.
+Equal sums do not move. Every change gives a peak-update record. After the last block of a dwell the final peak
+record carries the top two of the dwell's final sums, and the same values go to the PEAK registers.
 
 Report stream
 ~~~~~~~~~~~~~
