@@ -208,7 +208,10 @@ class Script:
                 self.write(top.partition_address(index, address), value)
 
     def setup(self, registers, config, combined):
-        """Reset-time sequence: ID, Legendre store, partitions, dwell settings, then capture and dwell."""
+        """Reset-time sequence: capture, ID, Legendre store, partitions, dwell settings, then the dwell."""
+        # The capture goes first, while the rings hold no completed word, so that the snapshot starts at raw
+        # sample 0.
+        self.write(top.CONTROL, 1)
         self.check(top.ID)
         self.write(top.LEG_ADDR, 0)
         for word in legendre.store_words():
@@ -219,7 +222,7 @@ class Script:
         self.write(top.COMBINE, combined)
         self.check(top.DWELL_CONFIG)
         self.check(top.COMBINE)
-        self.write(top.CONTROL, 3)
+        self.write(top.CONTROL, 2)
 
     def first_dwell_running(self):
         """Wait for the snapshot, then long enough for the first dwell's first pass to have started."""
