@@ -31,11 +31,27 @@ if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
+status=PASS
 "$build/obj/acq_results_tb" +data="$build/case" > "$build/run.log" 2>&1
 cat "$build/run.log"
-if grep -q "^PASS" "$build/run.log" && ! grep -qi "fail\|assert\|error" "$build/run.log"; then
-  echo PASS
-else
+if ! grep -q "^PASS" "$build/run.log" || grep -qi "fail\|assert\|error" "$build/run.log"; then
+  status=FAIL
+fi
+
+# lag mapping of the readout requests, every J0 and R
+if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    "$root/rtl/acq_pkg.sv" "$root/rtl/acq_readout_request.sv" "$root/tests/unit/results/acq_readout_request_tb.sv" \
+    --top-module acq_readout_request_tb --Mdir "$build/request_obj" -o acq_readout_request_tb \
+    > "$build/request_build.log" 2>&1; then
+  tail -20 "$build/request_build.log"
   echo FAIL
   exit 1
 fi
+"$build/request_obj/acq_readout_request_tb" > "$build/request.log" 2>&1
+grep -v '^- ' "$build/request.log"
+if ! grep -q "^BENCH PASS$" "$build/request.log" || grep -q "BENCH FAIL\|%Error" "$build/request.log"; then
+  status=FAIL
+fi
+
+echo $status
+[ $status = PASS ]

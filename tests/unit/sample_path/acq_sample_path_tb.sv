@@ -11,12 +11,13 @@ module acq_sample_path_tb;
   localparam int SMP_WORD_CYCLES = acq_pkg::SMP_WORD_CYCLES;
   localparam int LEG_LATENCY = 16;
   localparam int PRIME = 10223;
-  localparam int WATCHDOG_CYCLES = 3_000_000;
+  localparam int WATCHDOG_CYCLES = 8_000_000;
 
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_fe_n = 1'b0;
+  logic core_rst_n;
   logic [3:0] fe_l1c_i = 4'd0;
   logic [3:0] fe_l1c_q = 4'd0;
   logic [3:0] fe_l5_i = 4'd0;
@@ -43,9 +44,17 @@ module acq_sample_path_tb;
   logic [9:0] leg_write_address = 10'd0;
   logic [15:0] leg_write_data = 16'd0;
 
+  acq_reset_sync u_core_reset_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .test_mode(1'b0),
+    .rst_sync_n(core_rst_n)
+  );
+
   acq_sample_path dut (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(core_rst_n),
+    .rst_core_raw_n(rst_core_n),
     .clk_fe(clk_fe),
     .rst_fe_n(rst_fe_n),
     .fe_l1c_i(fe_l1c_i),
@@ -190,6 +199,7 @@ module acq_sample_path_tb;
   longint pass_cycle = -1;
   int monitored_pass = 0;
   int bus_words = 0;
+  int wrong_words = 0;
 
   always @(negedge clk_core) begin
     int offset;
@@ -206,6 +216,10 @@ module acq_sample_path_tb;
       fail($sformatf("bus valid l1c %b l5 %b, expected %b in pass cycle %0d", l1c_smp_valid, l5_smp_valid,
                      expect_valid, pass_cycle));
     end else if (expect_valid) begin
+      if (l1c_smp_data !== bus_word(1'b0, monitored_pass, offset / SMP_WORD_CYCLES)
+          || l5_smp_data !== bus_word(1'b1, monitored_pass, offset / SMP_WORD_CYCLES)) begin
+        wrong_words++;
+      end
       if (l1c_smp_data !== bus_word(1'b0, monitored_pass, offset / SMP_WORD_CYCLES)) begin
         fail($sformatf("L1C pass %0d word %0d is %h, expected %h", monitored_pass, offset / SMP_WORD_CYCLES, l1c_smp_data,
                        bus_word(1'b0, monitored_pass, offset / SMP_WORD_CYCLES)));
@@ -388,10 +402,13 @@ module acq_sample_path_tb;
     front_end_released();
   endtask
 
+  int capture_index = 0;
+
   task automatic capture;
     next_cycle();
     capture_start = 1'b1;
     next_cycle();
+    capture_index = fe_edges - 3;
     capture_start = 1'b0;
     @(negedge clk_core);
     if (snapshot_valid !== 1'b0 || capture_busy !== 1'b1) begin
@@ -422,6 +439,94 @@ module acq_sample_path_tb;
     if (bus_words - count_before != 256 * (last - first + 1)) begin
       fail($sformatf("%0d bus words seen, expected %0d", bus_words - count_before, 256 * (last - first + 1)));
     end
+  endtask
+
+  // captures at a raw index
+  // The index is that of the sample on the pins when capture_start is taken. The writer is a few samples behind
+  // the pins, so the index must not be near the end of a word for the restart's word end to be certain.
+  task automatic capture_at(input int raw_index);
+    if (fe_edges - 3 > raw_index) begin
+      fail($sformatf("capture at raw index %0d asked for with the pins at %0d", raw_index, fe_edges - 3));
+    end
+    while (fe_edges - 3 < raw_index) begin
+      @(posedge clk_core);
+    end
+    capture();
+  endtask
+
+  function automatic longint restart_end(input int raw_index);
+    return 40 * (raw_index / 40) + 40 + 40960;
+  endfunction
+
+  // SNAPSHOT_END, then the oldest and newest passes against the samples that end at the expected index
+  task automatic check_snapshot(input string name, input longint expected);
+    longint cycles;
+    longint reported;
+    int errors_before;
+    int wrong_before;
+    int words_before;
+    errors_before = errors;
+    wrong_before = wrong_words;
+    words_before = bus_words;
+    wait_snapshot(cycles);
+    reported = expected_end;
+    if (reported != expected) begin
+      fail($sformatf("%s: SNAPSHOT_END %0d, expected %0d", name, reported, expected));
+    end
+    expected_end = expected;
+    check_passes(0, 0);
+    check_passes(6, 6);
+    $display("%s: SNAPSHOT_END %0d, expected %0d, %0d of %0d bus words wrong, %s", name, reported, expected,
+             wrong_words - wrong_before, bus_words - words_before, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  task automatic core_reset_alone;
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    if (snapshot_valid !== 1'b0 || capture_busy !== 1'b0) begin
+      fail("core reset left snapshot state");
+    end
+    release_core_reset();
+  endtask
+
+  // clk_core edges
+  // The period is measured, because the simulator rounds the half period to the picosecond.
+  real core_edge = 0.0;
+  real core_period = CORE_PERIOD;
+
+  always @(posedge clk_core) begin
+    if (core_edge > 0.0) begin
+      core_period = $realtime - core_edge;
+    end
+    core_edge = $realtime;
+  end
+
+  function automatic real core_phase_at(input real at);
+    return at - core_edge - core_period * $floor((at - core_edge) / core_period);
+  endfunction
+
+  // rst_core_n alone for 147 ns, released lead ns before a clk_fe edge and about phase ns after a clk_core edge
+  task automatic core_reset_before_fe_edge(input real lead, input real phase, output real measured_lead,
+                                           output real core_phase);
+    real release_time;
+    forever begin
+      @(posedge clk_fe);
+      release_time = $realtime + 4.0 * fe_period - lead;
+      if (core_phase_at(release_time) > phase - 0.3 && core_phase_at(release_time) < phase + 0.3) begin
+        break;
+      end
+    end
+    #(4.0 * fe_period - lead - 147.0);
+    rst_core_n = 1'b0;
+    #147.0;
+    rst_core_n = 1'b1;
+    release_time = $realtime;
+    front_end_released();
+    core_phase = release_time - core_edge;
+    @(posedge clk_fe);
+    measured_lead = $realtime - release_time;
   endtask
 
   // third-edge rule, shown against its neighbours
@@ -506,15 +611,9 @@ module acq_sample_path_tb;
     check_passes(6, 6);
     check_passes(0, 0);
 
-    // capture while frozen restarts both rings on a block boundary
-    capture();
-    wait_snapshot(fill_cycles);
-    if (expected_end % 40 != 0 || expected_end <= 40960) begin
-      fail($sformatf("SNAPSHOT_END %0d after a restart", expected_end));
-    end
-    $display("capture while frozen: SNAPSHOT_END %0d", expected_end);
-    check_passes(0, 0);
-    check_passes(6, 6);
+    // capture while frozen restarts both rings at the next word end
+    capture_at(40 * ((fe_edges - 3) / 40) + 100);
+    check_snapshot($sformatf("capture at raw index %0d on frozen rings", capture_index), restart_end(capture_index));
 
     // rst_fe_n alone in mid-traffic at three core phases
     for (int k = 0; k < 3; k++) begin
@@ -532,29 +631,19 @@ module acq_sample_path_tb;
       $display("rst_fe_n in mid-traffic, case %0d: snapshot aligned, passes 0 and 6 checked", k);
     end
 
-    // rst_core_n alone, then a late capture with both rings wrapped
-    @(posedge clk_core);
-    #2;
-    rst_core_n = 1'b0;
-    repeat (3) @(posedge clk_core);
-    if (snapshot_valid !== 1'b0 || capture_busy !== 1'b0) begin
-      fail("core reset left snapshot state");
+    // rst_core_n alone, then a capture on rings that have filled and wrapped since
+    core_reset_alone();
+    while (fe_edges - 3 < 51000) begin
+      @(posedge clk_core);
     end
-    release_core_reset();
-    repeat (260000) @(posedge clk_core);
-    if (snapshot_valid !== 1'b0) begin
+    if (snapshot_valid !== 1'b0 || capture_busy !== 1'b0) begin
       fail("rings froze without a capture");
     end
-    capture();
-    wait_snapshot(fill_cycles);
-    if (fill_cycles > 250 || expected_end % 40 != 0 || expected_end <= 40960 || (expected_end / 40) % 1024 == 0) begin
-      fail($sformatf("late capture: SNAPSHOT_END %0d after %0d cycles", expected_end, fill_cycles));
-    end
-    $display("late capture: SNAPSHOT_END %0d, oldest L1C word at ring address %0d", expected_end,
-             (expected_end / 40) % 1024);
-    check_passes(0, 6);
+    capture_at(51076);
+    check_snapshot("capture at raw index 51076 on rings filling since a core reset", 92040);
+    check_passes(1, 5);
 
-    // rst_fe_n alone again, now with the oldest words away from address 0
+    // rst_fe_n alone again on a frozen snapshot
     pulse_fe_reset(8.3, 100.0);
     repeat (20) @(posedge clk_core);
     if (snapshot_valid !== 1'b1 || snapshot_end != 32'(expected_end)) begin
@@ -562,6 +651,38 @@ module acq_sample_path_tb;
     end
     check_passes(0, 0);
     check_passes(6, 6);
+
+    // then a capture at raw index 2 restarts them at the end of the first word
+    pulse_fe_reset(2.7, 150.0);
+    capture_at(2);
+    check_snapshot("capture at raw index 2 after rst_fe_n on frozen rings", 41000);
+
+    // a second capture while the first runs restarts the rings
+    core_reset_alone();
+    repeat (10) @(posedge clk_core);
+    capture();
+    capture_at(29157);
+    check_snapshot("second capture at raw index 29157 while one runs", 70120);
+
+    // rings filling after a core reset, rst_fe_n, and a capture before the first word
+    core_reset_alone();
+    repeat (20000) @(posedge clk_core);
+    pulse_fe_reset(6.1, 150.0);
+    capture_at(10);
+    check_snapshot("capture at raw index 10 after rst_fe_n on filling rings", 40960);
+
+    // rst_core_n alone, released 7 to 15 ns before a clk_fe edge at three clk_core phases
+    for (int lead = 7; lead <= 15; lead += 2) begin
+      for (int phase = 1; phase <= 9; phase += 4) begin
+        real measured_lead;
+        real core_phase;
+        core_reset_before_fe_edge(real'(lead), real'(phase), measured_lead, core_phase);
+        repeat (10) @(posedge clk_core);
+        capture();
+        check_snapshot($sformatf("core reset released %.3f ns before a clk_fe edge, %.3f ns after a clk_core edge",
+                                 measured_lead, core_phase), 40960);
+      end
+    end
 
     repeat (20) @(posedge clk_core);
     $display("bus words checked %0d, Legendre pairs checked %0d", bus_words, pairs[0] + pairs[1]);
