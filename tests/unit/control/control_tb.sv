@@ -286,6 +286,8 @@ module control_tb;
     .done(command_done),
     .error(command_error),
     .settled(link_settled),
+    .rst_core_n(rst_core_n),
+    .test_mode(test_mode),
     .core_ready(core_ready),
     .request(command_request),
     .core_armed(core_armed),
@@ -622,6 +624,8 @@ module control_tb;
                            input int data_delay = 0, input int response_delay = 0);
     bit address_done;
     bit data_done;
+    bit address_ready;
+    bit data_ready;
     bit ready;
     int epoch;
     epoch = axi_resets;
@@ -635,9 +639,9 @@ module control_tb;
         axi_awaddr = address;
         axi_awvalid = 1'b1;
         for (int k = 0; k < 3000 && axi_resets == epoch; k++) begin
-          ready = axi_awready;
+          address_ready = axi_awready;
           tick();
-          if (ready) begin
+          if (address_ready) begin
             address_done = 1'b1;
             break;
           end
@@ -650,9 +654,9 @@ module control_tb;
         axi_wstrb = strobe;
         axi_wvalid = 1'b1;
         for (int k = 0; k < 3000 && axi_resets == epoch; k++) begin
-          ready = axi_wready;
+          data_ready = axi_wready;
           tick();
-          if (ready) begin
+          if (data_ready) begin
             data_done = 1'b1;
             break;
           end
@@ -1539,6 +1543,111 @@ module control_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // a capture while one runs
+
+  task automatic test_capture();
+    int capture_number;
+    int snapshot_number;
+    logic [31:0] value;
+
+    // no dwell queued or running, so the second capture is issued at once and restarts the first
+    capture_number = capture_log.size();
+    snapshot_number = snapshot_log.size();
+    write_expect(ADDRESS_CONTROL, 32'd1, OKAY);
+    core_ticks(300);
+    read_expect(ADDRESS_STATUS, 32'h0000_0002, OKAY);
+    write_expect(ADDRESS_CONTROL, 32'd1, OKAY);
+    wait_idle();
+    if (capture_log.size() != capture_number + 2 || snapshot_log.size() != snapshot_number + 1) begin
+      fail($sformatf("%0d captures and %0d snapshots for two capture commands", capture_log.size() - capture_number,
+                     snapshot_log.size() - snapshot_number));
+    end else if (capture_log[capture_number + 1] > capture_log[capture_number] + capture_length
+                 || snapshot_log[snapshot_number] < capture_log[capture_number + 1] + capture_length) begin
+      fail($sformatf("second capture at %0d cycles after the first, snapshot %0d cycles after the first",
+                     capture_log[capture_number + 1] - capture_log[capture_number],
+                     snapshot_log[snapshot_number] - capture_log[capture_number]));
+    end
+    read_expect(ADDRESS_SNAPSHOT_END, 32'd40960, OKAY);
+    if (capture_log.size() >= capture_number + 2) begin
+      $display("capture: second capture_start %0d cycles after the first", capture_log[capture_number + 1]
+               - capture_log[capture_number]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // core reset asserted just before an AXI handshake
+
+  task automatic test_reset_edge();
+    logic [11:0] read_addresses [8] = '{ADDRESS_STATUS, ADDRESS_DWELL_COUNT, ADDRESS_SNAPSHOT_END,
+                                        ADDRESS_HOLD_CYCLES, ADDRESS_PEAK_VALUE, ADDRESS_PEAK_LAG,
+                                        ADDRESS_SECOND_VALUE, ADDRESS_SECOND_LAG};
+    logic [11:0] write_addresses [4] = '{ADDRESS_PARTITION + 12'h044, ADDRESS_CONTROL, ADDRESS_STATUS_CLEAR,
+                                         ADDRESS_LEG_DATA};
+    int wrong = 0;
+    for (int lead = 1; lead <= 18; lead++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [1:0] response;
+        bit completed;
+        bit handshake_next;
+        int tag;
+        int errors_before;
+        string access;
+        errors_before = errors;
+        access = write ? "write" : "read";
+        address = write ? write_addresses[lead % 4] : read_addresses[lead % 8];
+        tag = next_tag;
+        next_tag++;
+
+        // core armed with a capture running
+        write_expect(ADDRESS_CONTROL, 32'd1, OKAY);
+        read_expect(ADDRESS_STATUS, 32'h0000_0002, OKAY);
+
+        // Valid 1 ns after a clk_axi edge, and the reset lead ns before the handshake's edge. The slave raises
+        // arready while idle, and awready with wready one edge after both valids.
+        tick();
+        fork
+          begin
+            if (write) begin
+              axi_write(address, (address == ADDRESS_PARTITION + 12'h044) ? tag : 32'd1, 4'hF, response, completed);
+              data = 32'd0;
+            end else begin
+              axi_read(address, data, response, completed);
+            end
+          end
+          begin
+            #(18550 - 1000 * lead + (write ? 19550 : 0));
+            handshake_next = write ? (axi_awvalid && axi_awready && axi_wvalid && axi_wready)
+                                   : (axi_arvalid && axi_arready);
+            rst_core_n = 1'b0;
+          end
+        join
+        if (!handshake_next) begin
+          fail($sformatf("%s of %h: no handshake at the edge after the reset", access, address));
+        end
+        if (completed && (response !== SLVERR || data !== 32'd0)) begin
+          fail($sformatf("%s of %h with rst_core_n falling %0d ns before the handshake: %h with %b, expected 0 with %b",
+                         access, address, lead, data, response, SLVERR));
+        end
+
+        // held for 147 ns at least, then the core armed again
+        core_ticks(16);
+        rst_core_n = 1'b1;
+        core_ticks(40);
+        if (executions(tag) != 0) begin
+          fail($sformatf("write %h refused but executed", tag));
+        end
+        if (errors != errors_before) begin
+          wrong++;
+        end
+      end
+    end
+    $display("reset edge: %0d of 36 accesses with rst_core_n falling 1 to 18 ns before the handshake not refused",
+             wrong);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1555,6 +1664,8 @@ module control_tb;
       "slverr": test_slverr();
       "handshake": test_handshake();
       "scheduler": test_scheduler();
+      "capture": test_capture();
+      "reset_edge": test_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin

@@ -19,7 +19,7 @@ if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTION
 fi
 
 status=0
-for test in axi slverr handshake scheduler; do
+for test in axi slverr handshake scheduler capture reset_edge; do
   for phase in 0 1; do
     log=$out/$test.phase$phase.log
     "$out/obj/control_tb" +test=$test +phase=$phase > "$log" 2>&1
@@ -31,4 +31,9 @@ for test in axi slverr handshake scheduler; do
     fi
   done
 done
+if [ $status -eq 0 ]; then
+  echo PASS
+else
+  echo FAIL
+fi
 exit $status
