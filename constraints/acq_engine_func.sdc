@@ -70,10 +70,9 @@ set_max_delay -ignore_clock_latency 9.775 -from [get_ports {rst_core_n rst_axi_n
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n rst_fe_n}]
 
 # Sample FIFO crossing
-# clk_fe is asynchronous to clk_core and its only crossing is the Gray-pointer FIFO with its reset
-# handshake. The pointers, the FIFO words and the reset request are bounded to one core period, so that
-# a pointer never reaches its synchroniser two codes apart, and hold is not checked between the two clocks.
+# clk_fe is asynchronous to clk_core and its only crossing is the Gray-pointer FIFO into the core. The
+# pointers and the FIFO words are bounded to one core period, so that a pointer never reaches its
+# synchroniser two codes apart, and hold is not checked across. Nothing of clk_core reaches clk_fe, since the
+# write side's reset comes from the raw reset ports.
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_core] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
