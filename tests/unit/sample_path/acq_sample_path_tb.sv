@@ -377,6 +377,106 @@ module acq_sample_path_tb;
     $display("legendre: %0d pairs checked on two streams", pairs[0] + pairs[1] - count_before);
   endtask
 
+  // store writes into the reads of a stream start
+  // Two streams started together read the store in eight cycles in a row, and a write taken in one of them must
+  // wait in the server for a free cycle. Each trial takes one write at its own offset from the edge that takes
+  // leg_req, on a word that the trial's streams do not read. The trials are 600 cycles apart, far more than the
+  // 28 cycles by which the command crossing spaces writes.
+  localparam int WRITE_FIRST_OFFSET = -2;
+  localparam int WRITE_LAST_OFFSET = 11;
+  localparam int WRITE_FIRST_WORD = 520;
+
+  task automatic stream_start_write_test;
+    int trials;
+    logic [15:0] written [$];
+    bit met_read [$];
+    int first_met;
+    int last_met;
+    int met_count;
+    int lost;
+    string lost_offsets;
+    bit read_bits [256];
+    int pair;
+
+    trials = WRITE_LAST_OFFSET - WRITE_FIRST_OFFSET + 1;
+    for (int k = 0; k < trials; k++) begin
+      int offset;
+      int address;
+      offset = WRITE_FIRST_OFFSET + k;
+      address = WRITE_FIRST_WORD + k;
+
+      // leg_req taken at the fifth edge from here
+      next_cycle();
+      fork
+        begin
+          repeat (3) next_cycle();
+          request_both(16 * k + 3, 1500, 3000 + 16 * k, 2500);
+        end
+        begin
+          repeat (offset + 4) next_cycle();
+          leg_write = 1'b1;
+          leg_write_address = 10'(address);
+          leg_write_data = ~store[address];
+          store[address] = leg_write_data;
+          written.push_back(leg_write_data);
+          next_cycle();
+          leg_write = 1'b0;
+          leg_write_address = 10'(~address);
+          leg_write_data = ~leg_write_data;
+          @(negedge clk_core);
+          met_read.push_back(|dut.u_legendre.fetch_request);
+        end
+      join
+      repeat (600) @(posedge clk_core);
+    end
+
+    // the sweep must reach past both ends of the run of reads
+    first_met = 0;
+    last_met = 0;
+    met_count = 0;
+    for (int k = 0; k < trials; k++) begin
+      if (met_read[k]) begin
+        if (met_count == 0) begin
+          first_met = WRITE_FIRST_OFFSET + k;
+        end
+        last_met = WRITE_FIRST_OFFSET + k;
+        met_count++;
+      end
+    end
+    if (met_count == 0 || met_read[0] || met_read[trials - 1]) begin
+      fail($sformatf("writes at offsets %0d to %0d do not enclose the reads of a stream start", WRITE_FIRST_OFFSET,
+                     WRITE_LAST_OFFSET));
+    end
+
+    // every written word, read back by stream 0
+    request_both(16 * WRITE_FIRST_WORD, 128, 16 * WRITE_FIRST_WORD - 120, 120);
+    pair = 0;
+    repeat (600) begin
+      @(negedge clk_core);
+      if (leg_valid[0] && pair < 256) begin
+        read_bits[pair] = leg_bits0[0];
+        pair++;
+      end
+    end
+    lost = 0;
+    lost_offsets = "";
+    for (int k = 0; k < trials; k++) begin
+      logic [15:0] word;
+      for (int b = 0; b < 16; b++) begin
+        word[b] = read_bits[16 * k + b];
+      end
+      if (word !== written[k]) begin
+        lost++;
+        lost_offsets = {lost_offsets, $sformatf(" %0d", WRITE_FIRST_OFFSET + k)};
+        fail($sformatf("store word %0d, written at offset %0d, reads %h, expected %h", WRITE_FIRST_WORD + k,
+                       WRITE_FIRST_OFFSET + k, word, written[k]));
+      end
+    end
+    $display("stream start writes: offsets %0d to %0d, reads met at %0d to %0d, %0d of %0d words lost%s",
+             WRITE_FIRST_OFFSET, WRITE_LAST_OFFSET, first_met, last_met, lost, trials,
+             lost == 0 ? "" : {" at offsets", lost_offsets});
+  endtask
+
   // reset and capture steps
   task automatic release_core_reset;
     wait_fe_quiet();
@@ -592,7 +692,10 @@ module acq_sample_path_tb;
     // early capture after reset, with the Legendre tests alongside
     capture();
     fork
-      legendre_test();
+      begin
+        legendre_test();
+        stream_start_write_test();
+      end
       wait_snapshot(fill_cycles);
     join
     if (expected_end != 40960) begin
