@@ -16,6 +16,12 @@ testbench with ``tb/acq_legendre_clock_probe.sv`` added. An extra bench counts f
 release. The run at commit c3952d7 with these changes took 592 s on three cores and left survivors 90 and 102, and
 a proof on each one's own module shows that neither can change an output.
 
+The run at commit 7c19fc0 took 661 s on four cores. Its RTL mends four faults (the COMBINE remainder, the capture
+restart, the FIFO write side's reset and the AXI side's view of a core reset), and its cases issue the capture
+first. Mutant 93 survived it as well, because the ``workload`` case's store writes no longer met a store read
+once the case's AXI traffic had moved. The sample-path unit bench now catches 93 on every run (below), which
+sign-off's count does not include.
+
 .. list-table::
    :header-rows: 1
 
@@ -35,18 +41,23 @@ a proof on each one's own module shows that neither can change an output.
      - 30 of 30 caught, 1 proved equivalent
      - 18 of 20 caught
      - 90, 102 (both proved equivalent below)
+   * - commit 7c19fc0 with the extra bench
+     - 30 of 30 caught, 1 proved equivalent
+     - 17 of 20 caught
+     - 90, 93, 102
 
 The last run printed::
 
-    PASS  mutants      2 of 2 items passed, 592 s
+    PASS  mutants      2 of 2 items passed, 661 s
             note: all: 96.7% by the design's own bench alone, which is what binds at a release
-            note: control: 85.0% by the design's own bench alone, which is what binds at a release
-            note: survivor 90 (control): rtl/acq_command_request.sv:59: u_command_request.settle_count[1] inverted (Yosys's $aldff, pin Q, bit 1 of 3)
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): rtl/acq_command_request.sv:73: u_command_request.settle_count[1] inverted (Yosys's $aldff, pin Q, bit 1 of 3)
+            note: survivor 93 (control): rtl/acq_legendre_server.sv:72: the value after 'write_pending <= 1'b0;' stuck at 0, in the logic of u_sample_path.u_legendre.write_pending
             note: survivor 102 (control): rtl/acq_carrier_nco.sv:119: 'scale_count == SCALE_LAST_BIT' stuck at 1, in the logic of u_chan_l1c_pilot.u_nco.step
 
 Its ``mutants.csv`` gives mutant 4 as caught by ``acq_engine_tb.test=test_mode`` and mutant 108 as caught by
 ``acq_engine_tb.test=clock_gating,fe_period_ns=19.7``. At a release only the design's bench counts, which catches
-29 of 30 and 17 of 20, both above the bars.
+29 of 30 and 16 of 20, both above the bars (26 of 30 and 14 of 20).
 
 Caught by the new tests
 -----------------------
@@ -70,9 +81,11 @@ Caught by the new tests
        transform spreads any sample over every lag.
    * - 93
      - ``acq_legendre_server``, write-pending flag held for one cycle only
-     - ``+case=workload``: while the Legendre stream of dwell 1's pass 3 runs, the 26 store words that only pass 0
-       reads are rewritten with one bit flipped. A write that meets a store read and is dropped shows in dwell 2's
-       pass 0, which is accepted after the writes.
+     - the sample-path unit bench (``tests/unit/sample_path``, not counted by sign-off): both streams start
+       together, which gives eight store reads in a row, and one store write comes at each offset from -2 to 11
+       cycles of that start, one offset a trial. A later stream reads the 14 words back. On the mutant it prints
+       ``8 of 14 words lost at offsets 1 2 3 4 5 6 7 8`` and fails. The ``workload`` case, which rewrites store
+       words while a stream runs, catches it only where a write happens to meet a read.
    * - 107
      - ``acq_legendre_stream``, the fetch address wrapping to word 4 instead of 0
      - ``+case=boc``: CODE_CHIP 4,700 takes the second Weil sequence of both L1C placements across the end of the
