@@ -302,7 +302,7 @@ two edges of its own clock.
        HOLD_CYCLES, DWELL_COUNT and the PEAK registers clear, and SNAPSHOT_END reads 0 until a capture ends.
        Partition registers clear to 0, so software writes them again. ``rpt_valid`` falls.
      - The AXI side takes ``rst_core_n`` through a reset synchroniser of its own on ``clk_axi``
-       (``u_command_request.u_core_reset_sync``), asserted asynchronously. An access's answer is taken at the
+       (``u_core_axi_reset_sync``), asserted asynchronously. An access's answer is taken at the
        ``clk_axi`` edge after its handshake, so every command and core-register access whose handshake is at a
        ``clk_axi`` edge after ``rst_core_n`` falls answers SLVERR (read data 0). A fall within the setup window of
        that edge can give either answer, with undefined read data. A command whose request was up when the reset

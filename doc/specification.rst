@@ -110,7 +110,7 @@ clears. ``rst_core_n`` is released on ``clk_core`` by the top's ``u_core_reset_s
 core unit of the top (the FIFO read side, decimator, ring writers and reader, Legendre server, command decoder,
 scheduler and results), and by each partition's own synchroniser. The synchronisers may release a cycle apart,
 so the scheduler drives no partition input for four cycles after its own release. The AXI side takes
-``rst_core_n`` through ``u_command_request.u_core_reset_sync`` on ``clk_axi``, whose output refuses every
+``rst_core_n`` through ``u_core_axi_reset_sync`` on ``clk_axi``, whose output refuses every
 core-side access from the reset's assertion. ``rst_axi_n`` is released by ``u_axi_reset_sync`` and resets the
 slave, the register file and the command request. The FIFO write side takes both raw resets, ANDed into its own
 synchroniser on ``clk_fe``, so raw sample 0 follows the later release. The core side never takes ``rst_fe_n``

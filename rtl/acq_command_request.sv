@@ -2,8 +2,7 @@
 // A command is offered to the core as a request level held until one of the two acknowledge levels rises
 // (accepted or refused), then dropped; the next request waits until both acknowledges are low again. The core's
 // readiness, its acknowledges and our own reset are all seen through synchronisers, because each of them can fall
-// at any time when the other domain's reset is asserted. The raw core reset also clears the core's readiness at
-// once through a reset synchroniser on our clock, so a core reset refuses core-side accesses from its first edge.
+// at any time when the other domain's reset is asserted.
 module acq_command_request (
   input  logic clk,
   input  logic rst_n,
@@ -12,8 +11,6 @@ module acq_command_request (
   output logic done,
   output logic error,
   output logic settled,
-  input  logic rst_core_n,
-  input  logic test_mode,
   output logic core_ready,
 
   output logic request,
@@ -35,24 +32,13 @@ module acq_command_request (
   logic failed;
   logic accepted;
   logic refused;
-  logic armed;
-  logic core_running;
 
   acq_bit_sync u_armed_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(core_armed),
-    .q(armed)
+    .q(core_ready)
   );
-
-  acq_reset_sync u_core_reset_sync (
-    .clk(clk),
-    .rst_n(rst_core_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_running)
-  );
-
-  assign core_ready = armed & core_running;
 
   acq_bit_sync u_accepted_sync (
     .clk(clk),

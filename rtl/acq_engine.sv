@@ -50,6 +50,7 @@ module acq_engine (
   logic fe_clock;
   logic core_rst_n;
   logic axi_rst_n;
+  logic core_running;
 
   // AXI slave to register file
   logic [11:0] register_address;
@@ -212,6 +213,15 @@ module acq_engine (
     .rst_sync_n(axi_rst_n)
   );
 
+  // The core reset on the AXI clock, low from the moment rst_core_n falls, so that the register file refuses
+  // core-side accesses from a core reset's first edge rather than when the core's armed level gets through
+  acq_reset_sync u_core_axi_reset_sync (
+    .clk(axi_clock),
+    .rst_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_sync_n(core_running)
+  );
+
   // AXI4-Lite slave and register file
   acq_axi_slave u_axi_slave (
     .clk(axi_clock),
@@ -274,6 +284,7 @@ module acq_engine (
     .command_done(command_done),
     .command_error(command_error),
     .core_ready(core_ready),
+    .core_running(core_running),
     .command_control(command_control),
     .command_status_clear(command_status_clear),
     .command_legendre(command_legendre),
@@ -306,8 +317,6 @@ module acq_engine (
     .done(command_done),
     .error(command_error),
     .settled(link_settled),
-    .rst_core_n(rst_core_n),
-    .test_mode(test_mode),
     .core_ready(core_ready),
     .request(command_request),
     .core_armed(core_armed),

@@ -3,7 +3,7 @@
 // registers directly, since the two clocks are synchronous. Commands (control, status clear, Legendre data and
 // partition registers) are latched into a payload that stays unchanged while the request to the core is up, and
 // the write is answered when the crossing completes. Every core-side address answers SLVERR while the core is not
-// ready.
+// ready, which a core reset makes it at once through core_running, ahead of the armed level's synchroniser.
 module acq_register_file (
   input  logic clk,
   input  logic rst_n,
@@ -22,6 +22,7 @@ module acq_register_file (
   input  logic command_done,
   input  logic command_error,
   input  logic core_ready,
+  input  logic core_running,
 
   output logic command_control,
   output logic command_status_clear,
@@ -72,6 +73,7 @@ module acq_register_file (
   logic is_command;
   logic is_core_register;
   logic core_side;
+  logic core_available;
 
   logic [3:0] dwell_passes;
   logic [3:0] dwell_block;
@@ -116,6 +118,7 @@ module acq_register_file (
   end
 
   assign core_side = is_command || is_core_register;
+  assign core_available = core_ready && core_running;
 
   // read mux, core values taken straight from their core-domain registers
   always_comb begin
@@ -135,14 +138,14 @@ module acq_register_file (
       WORD_DWELL_COUNT: read_data = dwell_count;
       default: read_data = 32'd0;
     endcase
-    if (core_side && !core_ready) begin
+    if (core_side && !core_available) begin
       read_data = 32'd0;
     end
   end
 
-  assign read_error = read_request && core_side && !core_ready;
+  assign read_error = read_request && core_side && !core_available;
 
-  assign command_start = write_request && is_command;
+  assign command_start = write_request && is_command && core_running;
 
   // plain registers, byte strobes honoured
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,7 +225,7 @@ module acq_register_file (
         legendre_busy <= (word == WORD_LEG_DATA);
       end else if (write_request) begin
         write_done <= 1'b1;
-        write_error <= is_core_register && !core_ready;
+        write_error <= core_side && !core_available;
       end else if (command_busy && command_done) begin
         command_busy <= 1'b0;
         legendre_busy <= 1'b0;

@@ -97,9 +97,9 @@ reason = "test mode bypasses every reset synchroniser so that the tester drives 
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage",
-  "u_command_request.u_core_reset_sync.first_stage", "u_command_request.u_core_reset_sync.second_stage"]
+  "u_core_axi_reset_sync.first_stage", "u_core_axi_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset asserts at once and is released through the two-stage synchroniser u_core_reset_sync on clk_core, and through u_command_request.u_core_reset_sync on the AXI clock, whose output refuses core-side accesses from the reset's assertion"
+reason = "the core reset asserts at once and is released through the two-stage synchroniser u_core_reset_sync on clk_core, and through u_core_axi_reset_sync on the AXI clock, whose output refuses core-side accesses from the reset's assertion"
 
 [[crossing]]
 scheme = "other"

@@ -104,6 +104,7 @@ module control_tb;
   logic command_error;
   logic link_settled;
   logic core_ready;
+  logic core_running;
   logic command_request;
   logic core_armed;
   logic core_accepted;
@@ -194,6 +195,13 @@ module control_tb;
     .rst_sync_n(axi_rst_n)
   );
 
+  acq_reset_sync u_core_axi_reset_sync (
+    .clk(axi_clock),
+    .rst_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_sync_n(core_running)
+  );
+
   acq_axi_slave u_axi_slave (
     .clk(axi_clock),
     .rst_n(axi_rst_n),
@@ -255,6 +263,7 @@ module control_tb;
     .command_done(command_done),
     .command_error(command_error),
     .core_ready(core_ready),
+    .core_running(core_running),
     .command_control(command_control),
     .command_status_clear(command_status_clear),
     .command_legendre(command_legendre),
@@ -286,8 +295,6 @@ module control_tb;
     .done(command_done),
     .error(command_error),
     .settled(link_settled),
-    .rst_core_n(rst_core_n),
-    .test_mode(test_mode),
     .core_ready(core_ready),
     .request(command_request),
     .core_armed(core_armed),
