@@ -60,13 +60,13 @@ mutants:
 # Partition through global placement, held to the floorplan and scan targets
 ci-flow: channel-check
 
-# Constraints of each level before routing: the placed partition, the synthesised top
+# Constraints of each level before routing, on the placed levels, whose scan chains are stitched
 early: early-channel early-engine
 early-channel: channel-place
 	signoff run signoff/acq_channel.toml --early $(FLOW_RESULTS)/acq_channel/$(FLOW_VARIANT)/3_place.odb \
 	  --out build/signoff/early_acq_channel
-early-engine: engine-synth
-	signoff run signoff/acq_engine.toml --early $(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT)/1_2_yosys.v \
+early-engine: engine-place
+	signoff run signoff/acq_engine.toml --early $(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT)/3_place.odb \
 	  --out build/signoff/early_acq_engine
 
 # The parts run side by side, none sharing an output folder with another. The partition's way to its views,

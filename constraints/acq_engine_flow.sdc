@@ -81,8 +81,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_axi_n rst_fe_n}]
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 
-# With scan_en free here, the scan chains run from clk_core registers into clk_fe ones. Those shift paths are
-# timed on one clock in the shift mode, through the test clock mux, so between the two functional clocks they
-# get the same bound and no hold check. Sign-off's func mode holds scan_en at 0 and has no such path.
+# The scan chains run from clk_core registers into clk_fe ones. Those shift paths are timed on one clock in the
+# shift mode, so between the two functional clocks they get the same bound and no hold check.
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_core] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

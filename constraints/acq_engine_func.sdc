@@ -72,7 +72,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_axi_n rst_fe_n}]
 # Sample FIFO crossing
 # clk_fe is asynchronous to clk_core and its only crossing is the Gray-pointer FIFO into the core. The
 # pointers and the FIFO words are bounded to one core period, so that a pointer never reaches its
-# synchroniser two codes apart, and hold is not checked across. Nothing of clk_core reaches clk_fe, since the
-# write side's reset comes from the raw reset ports.
+# synchroniser two codes apart, and hold is not checked across.
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
+
+# The scan chains run from clk_core registers into clk_fe ones, whose scan inputs keep their setup and hold
+# checks with scan_en at 0. Those shift paths are timed on one clock in the shift mode, so between the two
+# functional clocks they get the same bound and no hold check.
+set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
