@@ -33,11 +33,12 @@ when a file is missing or the GDS is not the one that the level's sign-off run j
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - written from the final database, one corner a session, each on that corner's own extraction (capacitance
        scaled by 1.12 at slow and 0.88 at fast, as sign-off extracts) and from the final SDC without its driving
-       cells, so that no arc counts a driver on the clock port. In the partition's views every input check is a
-       table of clock and data pin slew (0 to 1.6 ns), timed with the SDC's derates; a check that differs between
-       ``test_mode`` at 0 and at 1 is written twice under ``when`` conditions, which case analysis on the pin
-       selects; the raw reset's check is written without the clock latency, as its bound counts it; and each
-       clock-to-output arc is a table of clock pin slew and load
+       cells, so that no arc counts a driver on the clock port. In the views of both levels every input check is
+       a table of clock and data pin slew (0 to 1.6 ns), timed with the SDC's derates; a check that differs
+       between ``test_mode`` at 0 and at 1 is written twice under ``when`` conditions, which case analysis on the
+       pin selects (at the top a clock-to-output arc as well, section *Clocks*); the raw resets' checks are
+       written as their bound counts them, with no clock latency taken off; and each clock-to-output arc is a
+       table of clock pin slew and load
    * - netlist
      - ``LEVEL.v``
      - the final netlist, without fill and other cells that have no signal pin
@@ -130,8 +131,9 @@ is the most the chip's skew between the two pins may take away.
 
 The port budgets of the interface specification count from the mean clock arrival at the block's registers, not
 from the clock pin. In the stand-alone SDC each port delay therefore names a ``-reference_pin``, the register
-nearest that mean at every corner. The Liberty views already include the insertion delay in every arc, so chip
-timing on the views needs nothing more. The table gives the insertion delay for planning the chip's clock tree.
+nearest that mean at every corner. The Liberty views count every check and arc from the edge at the clock pin,
+with the insertion delay inside, so chip timing on the views needs no reference pin. The table gives the
+insertion delay for planning the chip's clock tree.
 
 .. list-table:: Clock insertion delay (ns): mean arrival at the registers, and the views' range
    :header-rows: 1
@@ -166,6 +168,57 @@ The means are sign-off's (``func`` mode, frozen databases). After the kit ECO th
 range is the rise of ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` in its three Liberty
 views. In ``shift`` mode every clock runs at 50 ns, and ``test_mode`` switches the AXI
 and sample domains onto ``clk_core``, so the tester needs only ``clk_core``.
+
+The top's views are timed as the top's sign-off times it. Each input check is timed with the SDC's derates and
+written as a table of clock and data pin slew. Each clock-to-output arc is written without derates, which the
+chip applies, as a table of clock pin slew and load. The three raw resets are bounded to one core period by
+``set_max_delay -ignore_clock_latency``, and their checks are written as that bound counts them, the path to
+the register and its check with no clock latency taken off (``clk_core``'s is about 4 ns at the slow corner), so
+the chip must bound the reset wires the same way.
+
+Both modes are in the views. With ``test_mode`` at 0 the AXI ports are checked against ``clk_axi`` and the
+sample ports against ``clk_fe``. With ``test_mode`` at 1 the test clock muxes select ``clk_core``, so those
+ports are checked against it, the AXI outputs are launched by it and the resets reach every register. A check
+or arc that differs between the two values is written twice under ``when`` conditions on ``test_mode``, which
+case analysis on the pin selects. ``scan_en`` is left free, so its checks and those of the scan inputs cover
+both shift and capture. ``test_mode`` itself has no check, since both modes hold it, and the clock tree paths
+are those of ``test_mode`` at 0.
+
+``tests/top_views`` holds the views to the top's netlist as sign-off times it, with sign-off's parasitics and
+the partition's views. Both are timed under each mode's SDC at the three corners, with every port delay counted
+from the edge at the clock pin as chip timing on the views counts it, and each port's worst setup and hold
+slack against each clock must agree within 10 ps, the limit that ``tests/view_agreement`` sets for the
+partition's views.
+
+The views miss that limit where a port's wire inside the top runs far from the pin to its first cell. A
+Liberty pin holds that wire as one capacitance, so the chip's driver meets another load and the wire another
+slew than in the top's own timing. On the routed top of the layout run at commit 42db59d (the database before
+its third ECO round, with the flow's extraction in place of sign-off's) every other port path agrees within
+3.7 ps, and these do not:
+
+.. list-table:: Ports where the views differ from the top's own timing by more than 10 ps
+   :header-rows: 1
+
+   * - Ports
+     - Wire inside the top
+     - Views against the netlist
+     - Margin the chip must add on the views
+   * - ``rst_core_n``
+     - 0.27 pF
+     - setup 82 ps pessimistic (slow corner)
+     - none
+   * - ``scan_in[19:4]``, into the partitions' chains
+     - 0.14 to 0.24 pF
+     - hold up to 49 ps optimistic, setup up to 54 ps pessimistic (slow corner)
+     - 50 ps on hold
+   * - AXI ports with ``test_mode`` at 0, clocked through ``clk_axi``
+     - 0.087 pF on ``clk_axi``
+     - outputs' hold up to 12 ps optimistic, inputs' hold and outputs' setup up to 10 ps pessimistic (slow
+       corner)
+     - 15 ps on the outputs' hold
+
+The figures hold for an ``sg13g2_buf_4`` driving each pin, as the block's SDC and sign-off assume. A weaker
+driver or a long wire in the chip moves them, so the margins are the least the chip must add.
 
 Resets
 ------
