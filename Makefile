@@ -123,6 +123,7 @@ signoff-engine: signoff-channel engine-views
 	$(call own_check,scan shift acq_engine,bash tests/scan_shift/run.sh acq_engine)
 	$(call own_check,flat timing,bash tests/flat_timing/run.sh)
 	$(call own_check,view agreement,bash tests/view_agreement/run.sh --out build/view_agreement/frozen)
+	$(call own_check,top views,bash tests/top_views/run.sh --out build/top_views/frozen)
 	$(call own_check,clock structure acq_engine,bash tests/clock_structure/run.sh \
 	  $(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT)/4_cts.odb $(FLOW_RESULTS)/acq_channel/$(FLOW_VARIANT) build/clock_structure)
 	$(call own_check,scaled RC acq_engine,bash tests/scaled_rc/run.sh --levels acq_engine --variant $(FLOW_VARIANT))
@@ -147,6 +148,8 @@ signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 	  --channel build/signoff/acq_channel_eco --engine build/signoff/acq_engine_eco)
 	$(call own_check,view agreement eco,bash tests/view_agreement/run.sh --channel build/signoff/acq_channel_eco \
 	  --engine build/signoff/acq_engine_eco --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/eco)
+	$(call own_check,top views eco,bash tests/top_views/run.sh --signoff build/signoff/acq_engine_eco \
+	  --views $(FLOW_RESULTS)/acq_engine/eco --channel-views $(FLOW_RESULTS)/acq_channel/eco --out build/top_views/eco)
 	$(call own_check,ECO counts acq_engine,grep -q '^ECO-COUNTS PASS' $(FLOW_RESULTS)/acq_engine/eco/eco_counts.txt)
 
 # Revision 1.2 in metal only (flow/fix.mk), on the top's kit-ECO database and the partition's ECO views. The
@@ -162,6 +165,8 @@ signoff-fix-engine: signoff-eco-engine engine-fix
 	  --channel build/signoff/acq_channel_eco --engine build/signoff/acq_engine_fix)
 	$(call own_check,view agreement fix,bash tests/view_agreement/run.sh --channel build/signoff/acq_channel_eco \
 	  --engine build/signoff/acq_engine_fix --views $(FLOW_RESULTS)/acq_channel/eco --out build/view_agreement/fix)
+	$(call own_check,top views fix,bash tests/top_views/run.sh --signoff build/signoff/acq_engine_fix \
+	  --views $(FLOW_RESULTS)/acq_engine/fix --channel-views $(FLOW_RESULTS)/acq_channel/eco --out build/top_views/fix)
 	$(call own_check,fix unit benches,$(SUBMAKE) fix-unit)
 	$(call own_check,reset X-check fix,bash tests/reset_xcheck/run.sh $(FIX_REPLACE))
 	$(call own_check,latency fix,bash tests/latency/run.sh $(FIX_REPLACE))
