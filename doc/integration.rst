@@ -192,9 +192,8 @@ partition's views.
 
 The views miss that limit where a port's wire inside the top runs far from the pin to its first cell. A
 Liberty pin holds that wire as one capacitance, so the chip's driver meets another load and the wire another
-slew than in the top's own timing. On the routed top of the layout run at commit 42db59d (the database before
-its third ECO round, with the flow's extraction in place of sign-off's) every other port path agrees within
-3.7 ps, and these do not:
+slew than in the top's own timing. On the frozen top of the mended RTL build, timed with its sign-off run's
+parasitics, every other port path agrees within 5.3 ps, and these do not:
 
 .. list-table:: Ports where the views differ from the top's own timing by more than 10 ps
    :header-rows: 1

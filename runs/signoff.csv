@@ -8,7 +8,7 @@ acq_channel,exceptions,7
 acq_channel,hold_slack_ns,0.082907
 acq_channel,max_delays_ns,4.8875
 acq_channel,period_ns,9.775
-acq_channel,power_mw,18.3412
+acq_channel,power_mw,18.3411
 acq_channel,setup_slack_ns,1.23819
 acq_channel,synth_cells,20566
 acq_channel,timed_endpoints,14291
@@ -22,25 +22,25 @@ acq_channel_eco,exceptions,7
 acq_channel_eco,hold_slack_ns,0.047125
 acq_channel_eco,max_delays_ns,4.8875
 acq_channel_eco,period_ns,9.775
-acq_channel_eco,power_mw,18.6794
+acq_channel_eco,power_mw,18.6793
 acq_channel_eco,setup_slack_ns,1.38856
 acq_channel_eco,synth_cells,20566
 acq_channel_eco,timed_endpoints,14291
 acq_channel_eco,wire_length_um,962003
 acq_engine,bench_pass_cycles,31317
-acq_engine,cell_area_um2,357713
+acq_engine,cell_area_um2,354126
 acq_engine,core_area_um2,7.62158e+06
 acq_engine,die_area_um2,7.742e+06
-acq_engine,excepted_endpoints,2628
+acq_engine,excepted_endpoints,2874
 acq_engine,exceptions,11
-acq_engine,hold_slack_ns,0.071968
+acq_engine,hold_slack_ns,0.061841
 acq_engine,max_delays_ns,9.775
 acq_engine,period_ns,9.775
-acq_engine,power_mw,92.8309
-acq_engine,setup_slack_ns,1.17315
-acq_engine,synth_cells,13253
-acq_engine,timed_endpoints,17702
-acq_engine,wire_length_um,1.49562e+06
+acq_engine,power_mw,92.7155
+acq_engine,setup_slack_ns,0.791927
+acq_engine,synth_cells,13099
+acq_engine,timed_endpoints,17719
+acq_engine,wire_length_um,1.5078e+06
 acq_engine_eco,bench_pass_cycles,31317
 acq_engine_eco,cell_area_um2,356002
 acq_engine_eco,core_area_um2,7.62158e+06

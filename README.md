@@ -17,52 +17,49 @@ from the same run.
 
 ## Status
 
-Figures are from release 1.2: one `make -k -j3 signoff release FLOW_THREADS=8` from a clean checkout of commit
-6e249ef with an empty build folder and the locked limits beside it, which exited with status 0 (run record
-*Revision 1.2 clean sign-off run*, `runs/revision_1_2_clean_signoff.rst`). Its databases are the same, file for
-file, as those of the sixth staged build of revision 1.2 (run record *Revision 1.2 staged build*), and
-`runs/signoff.csv` holds the figures that its sign-off runs wrote. Every sign-off run judged the lock and passed
-it, all five configurations are signed off, and every own check passed (31 items).
+Figures are from the mended RTL build (run record *Mended RTL build*, `runs/mended_rtl_build.rst`): the
+design laid out again with four functional faults of release 1.2 mended in the RTL (RTL freeze below) and the
+top's timing views corrected as the partition's are, stage by stage in one build folder, with the sign-off runs
+and own checks of one `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6` at commit 02b7976. The partition's
+sign-off figures are those of release 1.2. `runs/signoff.csv` holds the figures that the sign-off runs wrote.
+Every sign-off run judged the lock. The release runs were not made for this build, and it is no release: release
+1.2 stays the last one.
 
-- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, and `signoff run --release` gave
-  `SIGNOFF PASS acq_channel: 30 passed`: setup +1.238 ns, hold +0.083 ns, 16 spare groups (3,892 um², every cell
-  within 239 um of a group against 240). Its layout check, scan shift and scaled-RC check pass. Its clock enters
-  through a buffer at its pin and its scan chains through buffers at their pins (specification, sections *Clock
-  tree* and *Scan*).
-- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`, and `signoff run --release` gave `SIGNOFF
-  PASS acq_engine: 31 passed`: setup +1.173 ns at the slow corner, hold +0.072 ns, clock skew 0.434 ns, port skew
-  0.29 ns, IR drop 0.20%, 92.8 mW, DRC and LVS clean; hold cells 2.93% of the cell area, against 3%; 48 spare
-  groups (11,273 um², 3 of them without flops, every cell within 182 um of a group against 200). The top's
-  `clk_core` is a designed structure (specification, section *Top clock structure*), and at the tree stage its
-  registers spread over 0.439, 0.268 and 0.221 ns at the slow, typical and fast corners.
-- **Both levels after the kit ECO are signed off:** `SIGNOFF PASS acq_channel_eco: 30 passed` and
-  `SIGNOFF PASS acq_engine_eco: 31 passed`, and their release runs passed (31 and 32): the top's setup +1.333 ns
-  and hold +0.048 ns, clock skew 0.474 ns. No banned cell is left at either level, and no spare changed. Beyond
-  the replacements, 1 of the partition's instances (0.00%) and 3 of the top's (0.01%) changed, against 5%.
-- **Revision 1.2 is signed off in metal only:** `SIGNOFF PASS acq_engine_fix: 31 passed`, and its release run gave
-  `SIGNOFF PASS acq_engine_fix: 32 passed`: setup +1.333 ns, hold +0.049 ns, clock skew 0.473 ns. The fix on the
-  top's kit-ECO database used 35 spares (4 registers, 27 gates and 4 diodes) and rerouted 79 nets with no antenna
-  violation left, and added, removed, moved or resized no instance (section *Use*).
-- **View agreement passes** on the three database sets: within 8.3 ps on the frozen databases, 8.0 ps after the
-  kit ECO and 8.0 ps with the fix, against 10 ps.
-- **Flat timing passes** on the three sets, on one SPEF joined across the partition pins: frozen setup +1.178 ns
-  and hold +0.049 ns, every boundary register within 0.18 ns of the flat mean at the slow corner in `func`.
-- **Own checks:** layout checks with the spare items, scan shift, flat timing, view agreement, the tree-stage
-  report, scaled RC, reset X-check and latency (on the frozen RTL and with the fix), the top's floorplan-time
-  global route, the ECO's timing against sign-off, the ECO counts, the fix's unit benches, the fix counts and the
-  fix report pass.
-- **Known weakness, antennas:** the kit's antenna deck made stricter (a diode counts only where it joins the gate's
-  net at the metal level judged or below), run by hand on this run's three top GDS files, flagged 102 shapes on
-  each, 66 of them over a ratio of 220 on the frozen top (worst 1,502), 72 after the kit ECO and 72 with the fix
-  (worst 734), at 22 places: 12 at the partitions' pin rows, whose boundary diodes join above Metal3, and 10
-  inside the outlines of ring L1C and the Legendre store (release 1.1's frozen top: 70 shapes, 44 over 220, worst
-  812). Sign-off's own antenna check passes on all three. The router chooses the layer on which a diode joins its
-  net, and no rebuild here makes it join low.
-- **Known weakness, the spare groups' cost:** against release 1.1 the groups cost the top 4.8% of cell area and
-  4.7% of wire, and its registers' spread rose from 0.284 to 0.434 ns and its hold cells from 2.60% to 2.93%,
-  within the targets. 52 of the top's hold cells sit on the report stream's outputs (`u_results/u_report` to
-  `rpt_*`), where release 1.1 had none; their cause was not traced. Six registers at the west end of the sample
-  path (decimator and writer) arrive 0.28 ns after the flat mean in `shift` mode, behind a long-wire repair buffer.
+- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
+  and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
+  checks, scan shift, scaled-RC check and ECO counts pass.
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.792 ns at the slow corner, hold
+  +0.062 ns, port skew 0.37 ns, IR drop 0.17%, 92.7 mW (11.9 mW of it clock), DRC and LVS clean; hold cells 2.50%
+  of the cell area, against 3%. Flat timing over the hierarchy passes (+0.915 ns and +0.062 ns, every boundary
+  register within 0.46 ns of the flat mean).
+- **After the kit ECO and with revision 1.2:** the top's kit ECO and the metal-only fix of revision 1.2 ran on
+  this build's top; their sign-off runs are in `runs/mended_rtl_build.rst`.
+- **Missed, the registers' spread:** sign-off's clock skew figure for the top's `clk_core` registers is 0.623 ns at
+  the slow corner, against at most 0.5 ns (0.434 ns at release 1.2). The latest registers are the Legendre
+  stream registers behind the server's clock gate (4.50 ns), the earliest `u_sample_path/u_legendre/request[0]`
+  and the FIFO's read side (3.88 and 3.94 ns), against a mean of 4.15 ns. The cause was not traced.
+- **Missed, spare reach:** the layout check fails on `spare_reach`: 19 cells lie beyond reach of a spare group,
+  the farthest the scan output buffer `scan_out_buffer_3` at 1,081 um. The soft blockage below the band that
+  keeps global placement out of the channel also kept the spare groups out, so the top has 44 groups and none
+  without flops, where release 1.2 had 48, 3 of them below the band. The blockage must be taken off once global
+  placement is done; that was not run.
+- **Missed, the top's views at three port groups:** `tests/top_views` compares the top's corrected views with its
+  netlist as sign-off times it, within 10 ps. Every port path agrees within 3.7 ps except where a port's wire
+  inside the top runs far to its first cell: `rst_core_n` (setup 82 ps pessimistic), `scan_in[19:4]` (hold up to
+  49 ps optimistic) and the AXI outputs' hold (12 ps optimistic). The integration notes, section *Clocks*, give
+  the margins that chip timing must add (on this build's frozen top, timed with its sign-off run's parasitics).
+- **Own checks:** on the frozen top, the floorplan-time global route, the ECO's timing against sign-off
+  (`func` slow and `shift` fast), scan shift, flat timing, view agreement, the tree-stage report, scaled RC, reset
+  X-check and latency pass; its layout check fails on `spare_reach` alone, and `tests/top_views` fails as above
+  (run by hand after the make, which was started before the check joined it).
+- **Known weakness, antennas:** the stricter antenna deck of release 1.2 was not run on this build's GDS files.
+- **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
+  checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
+  synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
+  of an AXI handshake's answering edge), and the control bench's sample path is a model.
+- **Known weakness, the spare groups' cost:** 52 of release 1.2's hold cells sat on the report stream's outputs
+  (`u_results/u_report` to `rpt_*`); this build was not counted by cause. Six registers at the west end of the
+  sample path arrived 0.28 ns after the flat mean in `shift` mode at release 1.2.
 
 ## Releases
 
@@ -80,7 +77,8 @@ read the partition's ECO views and changes nothing that the flow or sign-off run
 that run's build folder. Check it out with `git checkout 6e249ef`.
 Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 
-**RTL freeze** is declared at commit c4438db.
+**RTL freeze** is declared at commit fd546f4, which mends four functional faults of release 1.2 (run record
+*Mended RTL build*).
 
 The figures below are from release 1.2 (run record *Revision 1.2 clean sign-off run*, commit 6e249ef).
 
@@ -128,6 +126,7 @@ The figures below are from release 1.2 (run record *Revision 1.2 clean sign-off 
 | `tests/flat_timing/`, `tests/scaled_rc/` | flat timing of both levels, and timing with Metal2 to Metal5 capacitance 12% higher |
 | `tests/eco_timing/`, `tests/hold_cells/`, `tests/fp_grt/` | ECO-session timing against sign-off's, hold cells by cause, the top's floorplan-time global route |
 | `tests/fix_report/` | what the metal-only fix changed, on sign-off's layouts |
+| `tests/view_agreement/`, `tests/top_views/` | the partition's views against flat timing, the top's views against its netlist |
 | `tests/clock_trace/` | sign-off's clock arrivals at the top's registers by place and unit, a diagnostic |
 | `eco/` | the kit update and the ECO's counts |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
@@ -147,7 +146,7 @@ and Yosys, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator 5, Icarus Veri
 `make test` is the test command, and `.ci/run` calls it. It runs the model's self-test, the unit benches, the
 four-state reset simulation, the latency check, `signoff run --only lock,design,bench,coverage` on both levels,
 the mutants, the partition through global placement with the floorplan check, and `signoff run --early` on the
-placed partition and the synthesised top. `make cases` writes the bench cases again.
+placed partition and the placed top, whose scan chains are stitched. `make cases` writes the bench cases again.
 
 `make -k -j3 signoff release FLOW_THREADS=8` builds both levels to GDS from a clean build folder, runs
 `signoff run` on each (on `SIGNOFF_JOBS` cores, 4, with `--record`, so that `runs/signoff.csv` takes the figures)
@@ -173,7 +172,9 @@ corner: the spread of its registers, the partition pins' arrival, each boundary 
 mean and `clk_axi` against `clk_core`. `tests/view_agreement/run.sh` compares the top's timing on the partition's
 views with flat timing on the worst paths across the partition boundaries, and fails on a difference over 10 ps;
 with `--trace ROWS` it writes chosen paths from both models and splits them into their terms
-(`tests/view_agreement/terms.py`). Flat timing, here and in `tests/flat_timing`, reads one SPEF in which each net
+(`tests/view_agreement/terms.py`). `tests/top_views/run.sh` compares the top's views with its netlist as
+sign-off times it, each port's worst setup and hold slack against each clock in both modes at three corners, and
+fails on a difference over 10 ps. Flat timing, here and in `tests/flat_timing`, reads one SPEF in which each net
 that crosses a partition pin is joined across it (`tests/flat_timing/stitch_spef.py`), and takes the port
 budgets' reference registers from the views session.
 `tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause.
