@@ -192,8 +192,9 @@ partition's views.
 
 The views miss that limit where a port's wire inside the top runs far from the pin to its first cell. A
 Liberty pin holds that wire as one capacitance, so the chip's driver meets another load and the wire another
-slew than in the top's own timing. On the frozen top of the mended RTL build, timed with its sign-off run's
-parasitics, every other port path agrees within 5.3 ps, and these do not:
+slew than in the top's own timing. On the mended RTL build's frozen top and on its top after the kit ECO, each
+timed with its sign-off run's parasitics, every other port path agrees within 5.3 and 6.0 ps, and these do
+not:
 
 .. list-table:: Ports where the views differ from the top's own timing by more than 10 ps
    :header-rows: 1
@@ -204,12 +205,12 @@ parasitics, every other port path agrees within 5.3 ps, and these do not:
      - Margin the chip must add on the views
    * - ``rst_core_n``
      - 0.27 pF
-     - setup 82 ps pessimistic (slow corner)
+     - setup up to 82 ps pessimistic (slow corner)
      - none
    * - ``scan_in[19:4]``, into the partitions' chains
      - 0.14 to 0.24 pF
-     - hold up to 49 ps optimistic, setup up to 54 ps pessimistic (slow corner)
-     - 50 ps on hold
+     - hold up to 49 ps optimistic (72 ps after the kit ECO), setup up to 78 ps pessimistic (slow corner)
+     - 75 ps on hold
    * - AXI ports with ``test_mode`` at 0, clocked through ``clk_axi``
      - 0.087 pF on ``clk_axi``
      - outputs' hold up to 12 ps optimistic, inputs' hold and outputs' setup up to 10 ps pessimistic (slow

@@ -73,6 +73,14 @@ What the build met on the way
   Synthesised again at fd546f4, in a scratch variant, it gave the same netlist, database and SDC by SHA-1
   (``1_2_yosys.v`` 4e6d8faf, ``1_synth.odb`` 17c92191) as the build at ea277dd, and its stages were stamped on
   that (``flow/stamp.py drop`` and ``adopt`` for the level, base and kit-ECO).
+- **A fanout of 9 after the fix.** The first fix on this build's top gave ``readout_start`` one new load. Its
+  driver already had 8, so ``fix_eco.tcl`` moved the new load behind a spare buffer, and the driver then drove
+  the 8 old loads and the buffer: sign-off of ``acq_engine_fix`` failed ``electrical`` on
+  ``u_scheduler/readout_start$_DFF_PN0_/Q``, fanout 9 against 8, in every mode and corner (13 of 19 items).
+  The buffer now counts as a load, and where the old loads alone fill the limit, those nearest the buffer join
+  the new ones behind it (``readout_start had 9 loads, 2 of them now behind spare_00_buf``). The make was stopped
+  after that run; the fix stage ran again with ``make engine-fix``, and its sign-off run and own checks were
+  run by hand with the Makefile's commands.
 
 Sign-off
 --------

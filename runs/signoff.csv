@@ -42,19 +42,19 @@ acq_engine,synth_cells,13099
 acq_engine,timed_endpoints,17719
 acq_engine,wire_length_um,1.5078e+06
 acq_engine_eco,bench_pass_cycles,31317
-acq_engine_eco,cell_area_um2,356002
+acq_engine_eco,cell_area_um2,354534
 acq_engine_eco,core_area_um2,7.62158e+06
 acq_engine_eco,die_area_um2,7.742e+06
-acq_engine_eco,excepted_endpoints,2632
+acq_engine_eco,excepted_endpoints,2894
 acq_engine_eco,exceptions,11
-acq_engine_eco,hold_slack_ns,0.048231
+acq_engine_eco,hold_slack_ns,0.050287
 acq_engine_eco,max_delays_ns,9.775
 acq_engine_eco,period_ns,9.775
-acq_engine_eco,power_mw,94.4613
-acq_engine_eco,setup_slack_ns,1.33318
-acq_engine_eco,synth_cells,13253
-acq_engine_eco,timed_endpoints,17704
-acq_engine_eco,wire_length_um,1.495e+06
+acq_engine_eco,power_mw,94.3394
+acq_engine_eco,setup_slack_ns,1.49271
+acq_engine_eco,synth_cells,13099
+acq_engine_eco,timed_endpoints,17729
+acq_engine_eco,wire_length_um,1.50652e+06
 acq_engine_fix,bench_pass_cycles,31317
 acq_engine_fix,cell_area_um2,356002
 acq_engine_fix,core_area_um2,7.62158e+06

@@ -429,6 +429,22 @@ dict for {name iterms} $added_loads {
   }
   set buffer [$block findInst [nearest {buf xor2} [mean_of $points $anchor]]]
   unlock $buffer
+
+  # The buffer is a load of the net too, so where the old loads alone fill the limit, those nearest the buffer
+  # follow the new ones behind it
+  lassign [centre $buffer] buffer_x buffer_y
+  set old_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $iterms $iterm] < 0} {
+      lassign [centre [$iterm getInst]] x y
+      lappend old_loads [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $iterm]
+    }
+  }
+  set moved [expr {[llength $old_loads] + 1 - $max_fanout}]
+  foreach entry [lrange [lsort -integer -index 0 $old_loads] 0 [expr {$moved - 1}]] {
+    lappend iterms [lindex $entry 1]
+  }
+
   set branch [odb::dbNet_create $block "fix_[llength $used]_branch"]
   foreach iterm $iterms {
     $iterm disconnect

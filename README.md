@@ -32,8 +32,12 @@ Every sign-off run judged the lock. The release runs were not made for this buil
   +0.062 ns, port skew 0.37 ns, IR drop 0.17%, 92.7 mW (11.9 mW of it clock), DRC and LVS clean; hold cells 2.50%
   of the cell area, against 3%. Flat timing over the hierarchy passes (+0.915 ns and +0.062 ns, every boundary
   register within 0.46 ns of the flat mean).
-- **After the kit ECO and with revision 1.2:** the top's kit ECO and the metal-only fix of revision 1.2 ran on
-  this build's top; their sign-off runs are in `runs/mended_rtl_build.rst`.
+- **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.493 ns, hold
+  +0.050 ns, clock skew 0.666 ns. No banned cell is left (of 3,743), no spare changed (of 660), and beyond the
+  replacements 24 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
+@FIX@
+- **View agreement passes:** the partition's views agree with flat timing within 6.3 ps on the frozen databases
+  and 7.7 ps after the kit ECO@VAFIX@, against 10 ps.
 - **Missed, the registers' spread:** sign-off's clock skew figure for the top's `clk_core` registers is 0.623 ns at
   the slow corner, against at most 0.5 ns (0.434 ns at release 1.2). The latest registers are the Legendre
   stream registers behind the server's clock gate (4.50 ns), the earliest `u_sample_path/u_legendre/request[0]`
@@ -44,10 +48,11 @@ Every sign-off run judged the lock. The release runs were not made for this buil
   without flops, where release 1.2 had 48, 3 of them below the band. The blockage must be taken off once global
   placement is done; that was not run.
 - **Missed, the top's views at three port groups:** `tests/top_views` compares the top's corrected views with its
-  netlist as sign-off times it, within 10 ps. Every port path agrees within 3.7 ps except where a port's wire
-  inside the top runs far to its first cell: `rst_core_n` (setup 82 ps pessimistic), `scan_in[19:4]` (hold up to
-  49 ps optimistic) and the AXI outputs' hold (12 ps optimistic). The integration notes, section *Clocks*, give
-  the margins that chip timing must add (on this build's frozen top, timed with its sign-off run's parasitics).
+  netlist as sign-off times it, within 10 ps. On the frozen top and after the kit ECO every port path agrees
+  within 5.3 and 6.0 ps except where a port's wire inside the top runs far to its first cell: `rst_core_n`
+  (setup up to 82 ps pessimistic), `scan_in[19:4]` (hold up to 49 ps optimistic on the frozen top and 72 ps after
+  the kit ECO) and the AXI outputs' hold (12 ps optimistic). The integration notes, section *Clocks*, give the
+  margins that chip timing must add: 75 ps on the scan inputs' hold and 15 ps on the AXI outputs' hold.
 - **Own checks:** on the frozen top, the floorplan-time global route, the ECO's timing against sign-off
   (`func` slow and `shift` fast), scan shift, flat timing, view agreement, the tree-stage report, scaled RC, reset
   X-check and latency pass; its layout check fails on `spare_reach` alone, and `tests/top_views` fails as above
@@ -80,7 +85,7 @@ Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 **RTL freeze** is declared at commit fd546f4, which mends four functional faults of release 1.2 (run record
 *Mended RTL build*).
 
-The figures below are from release 1.2 (run record *Revision 1.2 clean sign-off run*, commit 6e249ef).
+The figures below are from the mended RTL build (run record *Mended RTL build*), and release 1.2's where a row says so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -88,29 +93,29 @@ The figures below are from release 1.2 (run record *Revision 1.2 clean sign-off 
 | Sizing parameter `MULTIPLIERS` | 2 to 4, nearest 16,000 partition cells | 2 | `runs/first_synthesis.rst` |
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
-| Top cells of its own, synthesis | 14,000 estimate | 13,253 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.238 ns, top +1.173 ns | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.083 ns, top +0.072 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.20 ns, top 0.29 ns | sign-off |
-| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.434 ns (0.284 ns at release 1.1, 2.05 ns at release 1.0) | sign-off's clock skew figure |
-| Boundary registers from the flat mean | within 0.5 ns | at most 0.18 ns (0.22 ns at release 1.1) | `tests/flat_timing` |
+| Top cells of its own, synthesis | 14,000 estimate | 13,099 | top sign-off |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.238 ns, top +0.792 ns | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.083 ns, top +0.062 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.20 ns, top 0.37 ns | sign-off |
+| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | **0.623 ns, missed** (0.434 ns at release 1.2, 0.284 ns at release 1.1) | sign-off's clock skew figure |
+| Boundary registers from the flat mean | within 0.5 ns | at most 0.46 ns (0.18 ns at release 1.2) | `tests/flat_timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at all five configurations | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.20% | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.17% | sign-off |
 | DRC, LVS, router violations | none | none at all five configurations | sign-off |
-| Power on the workload | | partition 18.3 mW, top 92.8 mW in all, 12.0 mW of it clock (88.9 and 11.0 mW at release 1.1) | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +1.070 ns | `tests/scaled_rc` |
+| Power on the workload | | partition 18.3 mW, top 92.7 mW in all, 11.9 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +0.689 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.01%; no spare changed | `eco/eco_counts.py` |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.12% (23 added, 1 resized); no spare changed | `eco/eco_counts.py` |
 | Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.333 ns and +0.048 ns | sign-off of the ECO |
 | Revision 1.2 in metal: setup and hold | not negative | +1.333 ns and +0.049 ns; 35 spares used, no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
-| Spare reach | 240 um partition, 200 um top | farthest cell 239 and 182 um | layout check `spare_reach` |
-| Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.2% | layout check |
+| Spare reach | 240 um partition, 200 um top | partition 239 um; top **missed**, 19 cells beyond reach, farthest 1,081 um | layout check `spare_reach` |
+| Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.1% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.93% (2.60% at release 1.1), ECO 0.53% and 0.69% | layout check, counts |
-| Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 4 x 700 at the top, 8.9% apart over all 20 | layout check, scan shift |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.50% (2.93% at release 1.2); after the ECO at release 1.2, 0.53% and 0.69% | layout check, counts |
+| Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 700 to 701 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 26 records | `tests/latency` |
-| Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 29 of 30 and 17 of 20 by the design's own bench, which binds at a release, and 30 of 30 and 18 of 20 with the extra bench (survivors 90 and 102, proved equivalent in `runs/mutants.rst`) | sign-off |
+| Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.8% and 99.3% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 29 of 30 and 16 of 20 by the design's own bench, which binds at a release, and 30 of 30 and 17 of 20 with the extra bench (survivors 90 and 102, proved equivalent, and 93, which the sample-path unit bench catches; `runs/mutants.rst`) | sign-off |
 
 ## Layout of the repository
 
