@@ -680,3 +680,25 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 356,002
      - ``revision_1_2_clean_signoff.rst``
+   * - mended RTL build, frozen top (sign-off PASS; spread 0.623 ns, missed; spare reach missed; hold cells 2.50%; view agreement 6.3 ps)
+     - 02b7976
+     - top
+     - sign-off
+     - +0.792 ns
+     - 0
+     - +0.062 ns
+     - 0
+     - 0
+     - 354,126
+     - ``mended_rtl_build.rst``
+   * - mended RTL build, top after the kit ECO (sign-off PASS; view agreement 7.7 ps)
+     - 02b7976
+     - top
+     - sign-off
+     - +1.493 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 354,534
+     - ``mended_rtl_build.rst``
