@@ -35,9 +35,10 @@ Every sign-off run judged the lock. The release runs were not made for this buil
 - **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.493 ns, hold
   +0.050 ns, clock skew 0.666 ns. No banned cell is left (of 3,743), no spare changed (of 660), and beyond the
   replacements 24 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
-@FIX@
+- **Revision 1.2 in metal on this build's kit-ECO top:** the fix stage used 44 spares and rerouted 78 nets with
+  no antenna violation left; its sign-off run was in progress at this commit (run record *Mended RTL build*).
 - **View agreement passes:** the partition's views agree with flat timing within 6.3 ps on the frozen databases
-  and 7.7 ps after the kit ECO@VAFIX@, against 10 ps.
+  and 7.7 ps after the kit ECO, against 10 ps.
 - **Missed, the registers' spread:** sign-off's clock skew figure for the top's `clk_core` registers is 0.623 ns at
   the slow corner, against at most 0.5 ns (0.434 ns at release 1.2). The latest registers are the Legendre
   stream registers behind the server's clock gate (4.50 ns), the earliest `u_sample_path/u_legendre/request[0]`
