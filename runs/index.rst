@@ -702,3 +702,14 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 354,534
      - ``mended_rtl_build.rst``
+   * - mended RTL build, fix on the kit-ECO top (sign-off PASS after the fix stage's fanout correction; 44 spares)
+     - 695feac
+     - top
+     - sign-off
+     - +1.493 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 354,534
+     - ``mended_rtl_build.rst``

@@ -106,10 +106,14 @@ Sign-off runs, each on the lock:
      - ``SIGNOFF PASS acq_engine: 30 passed``
      - +0.792 ns
      - +0.062 ns
-   * - ``acq_engine_eco``, ``acq_engine_fix``
-     - running at this commit
-     - 
-     - 
+   * - ``acq_engine_eco``
+     - ``SIGNOFF PASS acq_engine_eco: 31 passed``
+     - +1.493 ns
+     - +0.050 ns
+   * - ``acq_engine_fix``
+     - ``SIGNOFF PASS acq_engine_fix: 31 passed``
+     - +1.493 ns
+     - +0.048 ns
 
 The frozen top's figures against release 1.2's (run record *Revision 1.2 clean sign-off run*):
 
@@ -170,11 +174,29 @@ By port: ``rst_core_n`` setup 82.4 ps, ``scan_in`` setup 54.3 ps and hold 49.3 p
 earlier database of this build) failed by 4,255 ps on the reset's setup and up to 347 ps on input hold, with
 237 shift paths timed in one model only.
 
+Own checks of the make, in ``build/signoff/summary.log`` (the fix's lines from the second run): 27 pass, and
+these fail::
+
+    FAIL  layout acq_engine
+    FAIL  layout acq_engine_eco
+    FAIL  layout acq_engine_fix
+    FAIL  top views fix
+    FAIL  fix report acq_engine
+
+The three layout checks fail on ``spare_reach`` alone. The fix report fails on the one old load that the fanout
+correction moved behind a spare buffer::
+
+    FIX-REPORT other rewired u_scheduler/_0706_: sg13g2_nor2_1 ... A readout_start ... -> A fix_31_branch ...
+    FAIL 1 changes to instances other than the used spares
+
+``tests/top_views`` on the fix set fails as on the others (largest 78.0 ps on setup, 71.7 ps on hold).
+``make handoff`` wrote the three view sets from this build folder.
+
 Not run or not checked
 ----------------------
 
-- The registers' spread (0.623 ns against 0.5), spare reach (19 cells) and the top's views at three port groups
-  are missed, as above. Taking the blockage below the band off after global placement, so that the spare groups
+- The registers' spread (0.623 ns against 0.5), spare reach (19 cells), the fix report and the top's views at
+  three port groups are missed, as above. Taking the blockage below the band off after global placement, so that the spare groups
   below the band come back, was not run.
 - The stricter antenna deck, the hold cells by cause and the release runs were not run on this build.
 - The partition's stages were kept from the start of the build (above); its sign-off runs are this build's.

@@ -56,16 +56,16 @@ acq_engine_eco,synth_cells,13099
 acq_engine_eco,timed_endpoints,17729
 acq_engine_eco,wire_length_um,1.50652e+06
 acq_engine_fix,bench_pass_cycles,31317
-acq_engine_fix,cell_area_um2,356002
+acq_engine_fix,cell_area_um2,354534
 acq_engine_fix,core_area_um2,7.62158e+06
 acq_engine_fix,die_area_um2,7.742e+06
-acq_engine_fix,excepted_endpoints,2636
+acq_engine_fix,excepted_endpoints,2898
 acq_engine_fix,exceptions,11
-acq_engine_fix,hold_slack_ns,0.048969
+acq_engine_fix,hold_slack_ns,0.048009
 acq_engine_fix,max_delays_ns,9.775
 acq_engine_fix,period_ns,9.775
-acq_engine_fix,power_mw,94.4662
-acq_engine_fix,setup_slack_ns,1.33298
-acq_engine_fix,synth_cells,13257
-acq_engine_fix,timed_endpoints,17718
-acq_engine_fix,wire_length_um,1.5059e+06
+acq_engine_fix,power_mw,94.3477
+acq_engine_fix,setup_slack_ns,1.49269
+acq_engine_fix,synth_cells,13112
+acq_engine_fix,timed_endpoints,17743
+acq_engine_fix,wire_length_um,1.51827e+06

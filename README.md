@@ -9,18 +9,19 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of release 1.2's clean run (commit 6e249ef): four `acq_channel` placements, the top's band
+The routed frozen top of the mended RTL build (run record *Mended RTL build*): four `acq_channel` placements, the top's band
 between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
 north partitions and the plain channel between the south ones, with the spare groups spread over both levels.
-The picture is the flow's final report image, and `runs/acq_engine_clock_structure.png` shows the top's clock
-from the same run.
+The picture is the flow's final report image. `runs/acq_engine_clock_structure.png` shows the top's clock in
+release 1.2's clean run.
 
 ## Status
 
 Figures are from the mended RTL build (run record *Mended RTL build*, `runs/mended_rtl_build.rst`): the
 design laid out again with four functional faults of release 1.2 mended in the RTL (RTL freeze below) and the
 top's timing views corrected as the partition's are, stage by stage in one build folder, with the sign-off runs
-and own checks of one `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6` at commit 02b7976. The partition's
+and own checks of one `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6` at commit 02b7976, and the fix's
+again at commit 695feac. The partition's
 sign-off figures are those of release 1.2. `runs/signoff.csv` holds the figures that the sign-off runs wrote.
 Every sign-off run judged the lock. The release runs were not made for this build, and it is no release: release
 1.2 stays the last one.
@@ -35,10 +36,13 @@ Every sign-off run judged the lock. The release runs were not made for this buil
 - **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.493 ns, hold
   +0.050 ns, clock skew 0.666 ns. No banned cell is left (of 3,743), no spare changed (of 660), and beyond the
   replacements 24 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
-- **Revision 1.2 in metal on this build's kit-ECO top:** the fix stage used 44 spares and rerouted 78 nets with
-  no antenna violation left; its sign-off run was in progress at this commit (run record *Mended RTL build*).
+- **Revision 1.2 is signed off in metal on this build's kit-ECO top:** `SIGNOFF PASS acq_engine_fix: 31 passed`:
+  setup +1.493 ns, hold +0.048 ns, clock skew 0.666 ns. The fix used 44 spares (4 registers, 28 gates and 12
+  diodes) and rerouted 78 nets with no antenna violation left, and added, removed, moved or resized no instance.
+  Its sign-off run and own checks were run again, with the Makefile's commands, after a correction to the fix
+  stage (run record *Mended RTL build*).
 - **View agreement passes:** the partition's views agree with flat timing within 6.3 ps on the frozen databases
-  and 7.7 ps after the kit ECO, against 10 ps.
+  and 7.7 ps after the kit ECO and with the fix, against 10 ps.
 - **Missed, the registers' spread:** sign-off's clock skew figure for the top's `clk_core` registers is 0.623 ns at
   the slow corner, against at most 0.5 ns (0.434 ns at release 1.2). The latest registers are the Legendre
   stream registers behind the server's clock gate (4.50 ns), the earliest `u_sample_path/u_legendre/request[0]`
@@ -54,10 +58,15 @@ Every sign-off run judged the lock. The release runs were not made for this buil
   (setup up to 82 ps pessimistic), `scan_in[19:4]` (hold up to 49 ps optimistic on the frozen top and 72 ps after
   the kit ECO) and the AXI outputs' hold (12 ps optimistic). The integration notes, section *Clocks*, give the
   margins that chip timing must add: 75 ps on the scan inputs' hold and 15 ps on the AXI outputs' hold.
-- **Own checks:** on the frozen top, the floorplan-time global route, the ECO's timing against sign-off
-  (`func` slow and `shift` fast), scan shift, flat timing, view agreement, the tree-stage report, scaled RC, reset
-  X-check and latency pass; its layout check fails on `spare_reach` alone, and `tests/top_views` fails as above
-  (run by hand after the make, which was started before the check joined it).
+- **Own checks:** 27 pass: the partition's layout checks, scan shift, scaled RC and ECO counts; on the top the
+  floorplan-time global route, the ECO's timing against sign-off, scan shift, flat timing and view agreement on
+  all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen and with the fix), the ECO
+  counts, the fix's unit benches and the fix counts. The top's three layout checks fail on `spare_reach` alone,
+  `tests/top_views` fails on all three sets as above (on the frozen and kit-ECO sets run by hand, since the make
+  was started before the check joined it), and the fix report fails, below.
+- **Missed, the fix report:** `tests/fix_report` allows no change beyond the used spares, and the fix rewired one
+  old load, `u_scheduler/_0706_`, behind the spare buffer that keeps `readout_start` within its fanout of 8. The
+  first fix on this build left that fanout at 9, which sign-off failed (`electrical`).
 - **Known weakness, antennas:** the stricter antenna deck of release 1.2 was not run on this build's GDS files.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
@@ -107,12 +116,12 @@ The figures below are from the mended RTL build (run record *Mended RTL build*),
 | Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +0.689 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
 | Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.12% (23 added, 1 resized); no spare changed | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.333 ns and +0.048 ns | sign-off of the ECO |
-| Revision 1.2 in metal: setup and hold | not negative | +1.333 ns and +0.049 ns; 35 spares used, no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
+| Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.493 ns and +0.050 ns | sign-off of the ECO |
+| Revision 1.2 in metal: setup and hold | not negative | +1.493 ns and +0.048 ns; 44 spares used, no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
 | Spare reach | 240 um partition, 200 um top | partition 239 um; top **missed**, 19 cells beyond reach, farthest 1,081 um | layout check `spare_reach` |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.1% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.50% (2.93% at release 1.2); after the ECO at release 1.2, 0.53% and 0.69% | layout check, counts |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.50% (2.93% at release 1.2); after the ECO 0.53% and 0.75% | layout check, counts |
 | Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 700 to 701 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 26 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.8% and 99.3% | sign-off |
