@@ -380,5 +380,8 @@ foreach net [concat $tap_nets [expr {$spine_net eq "" ? {} : [list $spine_net]}]
 set local_nets [concat $local_nets $gated_taps]
 set ::clock_structure_taps $local_nets
 puts "Clock structure: the tree builder takes [llength $local_nets] nets: $local_nets"
+# The builder's obstruction-aware mode put leaf buffers up to 340 um from their registers, along the partitions'
+# halo edges, and made the Legendre stream registers the latest of the top. Without it the leaves stay within
+# 15 um of their registers, and the legaliser takes the few buffers that land on a macro off it.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -clk_nets $local_nets]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -no_obstruction_aware -clk_nets $local_nets]
