@@ -48,6 +48,8 @@ export SPARE_COVER_FREE = 1
 # nearest in x, whose trees then spanned 1,440 um, and the top's registers spread over 0.710 ns.
 export SPARE_NO_FLOPS = {9.60 11.34 3150.24 1005.48}
 export PRE_GLOBAL_PLACE_TCL = $(ACQ_FLOW)/scripts/below_band.tcl
+# The blockage would also keep the spare groups out of the channel, so it is taken off after global placement
+export POST_GLOBAL_PLACE_TCL = $(ACQ_FLOW)/scripts/engine_post_global_place.tcl
 # The antenna repair after global routing adds diodes to long top nets after the last timing repair. At 20%
 # spare the core reset net ended at 2.57 ns of slew with 16 diodes, over the 2.51 ns limit.
 export SLEW_MARGIN = 50
