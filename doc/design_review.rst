@@ -265,7 +265,9 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
        ``final_valid`` and ``update_valid`` each gain three loads.
      - serious
      - A new register's reset comes from the nearest register on the same reset net whose net has fewer than
-       eight loads, and a net that a fix loads past eight gives the new loads a spare buffer of their own.
+       eight loads. A net that a fix loads past eight passes the new loads to one of its own buffers' outputs
+       with room for them, or else to a spare buffer on such a copy, and moves old loads only where every copy is
+       full, which the fix report counts as a change.
      - Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): sign-off's electrical check of ``acq_engine_fix`` passes (19 of 19). The two new resets come
        from leaves 55 and 51 um away, which then drive 4 and 7 loads; ``final_valid`` had 9 loads, and 3 of them
        now hang behind ``spare_14_buf``. The most loaded net that the fix joins, the clip flag's, has 8 loads,

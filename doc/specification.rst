@@ -679,7 +679,10 @@ part instead of one tap: the builder's tree spans its sinks' box, and in the fou
 box took in the surface SRAM, its branch buffers went to the SRAM's edge 400 um from their registers, and
 long-wire repair put two more buffers into that branch, which spread its 516 registers over 0.54 ns at the tree
 stage. The tree builder then runs on the tap nets alone (``-clk_nets``), with clusters of at most 8 and buffers
-every 100 um.
+every 100 um, and without its obstruction-aware mode. That mode put leaf buffers up to 340 um from their
+registers, along the partitions' halo edges, which made the Legendre server's stream registers the top's latest
+by 0.35 ns. Without it every leaf stays within 15 um of its registers' centre, and the legaliser takes the few
+buffers that land on a macro off it.
 
 After the tree (``clock_structure_balance.tcl``) the branches are matched at the slow corner on the placement
 estimate, and buffers are only added, ahead of a branch, so that no trial leaves anything behind:
@@ -914,14 +917,17 @@ lies beyond reach of every group.
 Limits
 ~~~~~~
 
-Spare flops hang on ``clk_core`` only. A fix cannot add a register on ``clk_axi``, ``clk_fe`` or a gated branch
-of ``clk_core`` such as the results pipeline's, since that would change the tree's sinks. A fix maps its gates
-onto the group's cell types, and a mapped change uses them unevenly. Revision 1.2 mapped onto 25 gates (9 NAND2,
-5 AOI21, 5 inverters, 4 NOR2 and 2 MUX2) and four flops, so it needs at least five groups for its AOI21 gates.
-To spread the load, the fix may put a NAND2 or NOR2 on an AOI21 or OAI21 with one input tied, and an inverter or
-buffer on an XOR2. Antennas in a metal-only fix are repaired by jumpers, and the fix stage fails if any
-violation is left. Each group's diode is there for a fix that needs one, and the fix script does not yet join
-diodes by itself.
+Spare flops hang on ``clk_core`` only. A fix cannot add a register on ``clk_axi``, ``clk_fe`` or a gated branch of
+``clk_core`` such as the results pipeline's, since that would change the tree's sinks. A fix maps its gates onto
+the group's cell types, and a mapped change uses them unevenly. Revision 1.2 mapped onto 25 gates (9 NAND2, 5
+AOI21, 5 inverters, 4 NOR2 and 2 MUX2) and four flops, so it needs at least five groups for its AOI21 gates. To
+spread the load, the fix may put a NAND2 or NOR2 on an AOI21 or OAI21 with one input tied, and an inverter or
+buffer on an XOR2. A net that a fix would load past the kit's fanout limit of 8 passes its new loads to a buffered
+copy of itself, which is the output of one of its own buffers with room for them, or else a spare buffer on a copy
+with room for one more load. Old loads move behind that spare buffer only where every copy is full, and the fix
+report fails on each of them as a change beyond the used spares. Antennas in a metal-only fix are repaired by
+jumpers, and the fix stage fails if any violation is left. Each group's diode is there for a fix that needs one,
+and the fix script does not yet join diodes by itself.
 
 Kit update by ECO
 -----------------

@@ -413,13 +413,47 @@ foreach row $ports {
   puts "FIX-ECO port $port from $spare through [$buffer getName]"
 }
 
-# Nets that the fix loads past the kit's fanout limit give their new loads a spare buffer of their own
-dict for {name iterms} $added_loads {
-  set net [$block findNet $name]
+# Nets that the fix loads past the kit's fanout limit pass their new loads to a buffered copy of the net: first
+# the output of one of its own buffers that has room for them, then a spare buffer on a copy with room for one
+# load. Only where every copy is full do old loads move behind the spare buffer, and the fix report counts them.
+proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
     incr loads [$iterm isInputSignal]
   }
+  return $loads
+}
+
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match spare_* [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend copies $output
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+proc copy_distance {copy location} {
+  set driver ""
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return [expr {$driver eq "" ? 1e12 : [distance [centre $driver] $location]}]
+}
+
+dict for {name iterms} $added_loads {
+  set net [$block findNet $name]
+  set loads [load_count $net]
   if {$loads <= $max_fanout} {
     continue
   }
@@ -427,22 +461,52 @@ dict for {name iterms} $added_loads {
   foreach iterm $iterms {
     lappend points [centre [$iterm getInst]]
   }
-  set buffer [$block findInst [nearest {buf xor2} [mean_of $points $anchor]]]
-  unlock $buffer
+  set location [mean_of $points $anchor]
 
-  # The buffer is a load of the net too, so where the old loads alone fill the limit, those nearest the buffer
-  # follow the new ones behind it
-  lassign [centre $buffer] buffer_x buffer_y
-  set old_loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $iterms $iterm] < 0} {
-      lassign [centre [$iterm getInst]] x y
-      lappend old_loads [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $iterm]
+  set direct ""
+  set buffered ""
+  foreach copy [lrange [buffered_copies $net] 1 end] {
+    set cost [copy_distance $copy $location]
+    set room [expr {$max_fanout - [load_count $copy]}]
+    if {$room >= [llength $iterms] && ($direct eq "" || $cost < $direct_cost)} {
+      set direct $copy
+      set direct_cost $cost
+    }
+    if {$room >= 1 && ($buffered eq "" || $cost < $buffered_cost)} {
+      set buffered $copy
+      set buffered_cost $cost
     }
   }
-  set moved [expr {[llength $old_loads] + 1 - $max_fanout}]
-  foreach entry [lrange [lsort -integer -index 0 $old_loads] 0 [expr {$moved - 1}]] {
-    lappend iterms [lindex $entry 1]
+  if {$direct ne ""} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $direct
+      dict lappend added_loads [$direct getName] $iterm
+    }
+    puts [format "FIX-ECO %s had %d loads, its %d new ones now on its buffered copy %s, %.0f um away" $name $loads \
+      [llength $iterms] [$direct getName] [expr {$direct_cost / double($units)}]]
+    continue
+  }
+
+  set buffer [$block findInst [nearest {buf xor2} $location]]
+  unlock $buffer
+  set source $net
+  if {$loads - [llength $iterms] >= $max_fanout && $buffered ne ""} {
+    set source $buffered
+  } elseif {$loads - [llength $iterms] >= $max_fanout} {
+    # Every copy is full: the old loads nearest the buffer follow the new ones behind it
+    lassign [centre $buffer] buffer_x buffer_y
+    set old_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $iterms $iterm] < 0} {
+        lassign [centre [$iterm getInst]] x y
+        lappend old_loads [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $iterm]
+      }
+    }
+    set moved [expr {[llength $old_loads] + 1 - $max_fanout}]
+    foreach entry [lrange [lsort -integer -index 0 $old_loads] 0 [expr {$moved - 1}]] {
+      lappend iterms [lindex $entry 1]
+    }
   }
 
   set branch [odb::dbNet_create $block "fix_[llength $used]_branch"]
@@ -450,11 +514,11 @@ dict for {name iterms} $added_loads {
     $iterm disconnect
     $iterm connect $branch
   }
-  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm A] $source
   attach [$buffer findITerm [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]] $branch
   lappend used $buffer
-  lappend buffers $buffer "buffer of [llength $iterms] new loads of $name"
-  puts "FIX-ECO $name had $loads loads, [llength $iterms] of them now behind [$buffer getName]"
+  lappend buffers $buffer "buffer of [llength $iterms] loads of $name"
+  puts "FIX-ECO $name had $loads loads, [llength $iterms] of them now behind [$buffer getName] on [$source getName]"
 }
 
 foreach inst $used {
