@@ -521,6 +521,82 @@ dict for {name iterms} $added_loads {
   puts "FIX-ECO $name had $loads loads, [llength $iterms] of them now behind [$buffer getName] on [$source getName]"
 }
 
+# Output limits of the spares' cells, from the slow Liberty
+set output_limits [dict create]
+foreach lib $::env(SLOW_LIB_FILES) {
+  set file [open $lib]
+  set cell ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+      continue
+    }
+    if {$cell ne "" && ![dict exists $output_limits $cell]
+        && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+      dict set output_limits $cell [expr {$limit * 1000.0}]
+    }
+  }
+  close $file
+}
+
+# A spare's new net can run far, since its loads sit at the spares nearest to their own anchors: the clip
+# register once drove three loads up to 800 um away with 322.5 fF against its 300 fF. The routed wire came to
+# 1.25 times the sum of the distances from the driver to each load, at 0.194 fF/um with the kit update's 12%.
+# Where that estimate passes 80% of the driver's limit, a spare buffer beside the driver takes every load but
+# the scan chain's.
+proc estimated_load {net driver} {
+  upvar #0 units units
+  set length 0.0
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set length [expr {$length + [distance [centre $driver] [centre [$iterm getInst]]] / double($units)}]
+      incr pins
+    }
+  }
+  return [expr {$length * 1.25 * 0.194 + 5.0 * $pins}]
+}
+
+foreach inst [lsort -unique $used] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_antennanp"} {
+    continue
+  }
+  if {![dict exists $output_limits $master]} {
+    fail "no max_capacitance for $master in the slow Liberty"
+  }
+  set output [expr {[$inst findITerm Q] ne "NULL" ? "Q" : ([$inst findITerm Y] ne "NULL" ? "Y" : "X")}]
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set load [estimated_load $net $inst]
+  set limit [dict get $output_limits $master]
+  if {$load <= 0.8 * $limit} {
+    continue
+  }
+  set buffer [$block findInst [nearest {buf} [centre $inst]]]
+  unlock $buffer
+  set branch [odb::dbNet_create $block "fix_[llength $used]_drive"]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      $iterm disconnect
+      $iterm connect $branch
+      incr moved
+    }
+  }
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $branch
+  lappend used $buffer
+  lappend buffers $buffer "buffer of [$inst getName]"
+  set after [estimated_load $branch $buffer]
+  puts [format "FIX-ECO %s drove an estimated %.0f fF against %.0f, its %d loads now behind %s (%.0f fF against %.0f)" \
+    [$inst getName] $load $limit $moved [$buffer getName] $after [dict get $output_limits [[$buffer getMaster] getName]]]
+  if {$after > 0.8 * [dict get $output_limits [[$buffer getMaster] getName]]} {
+    fail "[$buffer getName] would drive an estimated [format %.0f $after] fF"
+  }
+}
+
 foreach inst $used {
   $inst setDoNotTouch 1
 }
