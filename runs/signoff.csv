@@ -28,44 +28,44 @@ acq_channel_eco,synth_cells,20566
 acq_channel_eco,timed_endpoints,14291
 acq_channel_eco,wire_length_um,962003
 acq_engine,bench_pass_cycles,31317
-acq_engine,cell_area_um2,354126
+acq_engine,cell_area_um2,352531
 acq_engine,core_area_um2,7.62158e+06
 acq_engine,die_area_um2,7.742e+06
-acq_engine,excepted_endpoints,2874
+acq_engine,excepted_endpoints,2894
 acq_engine,exceptions,11
-acq_engine,hold_slack_ns,0.061841
+acq_engine,hold_slack_ns,0.015105
 acq_engine,max_delays_ns,9.775
 acq_engine,period_ns,9.775
-acq_engine,power_mw,92.7155
-acq_engine,setup_slack_ns,0.791927
+acq_engine,power_mw,92.0437
+acq_engine,setup_slack_ns,0.877183
 acq_engine,synth_cells,13099
-acq_engine,timed_endpoints,17719
-acq_engine,wire_length_um,1.5078e+06
+acq_engine,timed_endpoints,17717
+acq_engine,wire_length_um,1.46332e+06
 acq_engine_eco,bench_pass_cycles,31317
-acq_engine_eco,cell_area_um2,354534
+acq_engine_eco,cell_area_um2,354684
 acq_engine_eco,core_area_um2,7.62158e+06
 acq_engine_eco,die_area_um2,7.742e+06
-acq_engine_eco,excepted_endpoints,2894
+acq_engine_eco,excepted_endpoints,2902
 acq_engine_eco,exceptions,11
-acq_engine_eco,hold_slack_ns,0.050287
+acq_engine_eco,hold_slack_ns,0.049338
 acq_engine_eco,max_delays_ns,9.775
 acq_engine_eco,period_ns,9.775
-acq_engine_eco,power_mw,94.3394
-acq_engine_eco,setup_slack_ns,1.49271
+acq_engine_eco,power_mw,93.6272
+acq_engine_eco,setup_slack_ns,1.46897
 acq_engine_eco,synth_cells,13099
-acq_engine_eco,timed_endpoints,17729
-acq_engine_eco,wire_length_um,1.50652e+06
+acq_engine_eco,timed_endpoints,17721
+acq_engine_eco,wire_length_um,1.46498e+06
 acq_engine_fix,bench_pass_cycles,31317
-acq_engine_fix,cell_area_um2,354534
+acq_engine_fix,cell_area_um2,354684
 acq_engine_fix,core_area_um2,7.62158e+06
 acq_engine_fix,die_area_um2,7.742e+06
-acq_engine_fix,excepted_endpoints,2898
+acq_engine_fix,excepted_endpoints,2906
 acq_engine_fix,exceptions,11
-acq_engine_fix,hold_slack_ns,0.048009
+acq_engine_fix,hold_slack_ns,0.046542
 acq_engine_fix,max_delays_ns,9.775
 acq_engine_fix,period_ns,9.775
-acq_engine_fix,power_mw,94.3477
-acq_engine_fix,setup_slack_ns,1.49269
+acq_engine_fix,power_mw,93.6317
+acq_engine_fix,setup_slack_ns,1.46897
 acq_engine_fix,synth_cells,13112
-acq_engine_fix,timed_endpoints,17743
-acq_engine_fix,wire_length_um,1.51827e+06
+acq_engine_fix,timed_endpoints,17735
+acq_engine_fix,wire_length_um,1.47477e+06
