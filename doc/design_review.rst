@@ -272,7 +272,9 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
        from leaves 55 and 51 um away, which then drive 4 and 7 loads; ``final_valid`` had 9 loads, and 3 of them
        now hang behind ``spare_14_buf``. The most loaded net that the fix joins, the clip flag's, has 8 loads,
        four of them diodes, at the kit's limit of 8 (``tests/fix_report``). The third staged build had given
-       leaves 56 and 54 um away.
+       leaves 56 and 54 um away. In the mended RTL clean sign-off run the new resets come from leaves 200 and
+       20 um away, ``readout_start``'s new load joins the output of a placement buffer 149 um away, and the fix
+       report passes with no old load moved.
    * - 30
      - Antenna repair in the fix can only add jumpers, since a diode is a new cell, and the groups hold no diode.
        When three rounds of jumpers leave a violation, the fix script still ends with ``FIX-ECO done`` and the

@@ -192,9 +192,9 @@ partition's views.
 
 The views miss that limit where a port's wire inside the top runs far from the pin to its first cell. A
 Liberty pin holds that wire as one capacitance, so the chip's driver meets another load and the wire another
-slew than in the top's own timing. On the mended RTL build's frozen top and on its top after the kit ECO, each
-timed with its sign-off run's parasitics, every other port path agrees within 5.3 and 6.0 ps, and these do
-not:
+slew than in the top's own timing. On the frozen top of the mended RTL clean sign-off run, after its kit ECO and
+with the fix, each timed with its sign-off run's parasitics, every other port path agrees within 9.6, 7.4 and
+7.4 ps, and these do not:
 
 .. list-table:: Ports where the views differ from the top's own timing by more than 10 ps
    :header-rows: 1
@@ -204,18 +204,17 @@ not:
      - Views against the netlist
      - Margin the chip must add on the views
    * - ``rst_core_n``
-     - 0.27 pF
-     - setup up to 82 ps pessimistic (slow corner)
+     - 0.09 pF (0.10 pF after the kit ECO)
+     - setup up to 16 ps pessimistic (slow corner)
      - none
-   * - ``scan_in[19:4]``, into the partitions' chains
-     - 0.14 to 0.24 pF
-     - hold up to 49 ps optimistic (72 ps after the kit ECO), setup up to 78 ps pessimistic (slow corner)
-     - 75 ps on hold
-   * - AXI ports with ``test_mode`` at 0, clocked through ``clk_axi``
-     - 0.087 pF on ``clk_axi``
-     - outputs' hold up to 12 ps optimistic, inputs' hold and outputs' setup up to 10 ps pessimistic (slow
-       corner)
-     - 15 ps on the outputs' hold
+   * - ``scan_en``
+     - 0.18 pF (0.28 pF)
+     - hold up to 41 ps optimistic (77 ps after the kit ECO), setup up to 78 ps pessimistic (slow corner)
+     - 80 ps on hold
+   * - ``scan_in[11:4]``, ``scan_in[19:16]``, into the partitions' chains
+     - 0.10 to 0.29 pF (0.11 to 0.33 pF)
+     - hold up to 72 ps optimistic (85 ps after the kit ECO), setup up to 90 ps pessimistic (slow corner)
+     - 90 ps on hold
 
 The figures hold for an ``sg13g2_buf_4`` driving each pin, as the block's SDC and sign-off assume. A weaker
 driver or a long wire in the chip moves them, so the margins are the least the chip must add.
