@@ -662,7 +662,8 @@ while {[check_antennas] && $round < 3} {
 }
 # Nets that the jumpers leave get a spare group's diode beside each of their loads: the load's own group's diode
 # for a used spare, else the free diode nearest to the load. No cell is added, so the diode counts as a used
-# spare. In the first run on a routed top, 4 nets were left after three rounds of jumpers.
+# spare. In the first run on a routed top, 4 nets were left after three rounds of jumpers. Each round's reroute
+# can leave a new violation on a neighbour, as after the second of two rounds once, so there are four.
 proc free_diode {location} {
   upvar #0 block block
   set best ""
@@ -683,7 +684,7 @@ proc free_diode {location} {
 }
 set diodes {}
 set round 0
-while {[check_antennas] && $round < 2} {
+while {[check_antennas] && $round < 4} {
   foreach name $rerouted {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![check_antennas -net $name]} {
