@@ -713,3 +713,47 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 354,534
      - ``mended_rtl_build.rst``
+   * - mended RTL clean ``make signoff``, frozen top (sign-off PASS; spread 0.403 ns; spare reach 226 um; hold cells 2.11%; view agreement 6.0 ps; top views missed at the scan ports)
+     - 3130e5c
+     - top
+     - sign-off
+     - +0.877 ns
+     - 0
+     - +0.015 ns
+     - 0
+     - 0
+     - 352,531
+     - ``mended_rtl_clean_signoff.rst``
+   * - mended RTL clean ``make signoff``, top after the kit ECO (sign-off PASS; view agreement 8.0 ps)
+     - 3130e5c
+     - top
+     - sign-off
+     - +1.469 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 354,684
+     - ``mended_rtl_clean_signoff.rst``
+   * - mended RTL clean ``make signoff``, fix on the kit-ECO top (sign-off FAIL, electrical: a spare flop at 322.5 fF against 300 fF; fix report passed, 36 spares)
+     - 3130e5c
+     - top
+     - sign-off
+     - +1.469 ns
+     - 0
+     - +0.047 ns
+     - 0
+     - 0
+     - 354,684
+     - ``mended_rtl_clean_signoff.rst``
+   * - mended RTL, fix stage again on the clean run's build folder, twice (stopped: one antenna violation left after the spare diodes)
+     - 355e6a9, 1c77a03
+     - top
+     - fix stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mended_rtl_clean_signoff.rst``

@@ -9,72 +9,62 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the mended RTL build (run record *Mended RTL build*): four `acq_channel` placements, the top's band
-between the two rows with the ring, Legendre and surface SRAMs along its north side, the AXI spine between the
-north partitions and the plain channel between the south ones, with the spare groups spread over both levels.
-The picture is the flow's final report image. `runs/acq_engine_clock_structure.png` shows the top's clock in
-release 1.2's clean run.
+The routed frozen top of the mended RTL clean sign-off run (run record *Mended RTL clean sign-off run*): four
+`acq_channel` placements, the top's band between the two rows with the ring, Legendre and surface SRAMs along its
+north side, the AXI spine between the north partitions and the plain channel between the south ones, with the
+spare groups spread over both levels. The picture is the flow's final report image.
+`runs/acq_engine_clock_structure.png` shows the top's clock in release 1.2's clean run.
 
 ## Status
 
-Figures are from the mended RTL build (run record *Mended RTL build*, `runs/mended_rtl_build.rst`): the
-design laid out again with four functional faults of release 1.2 mended in the RTL (RTL freeze below) and the
-top's timing views corrected as the partition's are, stage by stage in one build folder, with the sign-off runs
-and own checks of one `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6` at commit 02b7976, and the fix's
-again at commit 695feac. The partition's
-sign-off figures are those of release 1.2. `runs/signoff.csv` holds the figures that the sign-off runs wrote.
-Every sign-off run judged the lock. The release runs were not made for this build, and it is no release: release
-1.2 stays the last one.
+Figures are from the mended RTL clean sign-off run (run record *Mended RTL clean sign-off run*,
+`runs/mended_rtl_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone of
+commit 3130e5c with an empty build folder and home and the lock beside it, which built the mended RTL (RTL freeze
+below) from nothing in 214 minutes. Its make exited with status 2: four of the five configurations signed off,
+`acq_engine_fix` failed sign-off's `electrical` check, and `tests/top_views` failed as listed below. The fix stage
+was mended (commits 355e6a9 and 1c77a03) and run again on a copy of that run's build folder, where it stopped on
+an antenna violation. `runs/signoff.csv` holds the figures that the sign-off runs wrote. Every sign-off run judged the lock. No
+release run was made, and this is no release: release 1.2 stays the last one, and the mended design is not signed
+off until one clean run passes at every level.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
   and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
   checks, scan shift, scaled-RC check and ECO counts pass.
-- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.792 ns at the slow corner, hold
-  +0.062 ns, port skew 0.37 ns, IR drop 0.17%, 92.7 mW (11.9 mW of it clock), DRC and LVS clean; hold cells 2.50%
-  of the cell area, against 3%. Flat timing over the hierarchy passes (+0.915 ns and +0.062 ns, every boundary
-  register within 0.46 ns of the flat mean).
-- **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.493 ns, hold
-  +0.050 ns, clock skew 0.666 ns. No banned cell is left (of 3,743), no spare changed (of 660), and beyond the
-  replacements 24 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
-- **Revision 1.2 is signed off in metal on this build's kit-ECO top:** `SIGNOFF PASS acq_engine_fix: 31 passed`:
-  setup +1.493 ns, hold +0.048 ns, clock skew 0.666 ns. The fix used 44 spares (4 registers, 28 gates and 12
-  diodes) and rerouted 78 nets with no antenna violation left, and added, removed, moved or resized no instance.
-  Its sign-off run and own checks were run again, with the Makefile's commands, after a correction to the fix
-  stage (run record *Mended RTL build*).
-- **View agreement passes:** the partition's views agree with flat timing within 6.3 ps on the frozen databases
-  and 7.7 ps after the kit ECO and with the fix, against 10 ps.
-- **Missed, the registers' spread:** sign-off's clock skew figure for the top's `clk_core` registers is 0.623 ns at
-  the slow corner, against at most 0.5 ns (0.434 ns at release 1.2). The latest registers are the Legendre
-  stream registers behind the server's clock gate (4.50 ns), the earliest `u_sample_path/u_legendre/request[0]`
-  and the FIFO's read side (3.88 and 3.94 ns), against a mean of 4.15 ns. The cause was not traced.
-- **Missed, spare reach:** the layout check fails on `spare_reach`: 19 cells lie beyond reach of a spare group,
-  the farthest the scan output buffer `scan_out_buffer_3` at 1,081 um. The soft blockage below the band that
-  keeps global placement out of the channel also kept the spare groups out, so the top has 44 groups and none
-  without flops, where release 1.2 had 48, 3 of them below the band. The blockage must be taken off once global
-  placement is done; that was not run.
-- **Missed, the top's views at three port groups:** `tests/top_views` compares the top's corrected views with its
-  netlist as sign-off times it, within 10 ps. On the frozen top and after the kit ECO every port path agrees
-  within 5.3 and 6.0 ps except where a port's wire inside the top runs far to its first cell: `rst_core_n`
-  (setup up to 82 ps pessimistic), `scan_in[19:4]` (hold up to 49 ps optimistic on the frozen top and 72 ps after
-  the kit ECO) and the AXI outputs' hold (12 ps optimistic). The integration notes, section *Clocks*, give the
-  margins that chip timing must add: 75 ps on the scan inputs' hold and 15 ps on the AXI outputs' hold.
-- **Own checks:** 27 pass: the partition's layout checks, scan shift, scaled RC and ECO counts; on the top the
-  floorplan-time global route, the ECO's timing against sign-off, scan shift, flat timing and view agreement on
-  all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen and with the fix), the ECO
-  counts, the fix's unit benches and the fix counts. The top's three layout checks fail on `spare_reach` alone,
-  `tests/top_views` fails on all three sets as above (on the frozen and kit-ECO sets run by hand, since the make
-  was started before the check joined it), and the fix report fails, below.
-- **Missed, the fix report:** `tests/fix_report` allows no change beyond the used spares, and the fix rewired one
-  old load, `u_scheduler/_0706_`, behind the spare buffer that keeps `readout_start` within its fanout of 8. The
-  first fix on this build left that fanout at 9, which sign-off failed (`electrical`).
-- **Known weakness, antennas:** the stricter antenna deck of release 1.2 was not run on this build's GDS files.
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.877 ns at the slow corner, hold
+  +0.015 ns, the registers' spread (sign-off's clock skew) 0.403 ns, port skew 0.20 ns, IR drop 0.15%, 92.0 mW
+  (11.2 mW of it clock), DRC and LVS clean; hold cells 2.11% of the cell area, against 3%. Flat timing over the
+  hierarchy passes (+0.974 ns and +0.015 ns, every boundary register within 0.25 ns of the flat mean).
+- **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.469 ns, hold
+  +0.049 ns, clock skew 0.430 ns. No banned cell is left (of 3,657), no spare changed (of 678), and beyond the
+  replacements 23 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
+- **Revision 1.2 in metal on the kit-ECO top:** in the clean run `SIGNOFF FAIL acq_engine_fix: 30 passed; failed:
+  electrical`, since the clip register's spare flop drove 322.5 fF against its 300 fF (setup +1.469 ns, hold
+  +0.047 ns; its fix report passed, with 36 spares and no old load moved). The fix stage now buffers such a net,
+  but run again it stopped twice on one antenna violation left after its diode rounds, on a net that its log does
+  not name, so revision 1.2 in metal is not signed off on the mended design.
+- **View agreement passes:** the partition's views agree with flat timing within 6.0 ps on the frozen databases
+  and 8.0 ps after the kit ECO, against 10 ps.
+- **Missed, the top's views at the scan ports:** `tests/top_views` compares the top's corrected views with its
+  netlist as sign-off times it, within 10 ps. Every port path agrees within 9.6 ps on the frozen top and 7.4 ps
+  after the kit ECO, except where a port's wire inside the top runs far to its first cell: `rst_core_n` (setup up
+  to 16 ps pessimistic), `scan_en` (hold up to 41 ps optimistic, 77 ps after the kit ECO) and twelve of the
+  `scan_in` ports (hold up to 72 ps optimistic, 85 ps after the kit ECO). The integration notes, section
+  *Clocks*, give the margins that chip timing must add: 80 ps on `scan_en`'s hold and 90 ps on the scan inputs'.
+- **Own checks:** in the clean run every own check passed but the three sets of `tests/top_views`: the partition's
+  layout checks, scan shift, scaled RC and ECO counts; on the top the layout checks of all three configurations
+  (spare reach included), the floorplan-time global route, the ECO's timing against sign-off, scan shift, flat
+  timing and view agreement on all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen
+  and with the fix), the ECO counts, the fix's unit benches, the fix counts and the fix report.
+- **Known weakness, antennas:** the stricter antenna deck (`tests/antenna_strict`) on the frozen top's GDS flags
+  40 shapes, 30 of them over a ratio of 220, the worst 2,511, at 4 places, the worst beside the L5 I partition's
+  south edge. Sign-off's antenna check, on the kit's deck, passes.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
   of an AXI handshake's answering edge), and the control bench's sample path is a model.
-- **Known weakness, the spare groups' cost:** 52 of release 1.2's hold cells sat on the report stream's outputs
-  (`u_results/u_report` to `rpt_*`); this build was not counted by cause. Six registers at the west end of the
-  sample path arrived 0.28 ns after the flat mean in `shift` mode at release 1.2.
+- **Known weakness, hold cells by cause:** of the frozen top's 456 hold cells, 125 come from clock skew between
+  units, 106 from the test clock mux, 80 from input ports, 72 from SRAM inputs, 58 from skew inside a unit and 15
+  from output ports (`tests/hold_cells`).
 
 ## Releases
 
@@ -95,7 +85,7 @@ Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 **RTL freeze** is declared at commit fd546f4, which mends four functional faults of release 1.2 (run record
 *Mended RTL build*).
 
-The figures below are from the mended RTL build (run record *Mended RTL build*), and release 1.2's where a row says so.
+The figures below are from the mended RTL clean sign-off run (run record *Mended RTL clean sign-off run*), and release 1.2's where a row says so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -104,25 +94,25 @@ The figures below are from the mended RTL build (run record *Mended RTL build*),
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
 | Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
 | Top cells of its own, synthesis | 14,000 estimate | 13,099 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.238 ns, top +0.792 ns | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.083 ns, top +0.062 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.20 ns, top 0.37 ns | sign-off |
-| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | **0.623 ns, missed** (0.434 ns at release 1.2, 0.284 ns at release 1.1) | sign-off's clock skew figure |
-| Boundary registers from the flat mean | within 0.5 ns | at most 0.46 ns (0.18 ns at release 1.2) | `tests/flat_timing` |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.238 ns, top +0.877 ns | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.083 ns, top +0.015 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.20 ns, top 0.20 ns | sign-off |
+| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.403 ns (0.623 ns in the mended RTL build, 0.434 ns at release 1.2) | sign-off's clock skew figure |
+| Boundary registers from the flat mean | within 0.5 ns | at most 0.25 ns (0.18 ns at release 1.2) | `tests/flat_timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at all five configurations | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.17% | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.15% | sign-off |
 | DRC, LVS, router violations | none | none at all five configurations | sign-off |
-| Power on the workload | | partition 18.3 mW, top 92.7 mW in all, 11.9 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +0.689 ns | `tests/scaled_rc` |
+| Power on the workload | | partition 18.3 mW, top 92.0 mW in all, 11.2 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +0.783 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.12% (23 added, 1 resized); no spare changed | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.493 ns and +0.050 ns | sign-off of the ECO |
-| Revision 1.2 in metal: setup and hold | not negative | +1.493 ns and +0.048 ns; 44 spares used, no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
-| Spare reach | 240 um partition, 200 um top | partition 239 um; top **missed**, 19 cells beyond reach, farthest 1,081 um | layout check `spare_reach` |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.12% (22 added, 1 resized); no spare changed | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.469 ns and +0.049 ns | sign-off of the ECO |
+| Revision 1.2 in metal: setup and hold | not negative | +1.469 ns and +0.047 ns, 36 spares used, no instance added, removed, moved or resized; **sign-off failed** on one spare flop's load (322.5 fF against 300 fF) | sign-off of `acq_engine_fix`, `fix_counts.txt` |
+| Spare reach | 240 um partition, 240 um top (140 um in the report corner, 200 um in the spine) | partition 239 um, top 226 um, 46 groups, 4 of them below the band (19 cells beyond reach in the mended RTL build) | layout check `spare_reach` |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.1% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.50% (2.93% at release 1.2); after the ECO 0.53% and 0.75% | layout check, counts |
-| Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 700 to 701 at the top | layout check, scan shift |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.11% (2.93% at release 1.2); after the ECO 0.53% and 0.87% | layout check, counts |
+| Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 699 to 700 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 26 records | `tests/latency` |
 | Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.8% and 99.3% | sign-off |
 | Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 29 of 30 and 16 of 20 by the design's own bench, which binds at a release, and 30 of 30 and 17 of 20 with the extra bench (survivors 90 and 102, proved equivalent, and 93, which the sample-path unit bench catches; `runs/mutants.rst`) | sign-off |
@@ -142,7 +132,8 @@ The figures below are from the mended RTL build (run record *Mended RTL build*),
 | `tests/eco_timing/`, `tests/hold_cells/`, `tests/fp_grt/` | ECO-session timing against sign-off's, hold cells by cause, the top's floorplan-time global route |
 | `tests/fix_report/` | what the metal-only fix changed, on sign-off's layouts |
 | `tests/view_agreement/`, `tests/top_views/` | the partition's views against flat timing, the top's views against its netlist |
-| `tests/clock_trace/` | sign-off's clock arrivals at the top's registers by place and unit, a diagnostic |
+| `tests/clock_trace/` | sign-off's clock arrivals at the top's registers by place and unit, and a tree builder trial on a placement, diagnostics |
+| `tests/antenna_strict/` | the kit's antenna deck with a diode counted only at its own metal level, a diagnostic |
 | `eco/` | the kit update and the ECO's counts |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
 | `flow/` | ORFS configurations, Tcl hooks, and the floorplan and layout check |
@@ -179,7 +170,7 @@ configuration after its sign-off run, in `build/signoff/release_NAME`, the tops 
 sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
 clean run, and the release runs of the tops 49 minutes more (215 minutes in all); the fifth took 218 minutes in
 all and the sixth 226, the seventh 297 with staged builds beside it, and release 1.2's, with the kit ECO and
-the fix of all five configurations, 273. The lock is judged only where the checkout has the locked copy of the limits and the
+the fix of all five configurations, 273, and the mended RTL's, without release runs, 214. The lock is judged only where the checkout has the locked copy of the limits and the
 testbench beside it; elsewhere sign-off reports it as not applicable.
 
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
@@ -192,7 +183,12 @@ sign-off times it, each port's worst setup and hold slack against each clock in 
 fails on a difference over 10 ps. Flat timing, here and in `tests/flat_timing`, reads one SPEF in which each net
 that crosses a partition pin is joined across it (`tests/flat_timing/stitch_spef.py`), and takes the port
 budgets' reference registers from the views session.
-`tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause.
+`tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause. `tests/top_views/port_groups.py OUT`
+lists the ports of a `tests/top_views` output that miss 10 ps, with their largest differences.
+`tests/antenna_strict/run.sh GDS TOPCELL OUT` runs the kit's antenna deck with a diode counted only at its own
+metal level and summarises its report. `tests/clock_trace/leaf_trial.tcl`, run through the flow's `run` target
+(its first lines give the command), builds the top's clock structure and local trees alone on a placement and
+measures how far each leaf buffer stands from its registers.
 `tests/clock_trace/trace.py SIGNOFF_DIR DEF FLAT_DIR MODE CORNER` gives sign-off's clock arrival at each of the
 top's registers against the flat mean, by place (band, spine, south channel) and by unit; it passes or fails
 nothing.
