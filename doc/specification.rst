@@ -925,11 +925,19 @@ spread the load, the fix may put a NAND2 or NOR2 on an AOI21 or OAI21 with one i
 buffer on an XOR2. A net that a fix would load past the kit's fanout limit of 8 passes its new loads to a buffered
 copy of itself, which is the output of one of its own buffers with room for them, or else a spare buffer on a copy
 with room for one more load. Old loads move behind that spare buffer only where every copy is full, and the fix
-report fails on each of them as a change beyond the used spares. A used spare whose new net would load it past 80%
-of its Liberty capacitance limit, estimated as 1.25 times the sum of its distances to its loads at 0.194 fF/um and
-5 fF a pin, drives a spare buffer beside it, which takes every load but the scan chain's. Antennas in a metal-only
-fix are repaired by jumpers, and the fix stage fails if any violation is left. Each group's diode is there for a
-fix that needs one, and the fix script does not yet join diodes by itself.
+report fails on each of them as a change beyond the used spares.
+
+The fix script places each register at the mean of the signals that its cone reads, a port's register beside its
+port, and each gate at the spare nearest the pins it joins that are already placed. Passes then move each gate
+and register but a port's to the free spare nearest the mean of every other pin on its nets, and a pass stands
+only if it shortens the cone's wire, estimated as the distances from each net's driver to its loads. A used spare
+whose new net would still load it past 80% of its Liberty capacitance limit, estimated as 1.25 times the sum of
+its distances to its loads at 0.194 fF/um and 5 fF a pin, drives a spare buffer that takes every load but the
+scan chain's: the free buffer nearest the spare or the one nearest its loads' mean, whichever leaves the larger
+share of either limit lower. Antennas in a metal-only fix are repaired first by jumpers, in up to three rounds.
+Each pin that is then still in violation, on any net, gets a spare diode: its own group's where the pin is a
+spare's and that diode is free, else the free diode nearest to it, in up to four rounds, each followed by routing
+again. The fix stage fails if any violation is left.
 
 Kit update by ECO
 -----------------

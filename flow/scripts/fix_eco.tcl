@@ -141,6 +141,7 @@ foreach row $inputs {
     lassign [source_net $kind $source] net location
     dict set input_nets $id $net
     dict set known $id $location
+    dict set fixed $id $location
     lappend locations $location
   }
 }
@@ -158,7 +159,7 @@ proc distance {a b} {
 
 # The nearest free spare that can take a cell; a substitute costs as much as 30 um of wire
 set units [$block getDbUnitsPerMicron]
-proc nearest {roles location} {
+proc nearest {roles location {take 1}} {
   upvar #0 free free block block units units
   set best ""
   foreach {name entry} $free {
@@ -176,7 +177,9 @@ proc nearest {roles location} {
   if {$best eq ""} {
     fail "no free spare among $roles"
   }
-  dict unset free $best
+  if {$take} {
+    dict unset free $best
+  }
   return $best
 }
 
@@ -222,13 +225,7 @@ foreach row $registers {
 foreach row $inputs {
   lassign $row id kind source
   if {$kind eq "new"} {
-    set spare [lindex [dict get $flops [regsub {/Q$} $source ""]] 0]
-    set q [[$block findInst $spare] findITerm Q]
-    if {[$q getNet] eq "NULL"} {
-      $q connect [odb::dbNet_create $block "fix_$id"]
-    }
-    dict set input_nets $id [$q getNet]
-    dict set known $id [centre [$block findInst $spare]]
+    dict set known $id [centre [$block findInst [lindex [dict get $flops [regsub {/Q$} $source ""]] 0]]]
   }
 }
 
@@ -284,6 +281,142 @@ foreach row $cells {
     }
   }
   puts "FIX-ECO gate $name $type on $spare"
+}
+
+# A first placement reads only the pins placed before each cell, so a register's loads can sit far apart. Passes
+# then move each gate and register, but a port's, to the spare nearest the mean of every other pin on its nets,
+# and a pass stands only if it shortens the cone's wire, estimated as the distances from each net's driver to
+# its loads.
+proc resolve {id} {
+  upvar #0 aliases aliases
+  while {[dict exists $aliases $id]} {
+    set id [dict get $aliases $id]
+  }
+  return $id
+}
+set q_of [dict create]
+foreach row $inputs {
+  lassign $row id kind source
+  if {$kind eq "new"} {
+    dict set q_of [regsub {/Q$} $source ""] [resolve $id]
+  }
+}
+# Each cell: {spare, roles it may take, its nets as {id drives}, held at its port}
+set movable [dict create]
+foreach {name entry} $flops {
+  set nets [list [list [resolve [lindex $entry 1]] 0]]
+  if {[dict exists $q_of $name]} {
+    lappend nets [list [dict get $q_of $name] 1]
+  }
+  dict set movable [list register $name] [list [lindex $entry 0] {flop_0 flop_1} $nets [dict exists $port_of $name]]
+}
+set index 0
+foreach gate $gates {
+  lassign $gate name type pins spare
+  set nets {}
+  foreach pin $pins {
+    lassign [split $pin =] cell_pin id
+    lappend nets [list [resolve $id] [expr {$cell_pin in $outputs}]]
+  }
+  dict set movable [list gate $index] [list $spare [lmap fit [dict get $fits $type] {lindex $fit 0}] $nets 0]
+  incr index
+}
+
+proc cone_length {} {
+  upvar #0 movable movable fixed fixed block block units units
+  set drivers [dict create]
+  set loads [dict create]
+  dict for {key entry} $movable {
+    lassign $entry spare roles nets
+    set point [centre [$block findInst $spare]]
+    foreach net $nets {
+      lassign $net id drives
+      if {$drives} {
+        dict set drivers $id $point
+      } else {
+        dict lappend loads $id $point
+      }
+    }
+  }
+  set length 0
+  dict for {id points} $loads {
+    if {[dict exists $drivers $id]} {
+      set driver [dict get $drivers $id]
+    } elseif {[dict exists $fixed $id]} {
+      set driver [dict get $fixed $id]
+    } else {
+      continue
+    }
+    foreach point $points {
+      incr length [distance $driver $point]
+    }
+  }
+  return [expr {$length / double($units)}]
+}
+
+set length [cone_length]
+puts [format "FIX-ECO cone wire %.0f um as first placed" $length]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set before_movable $movable
+  set before_free $free
+  foreach key [dict keys $movable] {
+    lassign [dict get $movable $key] spare roles nets held
+    if {$held} {
+      continue
+    }
+    set points {}
+    foreach net $nets {
+      set id [lindex $net 0]
+      if {[dict exists $fixed $id]} {
+        lappend points [dict get $fixed $id]
+      }
+      dict for {other entry} $movable {
+        if {$other ne $key && [lsearch -exact -index 0 [lindex $entry 2] $id] >= 0} {
+          lappend points [centre [$block findInst [lindex $entry 0]]]
+        }
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    regexp {^spare_([0-9]+)_(.*)$} $spare -> group role
+    dict set free $spare [list $group $role]
+    dict set movable $key [list [nearest $roles [mean_of $points {}]] $roles $nets $held]
+  }
+  set shorter [cone_length]
+  if {$shorter >= $length} {
+    set movable $before_movable
+    set free $before_free
+    break
+  }
+  puts [format "FIX-ECO cone wire %.0f um after pass %d" $shorter $pass]
+  set length $shorter
+}
+dict for {key entry} $movable {
+  lassign $key kind id
+  set spare [lindex $entry 0]
+  if {$kind eq "register"} {
+    if {[lindex [dict get $flops $id] 0] ne $spare} {
+      puts "FIX-ECO register $id moved to $spare"
+      dict set flops $id [lreplace [dict get $flops $id] 0 0 $spare]
+    }
+  } elseif {[lindex $gates $id 3] ne $spare} {
+    lassign [lindex $gates $id] name type pins
+    regexp {^spare_[0-9]+_(.*)$} $spare -> role
+    set fit [lindex [dict get $fits $type] [lsearch -exact -index 0 [dict get $fits $type] $role]]
+    lset gates $id [list $name $type $pins $spare $fit]
+    puts "FIX-ECO gate $name moved to $spare"
+  }
+}
+foreach row $inputs {
+  lassign $row id kind source
+  if {$kind eq "new"} {
+    set q [[$block findInst [lindex [dict get $flops [regsub {/Q$} $source ""]] 0]] findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "fix_$id"]
+    }
+    dict set input_nets $id [$q getNet]
+  }
 }
 
 # Nets of the cones: cut inputs as found, the rest new
@@ -538,22 +671,17 @@ foreach lib $::env(SLOW_LIB_FILES) {
   close $file
 }
 
-# A spare's new net can run far, since its loads sit at the spares nearest to their own anchors: the clip
-# register once drove three loads up to 800 um away with 322.5 fF against its 300 fF. The routed wire came to
-# 1.25 times the sum of the distances from the driver to each load, at 0.194 fF/um with the kit update's 12%.
-# Where that estimate passes 80% of the driver's limit, a spare buffer beside the driver takes every load but
-# the scan chain's.
-proc estimated_load {net driver} {
-  upvar #0 units units
+# A spare's new net can run far where its loads follow other pins. The routed wire came to 1.25 times the sum of
+# the distances from the driver to each load, at 0.194 fF/um with the kit update's 12%, and 5 fF a pin. Where
+# that estimate passes 80% of the driver's limit, a spare buffer takes every load but the scan chain's: the free
+# one nearest the driver or the one nearest the loads' mean, whichever leaves the larger share of either limit
+# lower.
+proc estimated_load {driver loads} {
   set length 0.0
-  set pins 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set length [expr {$length + [distance [centre $driver] [centre [$iterm getInst]]] / double($units)}]
-      incr pins
-    }
+  foreach load $loads {
+    set length [expr {$length + [distance [centre $driver] [centre $load]] / double($::units)}]
   }
-  return [expr {$length * 1.25 * 0.194 + 5.0 * $pins}]
+  return [expr {$length * 1.25 * 0.194 + 5.0 * [llength $loads]}]
 }
 
 foreach inst [lsort -unique $used] {
@@ -569,31 +697,49 @@ foreach inst [lsort -unique $used] {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     continue
   }
-  set load [estimated_load $net $inst]
+  set moving {}
+  set staying {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend staying $iterm
+      } else {
+        lappend moving $iterm
+      }
+    }
+  }
   set limit [dict get $output_limits $master]
+  set load [estimated_load $inst [lmap iterm [concat $moving $staying] {$iterm getInst}]]
   if {$load <= 0.8 * $limit} {
     continue
   }
-  set buffer [$block findInst [nearest {buf} [centre $inst]]]
+  set best ""
+  foreach location [list [centre $inst] [mean_of [lmap iterm $moving {centre [$iterm getInst]}] [centre $inst]]] {
+    set buffer [$block findInst [nearest {buf} $location 0]]
+    set buffer_limit [dict get $output_limits [[$buffer getMaster] getName]]
+    set before [estimated_load $inst [concat [list $buffer] [lmap iterm $staying {$iterm getInst}]]]
+    set after [estimated_load $buffer [lmap iterm $moving {$iterm getInst}]]
+    set share [expr {max($before / $limit, $after / $buffer_limit)}]
+    if {$best eq "" || $share < $best_share} {
+      lassign [list $buffer $before $after $buffer_limit $share] best best_before best_after best_limit best_share
+    }
+  }
+  set buffer $best
+  dict unset free [$buffer getName]
   unlock $buffer
   set branch [odb::dbNet_create $block "fix_[llength $used]_drive"]
-  set moved 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      $iterm disconnect
-      $iterm connect $branch
-      incr moved
-    }
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $branch
   }
   attach [$buffer findITerm A] $net
   attach [$buffer findITerm X] $branch
   lappend used $buffer
   lappend buffers $buffer "buffer of [$inst getName]"
-  set after [estimated_load $branch $buffer]
-  puts [format "FIX-ECO %s drove an estimated %.0f fF against %.0f, its %d loads now behind %s (%.0f fF against %.0f)" \
-    [$inst getName] $load $limit $moved [$buffer getName] $after [dict get $output_limits [[$buffer getMaster] getName]]]
-  if {$after > 0.8 * [dict get $output_limits [[$buffer getMaster] getName]]} {
-    fail "[$buffer getName] would drive an estimated [format %.0f $after] fF"
+  puts [format "FIX-ECO %s drove an estimated %.0f fF against %.0f, now %.0f, its %d loads behind %s (%.0f fF against %.0f)" \
+    [$inst getName] $load $limit $best_before [llength $moving] [$buffer getName] $best_after $best_limit]
+  if {$best_share > 0.8} {
+    fail "[$inst getName] and [$buffer getName] would drive an estimated [format %.0f $best_before] and [format %.0f $best_after] fF"
   }
 }
 
@@ -660,10 +806,58 @@ while {[check_antennas] && $round < 3} {
   detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
-# Nets that the jumpers leave get a spare group's diode beside each of their loads: the load's own group's diode
-# for a used spare, else the free diode nearest to the load. No cell is added, so the diode counts as a used
-# spare. In the first run on a routed top, 4 nets were left after three rounds of jumpers. Each round's reroute
-# can leave a new violation on a neighbour, as after the second of two rounds once, so there are four.
+# Pins that the jumpers leave in violation, on any net, each get a spare group's diode beside them: the pin's own
+# group's diode where it is a spare's and that diode is free, else the free diode nearest to it. No cell is
+# added, so the diode counts as a used spare, and its net counts as rerouted. The pins come from the checker's
+# report, and a report that does not name every net that the checker counts stops the stage.
+proc violating_pins {} {
+  set path $::env(REPORTS_DIR)/7_fix_eco_antenna.rpt
+  set count [check_antennas -report_file $path]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  set seen [dict create]
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)$} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match {*(VIOLATED)*} $line]} {
+      if {$net eq "" || $pin eq ""} {
+        fail "antenna report line outside a net's pin: $line"
+      }
+      if {![dict exists $seen [list $net $pin]]} {
+        dict set seen [list $net $pin] 1
+        lappend pins [list $net $pin]
+      }
+    }
+  }
+  set nets [lsort -unique [lmap entry $pins {lindex $entry 0}]]
+  if {[llength $nets] != $count} {
+    fail "the antenna report $path names [llength $nets] violating nets, check_antennas counted $count"
+  }
+  return $pins
+}
+
+proc reported_iterm {net_name pin_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [find_object Net [string map {\\ ""} $net_name]]
+  }
+  if {$net eq "NULL"} {
+    fail "net $net_name of the antenna report is not in the database"
+  }
+  foreach iterm [$net getITerms] {
+    if {[string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] eq [string map {\\ ""} $pin_name]} {
+      return $iterm
+    }
+  }
+  fail "pin $pin_name of the antenna report is not on net $net_name"
+}
+
 proc free_diode {location} {
   upvar #0 block block
   set best ""
@@ -684,37 +878,35 @@ proc free_diode {location} {
 }
 set diodes {}
 set round 0
-while {[check_antennas] && $round < 4} {
-  foreach name $rerouted {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![check_antennas -net $name]} {
-      continue
+set pins [violating_pins]
+while {[llength $pins] && $round < 4} {
+  foreach entry $pins {
+    set iterm [reported_iterm {*}$entry]
+    set net [$iterm getNet]
+    set load [$iterm getInst]
+    set own ""
+    if {[regexp {^(spare_[0-9]+)_} [$load getName] -> group]} {
+      set own [$block findInst ${group}_diode]
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-        continue
-      }
-      set load [$iterm getInst]
-      set own ""
-      if {[regexp {^(spare_[0-9]+)_} [$load getName] -> group]} {
-        set own [$block findInst ${group}_diode]
-      }
-      set diode [expr {$own ne "" && [[$own findITerm A] getNet] eq "NULL" ? $own : [free_diode [centre $load]]}]
-      unlock $diode
-      [$diode findITerm A] connect $net
-      lappend used $diode
-      lappend diodes $diode
-      puts [format "FIX-ECO diode %s on %s beside %s, %.0f um away" [$diode getName] $name [$load getName] \
-        [expr {[distance [centre $diode] [centre $load]] / double($units)}]]
-    }
+    set diode [expr {$own ne "" && [[$own findITerm A] getNet] eq "NULL" ? $own : [free_diode [centre $load]]}]
+    unlock $diode
+    [$diode findITerm A] connect $net
+    lappend used $diode
+    lappend diodes $diode
+    puts [format "FIX-ECO diode %s on %s beside %s, %.0f um away" [$diode getName] [$net getName] \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[distance [centre $diode] [centre $load]] / double($units)}]]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+    if {[lsearch -exact $rerouted [$net getName]] < 0} {
+      lappend rerouted [$net getName]
     }
   }
   global_route -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
+  set pins [violating_pins]
 }
 foreach diode $diodes {
   $diode setDoNotTouch 1
