@@ -796,20 +796,12 @@ foreach net [$block getNets] {
   lappend rerouted $name
 }
 
-# Routing of those nets. Antenna repair may only add jumpers, because a diode is a new cell.
+# Routing of those nets. Antenna repair adds no cell: jumpers first, then the spare groups' diodes.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -jumper_only
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
-# Pins that the jumpers leave in violation, on any net, each get a spare group's diode beside them: the pin's own
-# group's diode where it is a spare's and that diode is free, else the free diode nearest to it. No cell is
-# added, so the diode counts as a used spare, and its net counts as rerouted. The pins come from the checker's
-# report, and a report that does not name every net that the checker counts stops the stage.
+# Pins in antenna violation, from the checker's report; a report that does not name every net that the checker
+# counts stops the stage.
 proc violating_pins {} {
   set path $::env(REPORTS_DIR)/7_fix_eco_antenna.rpt
   set count [check_antennas -report_file $path]
@@ -876,9 +868,36 @@ proc free_diode {location} {
   }
   return $best
 }
-set diodes {}
+# Jumpers go into the global routes of the nets in violation, whose wires are then taken away, so that the router
+# follows them
+proc reroute {net} {
+  upvar #0 rerouted rerouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[lsearch -exact $rerouted [$net getName]] < 0} {
+    lappend rerouted [$net getName]
+  }
+}
 set round 0
 set pins [violating_pins]
+while {[llength $pins] && $round < 3} {
+  repair_antennas -jumper_only
+  foreach entry $pins {
+    reroute [[reported_iterm {*}$entry] getNet]
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+  set pins [violating_pins]
+}
+puts "FIX-ECO [llength [lsort -unique [lmap entry $pins {lindex $entry 0}]]] nets in antenna violation after $round rounds of jumpers"
+
+# Pins that the jumpers leave in violation, on any net, each get a spare group's diode beside them: the pin's own
+# group's diode where it is a spare's and that diode is free, else the free diode nearest to it. No cell is
+# added, so the diode counts as a used spare, and its net counts as rerouted.
+set diodes {}
+set round 0
 while {[llength $pins] && $round < 4} {
   foreach entry $pins {
     set iterm [reported_iterm {*}$entry]
@@ -895,13 +914,7 @@ while {[llength $pins] && $round < 4} {
     lappend diodes $diode
     puts [format "FIX-ECO diode %s on %s beside %s, %.0f um away" [$diode getName] [$net getName] \
       [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[distance [centre $diode] [centre $load]] / double($units)}]]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    if {[lsearch -exact $rerouted [$net getName]] < 0} {
-      lappend rerouted [$net getName]
-    }
+    reroute $net
   }
   global_route -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_eco_drc.rpt -droute_end_iter 64 -verbose 1
