@@ -22,8 +22,7 @@ Figures are from the mended RTL clean sign-off run (run record *Mended RTL clean
 commit 3130e5c with an empty build folder and home and the lock beside it, which built the mended RTL (RTL freeze
 below) from nothing in 214 minutes. Its make exited with status 2: four of the five configurations signed off,
 `acq_engine_fix` failed sign-off's `electrical` check, and `tests/top_views` failed as listed below. The fix stage
-was mended (commits 355e6a9 and 1c77a03) and run again on a copy of that run's build folder, where it stopped on
-an antenna violation. `runs/signoff.csv` holds the figures that the sign-off runs wrote. Every sign-off run judged the lock. No
+was mended since (commits 2373f79 and fb6d6de), and on a copy of that run's build folder its fix then signed off. `runs/signoff.csv` holds the figures that the sign-off runs wrote. Every sign-off run judged the lock. No
 release run was made, and this is no release: release 1.2 stays the last one, and the mended design is not signed
 off until one clean run passes at every level.
 
@@ -39,9 +38,12 @@ off until one clean run passes at every level.
   replacements 23 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
 - **Revision 1.2 in metal on the kit-ECO top:** in the clean run `SIGNOFF FAIL acq_engine_fix: 30 passed; failed:
   electrical`, since the clip register's spare flop drove 322.5 fF against its 300 fF (setup +1.469 ns, hold
-  +0.047 ns; its fix report passed, with 36 spares and no old load moved). The fix stage now buffers such a net,
-  but run again it stopped twice on one antenna violation left after its diode rounds, on a net that its log does
-  not name, so revision 1.2 in metal is not signed off on the mended design.
+  +0.047 ns; its fix report passed, with 36 spares and no old load moved). The fix stage now moves the cone's
+  cells to shorten its wire, and repairs antennas on every net in violation. Run on a copy of that run's build
+  folder with `make -o signoff-eco-engine signoff-fix-engine`, it used 34 spares (3 of them diodes) and left no
+  antenna violation, and `SIGNOFF PASS acq_engine_fix: 30 passed` followed (setup +1.469 ns, hold +0.041 ns; the
+  lock not judged on that copy), with every own check of the fix passing but `tests/top_views`. Until a clean run
+  of those commits passes, revision 1.2 in metal is not signed off on the mended design.
 - **View agreement passes:** the partition's views agree with flat timing within 6.0 ps on the frozen databases
   and 8.0 ps after the kit ECO, against 10 ps.
 - **Missed, the top's views at the scan ports:** `tests/top_views` compares the top's corrected views with its
@@ -99,7 +101,7 @@ The figures below are from the mended RTL clean sign-off run (run record *Mended
 | Port skew, func | 0.5 ns | partition 0.20 ns, top 0.20 ns | sign-off |
 | Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.403 ns (0.623 ns in the mended RTL build, 0.434 ns at release 1.2) | sign-off's clock skew figure |
 | Boundary registers from the flat mean | within 0.5 ns | at most 0.25 ns (0.18 ns at release 1.2) | `tests/flat_timing` |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at all five configurations | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at four configurations; `acq_engine_fix` failed on one spare flop's load, 322.5 fF against 300 fF | sign-off |
 | Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.15% | sign-off |
 | DRC, LVS, router violations | none | none at all five configurations | sign-off |
 | Power on the workload | | partition 18.3 mW, top 92.0 mW in all, 11.2 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
@@ -214,9 +216,10 @@ that the frozen `rtl/`, `model/` and `tb/` stay as released. `make fix-sources` 
 `build/fix/src`, and `make fix-unit` runs its unit benches. `make engine-fix` synthesises the patched RTL,
 cuts the new registers' cones where the routed top already has the signals and maps them onto the spare gates
 (`eco/fix/prepare.sh`), and puts them on the nearest free spare cells of the kit-ECO database and routes the
-changed nets (`flow/scripts/fix_eco.tcl`). It adds, removes, moves and resizes no instance, and stops if any
-instance changes. An antenna violation that three rounds of jumpers leave gets spare diodes beside the net's
-loads, and the stage stops if one is still left. `tests/fix_report/run.sh` reports on sign-off's layouts what the
+changed nets (`flow/scripts/fix_eco.tcl`), which first moves the cone's cells in passes to shorten its wire. It adds, removes,
+moves and resizes no instance, and stops if any instance changes. Antenna violations on any net get up to three
+rounds of jumpers and then spare diodes beside the pins still in violation, and the stage stops if one is left
+(specification, section *Spare cells*). `tests/fix_report/run.sh` reports on sign-off's layouts what the
 fix changed: the instances against the kit-ECO layout, the ports whose driver changed, and each used spare's
 worst setup and hold paths, nets, loads and routed lengths. Both levels hold spare groups from global placement on
 (specification, section *Spare cells*).
