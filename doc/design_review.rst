@@ -236,14 +236,21 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
        arc), and existing nets grow to 708 um. The script times nothing, so this cost first shows in sign-off.
      - minor
      - Each register of a fix goes beside the mean of the signals its own cone reads, and a port's register beside
-       its port. The fix log reports setup of every changed path at the slow corner before routing.
+       its port. Passes then move each gate and register but a port's to the spare nearest the mean of every
+       other pin on its nets while that shortens the cone's wire, and a spare whose new net would load it past
+       80% of its limit drives a spare buffer (specification, section *Spare cells*). The fix log reports setup
+       of every changed path at the slow corner before routing.
      - Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): sign-off of ``acq_engine_fix`` gives setup +1.333 ns and hold +0.049 ns. Through the used
        spares (``tests/fix_report``) the worst setup at the slow corner in func is +1.870 ns (``rpt_ready`` into
        the new ``rpt_data[32]`` register, a port budget) and +4.983 ns from a register; the worst hold at the
        fast corner +0.149 ns in func and +0.157 ns in shift mode, both at the ``rpt_data[32]`` port. The longest
        new net is the clip flag's, 962 um to three gate inputs and four diodes, and the longest existing nets
        that the fix loads are ``last_block_held`` (853 um) and ``record_valid`` (818 um). The third staged build
-       had given +1.193 ns and +0.049 ns.
+       had given +1.193 ns and +0.049 ns. In the mended RTL clean sign-off run the clip register drove three
+       gates up to 803 um away, 322.5 fF against 300 fF, and sign-off's electrical check failed. In the fix mend
+       clean sign-off run four passes shortened the cone's estimated wire from 11,041 to 9,849 um, the clip
+       register needed no buffer, and sign-off of ``acq_engine_fix`` passed electrical (19 of 19), with setup
+       +1.469 ns and hold +0.041 ns.
    * - 28
      - The count takes any gate of a group as fit for any function, and the specification puts revision 1.2 at
        about eight gates in two groups. Mapped onto the spare gates it takes 25: nine NAND2, five AOI21, five
@@ -274,20 +281,29 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
        four of them diodes, at the kit's limit of 8 (``tests/fix_report``). The third staged build had given
        leaves 56 and 54 um away. In the mended RTL clean sign-off run the new resets come from leaves 200 and
        20 um away, ``readout_start``'s new load joins the output of a placement buffer 149 um away, and the fix
-       report passes with no old load moved.
+       report passes with no old load moved. In the fix mend clean sign-off run the resets come from leaves 12
+       and 20 um away, and ``readout_start``'s new load joins a buffered copy 444 um away, since the passes moved
+       its gate; the fix report passes with no old load moved.
    * - 30
      - Antenna repair in the fix can only add jumpers, since a diode is a new cell, and the groups hold no diode.
        When three rounds of jumpers leave a violation, the fix script still ends with ``FIX-ECO done`` and the
        fix stage passes the database on. Long new nets into one small gate input, such as the 897 um net of the
        dry run, are where this is likely.
      - minor
-     - The fix stage fails when a violation is left after three rounds of jumpers. Every group now holds an
-       ``sg13g2_antennanp`` that a fix can join to a long net in metal.
+     - Every group now holds an ``sg13g2_antennanp`` that a fix can join to a long net in metal. The fix stage
+       reads the pins in violation on every net from the checker's report, gives their nets up to three rounds
+       of jumpers with their wires taken away, then joins a spare diode beside each pin still in violation, and
+       fails if any violation is left.
      - The fix stage stopped on its first run on a routed top, with 4 violations left after the jumpers, and
        now joins spare diodes beside the loads of such a net (commit a445d5a): on the second staged build's
        kit-ECO top it used 7 and left none. On the third the jumpers left none. Sign-off's antenna check passes on
        both fixes. Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*): the fix joined 4 spare diodes and left no violation (``FIX-ECO done spares_used=35
-       nets_rerouted=79 antenna_violations=0``), and sign-off's antenna check of ``acq_engine_fix`` passes.
+       nets_rerouted=79 antenna_violations=0``), and sign-off's antenna check of ``acq_engine_fix`` passes. On the
+       mended RTL the fix stage stopped twice with one violation left on a net outside the fix's own, which the
+       diode rounds did not look at, and the jumpers had changed nothing, since the router kept the nets' old
+       wires (run record *Mended RTL clean sign-off run*). In the fix mend clean sign-off run the jumpers took 5
+       nets to 2, 3 diodes 25 to 81 um from their pins left none (``FIX-ECO done spares_used=34 nets_rerouted=76
+       antenna_violations=0``), and sign-off's antenna check of ``acq_engine_fix`` passes.
    * - 31
      - Every spare flop is a sink of ``clk_core``, and the fix's sign-off keeps the clock tree's sinks, so no spare
        can become a ``clk_fe`` register. In the AXI domain a ``clk_core`` register loaded while an AXI strobe is

@@ -192,7 +192,7 @@ partition's views.
 
 The views miss that limit where a port's wire inside the top runs far from the pin to its first cell. A
 Liberty pin holds that wire as one capacitance, so the chip's driver meets another load and the wire another
-slew than in the top's own timing. On the frozen top of the mended RTL clean sign-off run, after its kit ECO and
+slew than in the top's own timing. On the frozen top of the fix mend clean sign-off run, after its kit ECO and
 with the fix, each timed with its sign-off run's parasitics, every other port path agrees within 9.6, 7.4 and
 7.4 ps, and these do not:
 

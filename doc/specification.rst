@@ -934,8 +934,9 @@ only if it shortens the cone's wire, estimated as the distances from each net's 
 whose new net would still load it past 80% of its Liberty capacitance limit, estimated as 1.25 times the sum of
 its distances to its loads at 0.194 fF/um and 5 fF a pin, drives a spare buffer that takes every load but the
 scan chain's: the free buffer nearest the spare or the one nearest its loads' mean, whichever leaves the larger
-share of either limit lower. Antennas in a metal-only fix are repaired first by jumpers, in up to three rounds.
-Each pin that is then still in violation, on any net, gets a spare diode: its own group's where the pin is a
+share of either limit lower. Antennas in a metal-only fix are repaired first by jumpers, in up to three rounds,
+each of which takes the wires of the nets in violation away so that the router follows the jumpers. Each pin
+that is then still in violation, on any net, gets a spare diode: its own group's where the pin is a
 spare's and that diode is free, else the free diode nearest to it, in up to four rounds, each followed by routing
 again. The fix stage fails if any violation is left.
 

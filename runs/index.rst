@@ -757,3 +757,47 @@ corner. Area is standard-cell area without macros and fill.
      - 
      - 
      - ``mended_rtl_clean_signoff.rst``
+   * - mended RTL, mended fix stage on a copy of the clean run's build folder, twice (stage passed both times; at fb6d6de sign-off PASS without the lock, 34 spares, 3 diodes)
+     - 2373f79, fb6d6de
+     - top
+     - sign-off
+     - +1.469 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 354,684
+     - ``fix_mend_clean_signoff.rst``
+   * - fix mend clean ``make signoff``, frozen top (sign-off PASS; figures equal to the clean run of 3130e5c)
+     - fb6d6de
+     - top
+     - sign-off
+     - +0.877 ns
+     - 0
+     - +0.015 ns
+     - 0
+     - 0
+     - 352,531
+     - ``fix_mend_clean_signoff.rst``
+   * - fix mend clean ``make signoff``, top after the kit ECO (sign-off PASS)
+     - fb6d6de
+     - top
+     - sign-off
+     - +1.469 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 354,684
+     - ``fix_mend_clean_signoff.rst``
+   * - fix mend clean ``make signoff``, fix on the kit-ECO top (sign-off PASS, every level signed off; 34 spares, 3 diodes; top views missed at the scan ports)
+     - fb6d6de
+     - top
+     - sign-off
+     - +1.469 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 354,684
+     - ``fix_mend_clean_signoff.rst``

@@ -61,11 +61,11 @@ acq_engine_fix,core_area_um2,7.62158e+06
 acq_engine_fix,die_area_um2,7.742e+06
 acq_engine_fix,excepted_endpoints,2906
 acq_engine_fix,exceptions,11
-acq_engine_fix,hold_slack_ns,0.046542
+acq_engine_fix,hold_slack_ns,0.041096
 acq_engine_fix,max_delays_ns,9.775
 acq_engine_fix,period_ns,9.775
-acq_engine_fix,power_mw,93.6317
+acq_engine_fix,power_mw,93.634
 acq_engine_fix,setup_slack_ns,1.46897
 acq_engine_fix,synth_cells,13112
 acq_engine_fix,timed_endpoints,17735
-acq_engine_fix,wire_length_um,1.47477e+06
+acq_engine_fix,wire_length_um,1.47274e+06

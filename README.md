@@ -9,7 +9,7 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the mended RTL clean sign-off run (run record *Mended RTL clean sign-off run*): four
+The routed frozen top of the fix mend clean sign-off run (run record *Fix mend clean sign-off run*): four
 `acq_channel` placements, the top's band between the two rows with the ring, Legendre and surface SRAMs along its
 north side, the AXI spine between the north partitions and the plain channel between the south ones, with the
 spare groups spread over both levels. The picture is the flow's final report image.
@@ -17,14 +17,13 @@ spare groups spread over both levels. The picture is the flow's final report ima
 
 ## Status
 
-Figures are from the mended RTL clean sign-off run (run record *Mended RTL clean sign-off run*,
-`runs/mended_rtl_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone of
-commit 3130e5c with an empty build folder and home and the lock beside it, which built the mended RTL (RTL freeze
-below) from nothing in 214 minutes. Its make exited with status 2: four of the five configurations signed off,
-`acq_engine_fix` failed sign-off's `electrical` check, and `tests/top_views` failed as listed below. The fix stage
-was mended since (commits 2373f79 and fb6d6de), and on a copy of that run's build folder its fix then signed off. `runs/signoff.csv` holds the figures that the sign-off runs wrote. Every sign-off run judged the lock. No
-release run was made, and this is no release: release 1.2 stays the last one, and the mended design is not signed
-off until one clean run passes at every level.
+Figures are from the fix mend clean sign-off run (run record *Fix mend clean sign-off run*,
+`runs/fix_mend_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone of
+commit fb6d6de with an empty build folder and home and the lock beside it, which built the mended RTL (RTL freeze
+below) from nothing in 218 minutes. All five configurations signed off with the lock judged, and every own check
+passed but `tests/top_views`, the listed miss below; on that alone make exited with status 2.
+`runs/signoff.csv` holds the figures that the sign-off runs wrote. No release run was made, and this is no
+release: release 1.2 stays the last one.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
   and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
@@ -36,16 +35,12 @@ off until one clean run passes at every level.
 - **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.469 ns, hold
   +0.049 ns, clock skew 0.430 ns. No banned cell is left (of 3,657), no spare changed (of 678), and beyond the
   replacements 23 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
-- **Revision 1.2 in metal on the kit-ECO top:** in the clean run `SIGNOFF FAIL acq_engine_fix: 30 passed; failed:
-  electrical`, since the clip register's spare flop drove 322.5 fF against its 300 fF (setup +1.469 ns, hold
-  +0.047 ns; its fix report passed, with 36 spares and no old load moved). The fix stage now moves the cone's
-  cells to shorten its wire, and repairs antennas on every net in violation. Run on a copy of that run's build
-  folder with `make -o signoff-eco-engine signoff-fix-engine`, it used 34 spares (3 of them diodes) and left no
-  antenna violation, and `SIGNOFF PASS acq_engine_fix: 30 passed` followed (setup +1.469 ns, hold +0.041 ns; the
-  lock not judged on that copy), with every own check of the fix passing but `tests/top_views`. Until a clean run
-  of those commits passes, revision 1.2 in metal is not signed off on the mended design.
-- **View agreement passes:** the partition's views agree with flat timing within 6.0 ps on the frozen databases
-  and 8.0 ps after the kit ECO, against 10 ps.
+- **Revision 1.2 in metal on the kit-ECO top is signed off:** `SIGNOFF PASS acq_engine_fix: 31 passed`: setup
+  +1.469 ns, hold +0.041 ns, clock skew 0.449 ns, 93.6 mW. The fix used 34 spares, 3 of them diodes, rerouted 76
+  nets and left no antenna violation; its fix report counts no change beyond the used spares. Flat timing +1.388
+  ns and +0.041 ns.
+- **View agreement passes:** the partition's views agree with flat timing within 6.0 ps on the frozen databases,
+  8.0 ps after the kit ECO and 8.1 ps with the fix, against 10 ps.
 - **Missed, the top's views at the scan ports:** `tests/top_views` compares the top's corrected views with its
   netlist as sign-off times it, within 10 ps. Every port path agrees within 9.6 ps on the frozen top and 7.4 ps
   after the kit ECO, except where a port's wire inside the top runs far to its first cell: `rst_core_n` (setup up
@@ -57,9 +52,11 @@ off until one clean run passes at every level.
   (spare reach included), the floorplan-time global route, the ECO's timing against sign-off, scan shift, flat
   timing and view agreement on all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen
   and with the fix), the ECO counts, the fix's unit benches, the fix counts and the fix report.
-- **Known weakness, antennas:** the stricter antenna deck (`tests/antenna_strict`) on the frozen top's GDS flags
-  40 shapes, 30 of them over a ratio of 220, the worst 2,511, at 4 places, the worst beside the L5 I partition's
-  south edge. Sign-off's antenna check, on the kit's deck, passes.
+- **Known weakness, antennas:** the stricter antenna deck (`tests/antenna_strict`) flags 40 shapes on the frozen
+  top's GDS of the mended RTL clean sign-off run, 30 of them over a ratio of 220, the worst 2,511, and 48 on this
+  run's fix GDS, 30 over 220, the worst 1,282, both worst beside the L5 I partition's south edge. Sign-off's
+  antenna check, on the kit's deck, passes. Two of the fix's diodes sit 61 and 81 um from the pin that they
+  protect.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
@@ -87,7 +84,7 @@ Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 **RTL freeze** is declared at commit fd546f4, which mends four functional faults of release 1.2 (run record
 *Mended RTL build*).
 
-The figures below are from the mended RTL clean sign-off run (run record *Mended RTL clean sign-off run*), and release 1.2's where a row says so.
+The figures below are from the fix mend clean sign-off run (run record *Fix mend clean sign-off run*), and release 1.2's where a row says so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,7 +98,7 @@ The figures below are from the mended RTL clean sign-off run (run record *Mended
 | Port skew, func | 0.5 ns | partition 0.20 ns, top 0.20 ns | sign-off |
 | Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.403 ns (0.623 ns in the mended RTL build, 0.434 ns at release 1.2) | sign-off's clock skew figure |
 | Boundary registers from the flat mean | within 0.5 ns | at most 0.25 ns (0.18 ns at release 1.2) | `tests/flat_timing` |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at four configurations; `acq_engine_fix` failed on one spare flop's load, 322.5 fF against 300 fF | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at all five configurations | sign-off |
 | Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.15% | sign-off |
 | DRC, LVS, router violations | none | none at all five configurations | sign-off |
 | Power on the workload | | partition 18.3 mW, top 92.0 mW in all, 11.2 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
@@ -109,7 +106,7 @@ The figures below are from the mended RTL clean sign-off run (run record *Mended
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
 | Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.12% (22 added, 1 resized); no spare changed | `eco/eco_counts.py` |
 | Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.469 ns and +0.049 ns | sign-off of the ECO |
-| Revision 1.2 in metal: setup and hold | not negative | +1.469 ns and +0.047 ns, 36 spares used, no instance added, removed, moved or resized; **sign-off failed** on one spare flop's load (322.5 fF against 300 fF) | sign-off of `acq_engine_fix`, `fix_counts.txt` |
+| Revision 1.2 in metal: setup and hold | not negative | +1.469 ns and +0.041 ns, 34 spares used (3 of them diodes), no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
 | Spare reach | 240 um partition, 240 um top (140 um in the report corner, 200 um in the spine) | partition 239 um, top 226 um, 46 groups, 4 of them below the band (19 cells beyond reach in the mended RTL build) | layout check `spare_reach` |
 | Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.1% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
@@ -172,7 +169,7 @@ configuration after its sign-off run, in `build/signoff/release_NAME`, the tops 
 sign-off summary fails. From a clean checkout the sign-off part took about 166 minutes on 15 cores in the fourth
 clean run, and the release runs of the tops 49 minutes more (215 minutes in all); the fifth took 218 minutes in
 all and the sixth 226, the seventh 297 with staged builds beside it, and release 1.2's, with the kit ECO and
-the fix of all five configurations, 273, and the mended RTL's, without release runs, 214. The lock is judged only where the checkout has the locked copy of the limits and the
+the fix of all five configurations, 273, and the mended RTL's, without release runs, 214 and 218. The lock is judged only where the checkout has the locked copy of the limits and the
 testbench beside it; elsewhere sign-off reports it as not applicable.
 
 `tests/clock_structure/run.sh TOP_ODB PARTITION_RESULTS OUT` reports the top's clock at the tree stage for each
