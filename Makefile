@@ -82,7 +82,7 @@ test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs fix
 # first on the frozen databases and then on those after the kit ECO.
 # Every step runs even after a failure, so that one run reports every miss; the target fails at the end.
 # With make -j2 the partition's sign-off runs while the top is built.
-signoff: signoff-engine signoff-eco-engine signoff-fix-engine
+signoff: signoff-engine signoff-eco-engine signoff-fix-engine antenna-engine antenna-eco-engine antenna-fix-engine
 	@cat build/signoff/summary.log
 	@! grep -v '^RELEASE ' build/signoff/summary.log | grep -v -q '^PASS\|^SIGNOFF PASS'
 
@@ -173,9 +173,24 @@ signoff-fix-engine: signoff-eco-engine engine-fix
 	$(call own_check,fix counts acq_engine,grep -q '^FIX-COUNTS spares_used=[1-9]' $(FLOW_RESULTS)/acq_engine/fix/fix_counts.txt)
 	$(call own_check,fix report acq_engine,bash tests/fix_report/run.sh)
 
+# The kit's antenna deck with a driver or diode counted only from the metal that joins it (tests/antenna_strict),
+# on each top GDS that sign-off judges, beside the sign-off runs. The deck works mostly on one core.
+ANTENNA_THREADS ?= 2
+.PHONY: antenna-engine antenna-eco-engine antenna-fix-engine
+antenna-engine: signoff-start engine-views
+	$(call antenna_check,acq_engine,$(FLOW_VARIANT))
+antenna-eco-engine: signoff-start engine-kit-eco
+	$(call antenna_check,acq_engine_eco,eco)
+antenna-fix-engine: signoff-start engine-fix
+	$(call antenna_check,acq_engine_fix,fix)
+antenna_check = @mkdir -p build/antenna_strict; \
+  $(call own_check_line,strict antenna $(1),bash tests/antenna_strict/run.sh $(FLOW_RESULTS)/acq_engine/$(2)/6_final.gds \
+  acq_engine build/antenna_strict/$(1) $(ANTENNA_THREADS) > build/antenna_strict/$(1).log 2>&1)
+
 # The layout checks run as a make of their own, which make -n leaves out
 SUBMAKE = $(MAKE) --no-print-directory
-own_check = @if $(2); then echo "PASS  $(1)" >> build/signoff/summary.log; \
+own_check = @$(own_check_line)
+own_check_line = if $(2); then echo "PASS  $(1)" >> build/signoff/summary.log; \
   else echo "FAIL  $(1)" >> build/signoff/summary.log; fi
 # Each run takes SIGNOFF_JOBS cores, so that two runs and a flow step fit the machine side by side, and writes
 # its figures to runs/signoff.csv

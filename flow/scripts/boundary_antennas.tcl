@@ -1,46 +1,114 @@
-# Antenna diodes at the partitions' edges, before global routing
-# The partition's abstract carries no antenna areas, so a top net that ends on a partition input can break
-# the antenna rule at the gate inside while check_antennas passes, and a net that a partition output drives
-# has no diffusion that the router knows of. Every such net gets a diode beside the partition pin, and each
-# top gate that a partition drives gets one beside it. Clock nets are left to the tree.
+# Antenna diodes at the pins of hardened blocks, before global routing
+# The flow's antenna check sees a gate inside a block only through the block's LEF, which may leave out the
+# block's own wire or give no antenna area at all, so each net below gets a diode that the router joins at the
+# block's pin or the gate's, low in the stack. Clock nets are left to the tree, and a tie cell's net, which the
+# flow's tie repair keeps short beside its one load, needs none.
+# - At the top, every net that ends on a partition input gets a diode beside the partition pin, and each top
+#   gate that a partition output drives gets one beside it: the partition's abstract carries no antenna areas.
+# - In a partition, each gate that an input port drives gets a diode beside it. The top's wire to the port,
+#   which the partition's own check never sees, joins that gate.
+# - Every SRAM input gets a diode beside its pin. The SRAM's LEF counts its own wire, up to 41% of the
+#   rule's ratio, and the repair after routing has left such nets above the ratio on the layout.
 source $::env(ACQ_FLOW)/scripts/wide_legalise.tcl
 
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set ::diode_count 0
+if {$diode_master eq "NULL"} {
+  error "boundary antennas: no sg13g2_antennanp master"
+}
+array set ::diode_counts {partition 0 port 0 sram 0}
 
-proc add_diode {block master net x y} {
-  set diode [odb::dbInst_create $block $master "boundary_antenna_$::diode_count"]
+proc add_diode {block master net x y kind} {
+  set name "boundary_antenna_[expr {$::diode_counts(partition) + $::diode_counts(port) + $::diode_counts(sram)}]"
+  set diode [odb::dbInst_create $block $master $name]
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  incr ::diode_count
+  incr ::diode_counts($kind)
 }
 
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "acq_channel"} {
+# The nets of the clock sources, which the tree may not have marked as clock nets
+set ::clock_source_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    set pin [$block findBTerm $name]
+    if {$pin eq "NULL"} {
+      set pin [$block findITerm $name]
+    }
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend ::clock_source_nets [[$pin getNet] getName]
+    }
+  }
+}
+
+# A net that wants a diode: a signal net that no tie cell drives and that no clock source joins
+proc diode_net {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $::clock_source_nets} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A standard cell with a gate: not a block and not a diode
+proc gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master getType] ne "CORE_ANTENNACELL"}]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     continue
   }
-  foreach pin [$partition getITerms] {
+  set partition [expr {[$master getName] eq "acq_channel"}]
+  foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {![diode_net $net]} {
       continue
     }
     if {[$pin isInputSignal]} {
       lassign [$pin getAvgXY] found x y
-      add_diode $block $diode_master $net $x $y
-    } elseif {[$pin isOutputSignal]} {
+      if {!$found} {
+        error "boundary antennas: [$inst getName]/[[$pin getMTerm] getName] has no pin shape"
+      }
+      if {[[$pin getMTerm] getSigType] ne "CLOCK"} {
+        add_diode $block $diode_master $net $x $y [expr {$partition ? "partition" : "sram"}]
+      }
+    } elseif {$partition && [$pin isOutputSignal]} {
       foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
-          lassign [$inst getLocation] x y
-          add_diode $block $diode_master $net $x $y
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [gate $load_inst]} {
+          lassign [$load_inst getLocation] x y
+          add_diode $block $diode_master $net $x $y partition
         }
       }
     }
   }
 }
-puts "Boundary antennas: $::diode_count diodes"
+
+if {$::env(DESIGN_NAME) eq "acq_channel"} {
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || ![diode_net $net]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && [gate $load_inst]} {
+        lassign [$load_inst getLocation] x y
+        add_diode $block $diode_master $net $x $y port
+      }
+    }
+  }
+}
+puts "Boundary antennas: $::diode_counts(partition) at partition pins, $::diode_counts(port) at gates of input\
+  ports, $::diode_counts(sram) at SRAM inputs"
 
 global_connect
 detailed_placement

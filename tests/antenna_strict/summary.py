@@ -2,8 +2,8 @@
 """Summary of an antenna report of the stricter deck: summary.py REPORT.lyrdb
 
 Counts the flagged gate shapes, those over a ratio of 220 (the most that may stand), the worst ratio and the
-places, a place being the 50 um square that holds a shape. A diagnostic that passes or fails nothing; it stops
-on a report that it cannot read."""
+places, a place being the 50 um square that holds a shape. Fails when a shape stands over 220, and stops with a
+failure on a report that it cannot read."""
 import collections
 import re
 import sys
@@ -66,6 +66,9 @@ def main():
         print(f"ANTENNA rule {rule} {count}")
     for (x, y), ratio in sorted(places.items()):
         print(f"ANTENNA place x {x:.0f} to {x + PLACE:.0f} um, y {y:.0f} to {y + PLACE:.0f} um, worst {ratio:.0f}")
+    if over:
+        fail(f"{over} shapes over a ratio of {STANDING:.0f}, the worst {worst:.0f}")
+    print(f"ANTENNA-PASS no shape over a ratio of {STANDING:.0f}")
 
 
 main()
