@@ -77,9 +77,10 @@ engine-views: engine-eco-stamp
 engine-eco-stamp: engine-eco
 	@$(STAMP) write acq_engine eco
 
-# Repair after the top's global route, one corner and one sign-off mode a session, before detailed routing
+# Repair after the top's global route, one corner and one sign-off mode a session, before detailed routing,
+# and then the antenna diodes at the blocks' pins (boundary_antennas.tcl)
 ENGINE_REPAIR_STEPS = design:slow:func setup:slow:func hold:fast:func hold:typ:func hold:slow:func \
-  hold:fast:shift hold:typ:shift hold:slow:shift design:slow:func setup:slow:func
+  hold:fast:shift hold:typ:shift hold:slow:shift design:slow:func setup:slow:func diodes:slow:func
 ENGINE_RESULTS = $(FLOW_RESULTS)/acq_engine/$(FLOW_VARIANT)
 .PHONY: engine-grt-repair
 engine-grt-repair: engine-grt

@@ -49,7 +49,8 @@ IN_PLACE = {"grt-repair", "eco"}
 INPUTS = {
     "synth": ["rtl/acq_*.sv", "constraints/{level}_flow.sdc"],
     "cts": ["constraints/{level}_flow.sdc"],
-    "grt-repair": ["flow/scripts/grt_repair.tcl", "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
+    "grt-repair": ["flow/scripts/grt_repair.tcl", "flow/scripts/boundary_antennas.tcl", "flow/scripts/wide_legalise.tcl",
+                   "constraints/{level}_func.sdc", "constraints/{level}_shift.sdc"],
     "eco": ["flow/scripts/eco_repair.tcl", "tests/scaled_rc/extract.tcl", "constraints/{level}_shift.sdc"],
     "views": ["flow/views.mk", "flow/scripts/view_checks.tcl", "tests/scaled_rc/extract.tcl"],
     "fix": ["flow/fix.mk", "flow/views.mk", "flow/scripts/fix_eco.tcl", "eco/fix/rtl.patch", "eco/fix/*.sh",

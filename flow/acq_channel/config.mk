@@ -33,5 +33,6 @@ export SLEW_MARGIN = 35
 # Routing: signals on Metal1 to Metal5, supply straps on Metal5 and TopMetal1
 export MAX_ROUTING_LAYER = Metal5
 
-# Diodes beside each gate that an input port drives and beside each SRAM input (boundary_antennas.tcl)
-export PRE_GLOBAL_ROUTE_TCL = $(ACQ_FLOW)/scripts/boundary_antennas.tcl
+# Diodes beside each gate that an input port drives and beside each SRAM input, after the global route's
+# repairs (boundary_antennas.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(ACQ_FLOW)/scripts/boundary_antennas.tcl

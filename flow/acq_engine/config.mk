@@ -92,7 +92,6 @@ export UPPER_LAYER_ADJUSTMENT = 0.10
 # stock 30 congestion iterations ended with one Metal3 overflow in the band beside u_results/u_peaks
 # (capacity 23, usage 24); 100 iterations ended with none, for 0.4% more wire
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(ACQ_FLOW)/scripts/boundary_antennas.tcl
 
 # ECO on the routed database
 # The last hold and load misses that sign-off finds are repaired on the routed top, with the kit's extraction

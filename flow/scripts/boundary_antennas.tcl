@@ -1,14 +1,17 @@
-# Antenna diodes at the pins of hardened blocks, before global routing
+# Antenna diodes at the pins of hardened blocks, after the last repair of global routing
 # The flow's antenna check sees a gate inside a block only through the block's LEF, which may leave out the
-# block's own wire or give no antenna area at all, so each net below gets a diode that the router joins at the
-# block's pin or the gate's, low in the stack. Clock nets are left to the tree, and a tie cell's net, which the
-# flow's tie repair keeps short beside its one load, needs none.
+# block's own wire or give no antenna area at all, so each net below gets a diode beside the block's pin or the
+# gate, where the router joins it low in the stack. The diodes go in after the repairs, whose buffers would
+# otherwise take the pin onto a new net and leave its diode behind. Clock nets are left to the tree, and a tie
+# cell's net, which the flow's tie repair keeps short beside its one load, needs none.
 # - At the top, every net that ends on a partition input gets a diode beside the partition pin, and each top
 #   gate that a partition output drives gets one beside it: the partition's abstract carries no antenna areas.
 # - In a partition, each gate that an input port drives gets a diode beside it. The top's wire to the port,
 #   which the partition's own check never sees, joins that gate.
 # - Every SRAM input gets a diode beside its pin. The SRAM's LEF counts its own wire, up to 41% of the
 #   rule's ratio, and the repair after routing has left such nets above the ratio on the layout.
+# The partition sources this as the flow's hook after global routing and routes the changed nets here; the
+# top sources it as the last step of its repair after global routing (grt_repair.tcl), which routes them.
 source $::env(ACQ_FLOW)/scripts/wide_legalise.tcl
 
 set block [ord::get_db_block]
@@ -110,6 +113,15 @@ if {$::env(DESIGN_NAME) eq "acq_channel"} {
 puts "Boundary antennas: $::diode_counts(partition) at partition pins, $::diode_counts(port) at gates of input\
   ports, $::diode_counts(sram) at SRAM inputs"
 
+set hook [expr {![info exists ::env(REPAIR_STEP)]}]
+if {$hook} {
+  global_route -start_incremental
+}
 global_connect
 detailed_placement
 check_placement -verbose
+if {$hook} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}

@@ -2,7 +2,7 @@
 # With both corners loaded the flow's own repair mixed their clock latencies, and its single SDC times the
 # AXI and sample inputs against their own clocks where shift mode times them against clk_core. Each session
 # here reads one corner and one mode's sign-off SDC, repairs, and writes 5_1_grt.odb back.
-# make run RUN_SCRIPT=grt_repair.tcl with REPAIR_STEP (design, hold or setup), REPAIR_CORNER and REPAIR_MODE
+# make run RUN_SCRIPT=grt_repair.tcl with REPAIR_STEP (design, hold, setup or diodes), REPAIR_CORNER and REPAIR_MODE
 
 set step $::env(REPAIR_STEP)
 set corner $::env(REPAIR_CORNER)
@@ -49,6 +49,10 @@ switch $step {
   setup {
     # Buffers stay, so that the hold cells of the earlier sessions and the port buffers are kept
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+  }
+  diodes {
+    # The antenna diodes at the blocks' pins, once no repair follows
+    source $::env(ACQ_FLOW)/scripts/boundary_antennas.tcl
   }
   default {
     utl::error FLW 940 "unknown repair step $step"
