@@ -76,7 +76,7 @@ TEST_JOBS ?= 6
 test:
 	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --keep-going --output-sync=target test-parts
 
-test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs fix-unit
+test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs fix-unit antenna-bad-input
 
 # Full sign-off, from a clean checkout: each level to GDS, the command on each level, then the own scripts,
 # first on the frozen databases and then on those after the kit ECO.
@@ -183,6 +183,14 @@ antenna-eco-engine: signoff-start engine-kit-eco
 	$(call antenna_check,acq_engine_eco,eco)
 antenna-fix-engine: signoff-start engine-fix
 	$(call antenna_check,acq_engine_fix,fix)
+# The check on a layout that it must fail (tests/antenna_strict/bad_input.py)
+.PHONY: antenna-bad-input
+antenna-bad-input:
+	@mkdir -p build/antenna_strict/bad_input
+	python3 tests/antenna_strict/bad_input.py build/antenna_strict/bad_input/bad.gds
+	@bash tests/antenna_strict/run.sh build/antenna_strict/bad_input/bad.gds bad build/antenna_strict/bad_input 2 \
+	  > build/antenna_strict/bad_input.log; status=$$?; cat build/antenna_strict/bad_input.log; \
+	  [ $$status = 1 ] && grep -q '^ANTENNA-FAIL [0-9]* shapes over a ratio of 220' build/antenna_strict/bad_input.log
 antenna_check = @mkdir -p build/antenna_strict; \
   $(call own_check_line,strict antenna $(1),bash tests/antenna_strict/run.sh $(FLOW_RESULTS)/acq_engine/$(2)/6_final.gds \
   acq_engine build/antenna_strict/$(1) $(ANTENNA_THREADS) > build/antenna_strict/$(1).log 2>&1)

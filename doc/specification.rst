@@ -607,13 +607,26 @@ alternate Metal2 and Metal4 tracks every 0.48 um, and fills 54 um of the spine's
 44 pins (``clk_core``, ``rst_core_n``, test and scan) the same way and fills 21 um of the channel's 39.84 um. The
 pins' positions are given in the integration notes.
 
-The partition's abstract carries no antenna areas, so before global routing the top puts an ``sg13g2_antennanp``
-diode beside every partition input and beside every top gate that a partition output drives. Sign-off's antenna
-check passes with them. It is a known weakness that the router joins such a diode to its net on whatever layer it
-routes the net, often above Metal3. The kit's antenna deck made stricter, so that a diode counts only where it
-joins the gate's net at the metal level judged or below, was run by hand on the third clean run's top and flagged
-60 shapes over a ratio of 220, the worst 742, on partition input nets. No setting of the router makes the diode
-join low, so they are left as they are.
+Antenna diodes at the blocks' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's antenna check sees a gate inside a hardened block only through the block's LEF. The partition's
+abstract carries no antenna areas, and an SRAM's LEF counts its own wire, which takes up to 41% of the rule's
+ratio, so that a net that the check passes can stand over the ratio once the block's metal and gates are counted
+on the layout. Each level therefore puts an ``sg13g2_antennanp`` diode on such nets after the last repair of its
+global route, so that no repair buffer takes the pin onto a new net and leaves the diode behind
+(``flow/scripts/boundary_antennas.tcl``):
+
+- In the partition, beside each gate that an input port drives, since the top's wire to the port joins that
+  gate and the partition's own check never sees it.
+- At the top, beside each partition input pin, and beside each top gate that a partition output drives.
+- At both levels, beside each SRAM input pin.
+
+Clock nets are left to the tree, and a tie cell's net, which the flow's tie repair keeps short beside its one
+load, gets none. The router joins each diode to its net on whatever layer it routes the net, so the diodes are
+judged on the layout: ``tests/antenna_strict`` runs the kit's antenna deck with a driver or diode counted only
+from the metal that joins it, on each top GDS that sign-off judges, and fails when a gate shape stands over a
+ratio of 220.
 
 Power grid
 ----------
