@@ -628,6 +628,14 @@ judged on the layout: ``tests/antenna_strict`` runs the kit's antenna deck with 
 from the metal that joins it, on each top GDS that sign-off judges, and fails when a gate shape stands over a
 ratio of 220.
 
+It is a known weakness that a diode lands beside its pin only where the rows have room. The legaliser puts it
+on the nearest free site, and the rows along the partition's south edge, where its ports' hold cells stand, are
+up to 98% full: in the frozen build of commit b4f3f12, 36 of the partition's 329 diodes sit over 50 um from the
+nearest gate or SRAM pin of their net, the worst 84 um, and 50 of the top's 776, the worst 83 um beside the L5
+ring SRAM's data inputs. The router then joined at least one such diode through Metal5: ``hold7269`` on
+``cfg_data[14]``, 37 um from its diode, which ``tests/antenna_strict`` flags in ``u_chan_l1c_data`` on that
+build's frozen top at a ratio of 386 (run record *Antenna diodes run*).
+
 Power grid
 ----------
 

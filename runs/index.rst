@@ -801,3 +801,47 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 354,684
      - ``fix_mend_clean_signoff.rst``
+   * - antenna diodes before global routing, clean ``make signoff`` (stopped in the partition's detailed route: 137 of 329 diodes over 20 um from their gate, the hold repair having come between)
+     - a6717c8
+     - partition
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``antenna_diodes_run.rst``
+   * - antenna diodes after the repairs, clean ``make signoff``, partition (sign-off PASS; 97 diodes at port gates, 232 at SRAM inputs)
+     - b4f3f12
+     - partition
+     - sign-off
+     - +1.269 ns
+     - 0
+     - +0.078 ns
+     - 0
+     - 0
+     - 393,614
+     - ``antenna_diodes_run.rst``
+   * - antenna diodes after the repairs, clean ``make signoff``, partition after the kit ECO (sign-off PASS)
+     - b4f3f12
+     - partition
+     - sign-off
+     - +1.372 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 395,387
+     - ``antenna_diodes_run.rst``
+   * - antenna diodes after the repairs, clean ``make signoff``, frozen top (stricter antenna check failed on one gate, 386 against 220; sign-off not ended at the session's end)
+     - b4f3f12
+     - top
+     - routed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``antenna_diodes_run.rst``

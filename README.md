@@ -25,6 +25,14 @@ passed but `tests/top_views`, the listed miss below; on that alone make exited w
 `runs/signoff.csv` holds the figures that the sign-off runs wrote. No release run was made, and this is no
 release: release 1.2 stays the last one.
 
+Since then the flow puts antenna diodes at every hardened block's pins, inside the partition too, after the
+last repair of each level's global route (specification, section *Antenna diodes at the blocks' pins*). That flow
+has not been signed off at every configuration yet: in the antenna diodes run (run record *Antenna diodes run*,
+`runs/antenna_diodes_run.rst`), a clean clone of commit b4f3f12, whose flow and sign-off files this commit
+keeps, signed off `acq_channel` (29 passed, setup +1.269 ns, hold +0.078 ns) and `acq_channel_eco` (30 passed)
+with the lock judged before the session ended, and `tests/antenna_strict` failed on its frozen top, on one net,
+as listed below. The figures of this section are the fix mend clean sign-off run's unless a line says otherwise.
+
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
   and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
   checks, scan shift, scaled-RC check and ECO counts pass.
@@ -52,11 +60,13 @@ release: release 1.2 stays the last one.
   (spare reach included), the floorplan-time global route, the ECO's timing against sign-off, scan shift, flat
   timing and view agreement on all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen
   and with the fix), the ECO counts, the fix's unit benches, the fix counts and the fix report.
-- **Known weakness, antennas:** the stricter antenna deck (`tests/antenna_strict`) flags 40 shapes on the frozen
-  top's GDS of the mended RTL clean sign-off run, 30 of them over a ratio of 220, the worst 2,511, and 48 on this
-  run's fix GDS, 30 over 220, the worst 1,282, both worst beside the L5 I partition's south edge. Sign-off's
-  antenna check, on the kit's deck, passes. Two of the fix's diodes sit 61 and 81 um from the pin that they
-  protect.
+- **Missed, antennas on the layout:** `tests/antenna_strict` runs the kit's antenna deck with a driver or diode
+  counted only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220.
+  On the frozen top of the antenna diodes run it flags 10 shapes, all of one gate: `hold7269` on `cfg_data[14]`
+  in `u_chan_l1c_data`, 366 on Metal3 and 386 summed to Metal4. Its diode sits 37 um away, in rows by the
+  partition's pins that are up to 98% full, and the router joined it through Metal5. The fix mend clean sign-off
+  run's frozen top had 40 shapes, 30 of them over 220, the worst 2,511. The kit-ECO and fix GDS of the new flow
+  were not judged before the session ended. Sign-off's antenna check, on the kit's deck, passes.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
@@ -132,7 +142,7 @@ The figures below are from the fix mend clean sign-off run (run record *Fix mend
 | `tests/fix_report/` | what the metal-only fix changed, on sign-off's layouts |
 | `tests/view_agreement/`, `tests/top_views/` | the partition's views against flat timing, the top's views against its netlist |
 | `tests/clock_trace/` | sign-off's clock arrivals at the top's registers by place and unit, and a tree builder trial on a placement, diagnostics |
-| `tests/antenna_strict/` | the kit's antenna deck with a diode counted only at its own metal level, a diagnostic |
+| `tests/antenna_strict/` | the kit's antenna deck with a driver or diode counted only from the metal that joins it, on each top GDS, and a layout that it must fail |
 | `eco/` | the kit update and the ECO's counts |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
 | `flow/` | ORFS configurations, Tcl hooks, and the floorplan and layout check |
@@ -143,7 +153,8 @@ The figures below are from the fix mend clean sign-off run (run record *Fix mend
 ## Tools
 
 The project needs the tools installed on the build machine: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD
-and Yosys, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator 5, Icarus Verilog 13, SymbiYosys for the mutant proofs, Python 3 with NumPy, and the
+and Yosys, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator 5, Icarus Verilog 13, SymbiYosys for the mutant proofs, KLayout with its Python module for the
+stricter antenna check, Python 3 with NumPy, and the
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Use
@@ -151,12 +162,13 @@ and Yosys, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator 5, Icarus Veri
 `make test` is the test command, and `.ci/run` calls it. It runs the model's self-test, the unit benches, the
 four-state reset simulation, the latency check, `signoff run --only lock,design,bench,coverage` on both levels,
 the mutants, the partition through global placement with the floorplan check, and `signoff run --early` on the
-placed partition and the placed top, whose scan chains are stitched. `make cases` writes the bench cases again.
+placed partition and the placed top, whose scan chains are stitched, and the stricter antenna check on a layout
+that it must fail. `make cases` writes the bench cases again.
 
 `make -k -j3 signoff release FLOW_THREADS=8` builds both levels to GDS from a clean build folder, runs
 `signoff run` on each (on `SIGNOFF_JOBS` cores, 4, with `--record`, so that `runs/signoff.csv` takes the figures)
 and then the own scripts (layout checks, scan shift, flat timing, view agreement, the tree-stage clock report,
-scaled RC, reset X-check, latency), and prints a summary from `build/signoff/summary.log`. It then runs the kit ECO
+scaled RC, reset X-check, latency, and the stricter antenna check on each top GDS), and prints a summary from `build/signoff/summary.log`. It then runs the kit ECO
 stages (`channel-kit-eco`, `engine-kit-eco`), `signoff run` on `signoff/acq_channel_eco.toml` and
 `signoff/acq_engine_eco.toml`, and the layout checks, scan shift, flat timing, view agreement and ECO counts on
 the ECO databases. Last it makes revision 1.2 in metal only on the top's kit-ECO database (`engine-fix`, below)
@@ -184,8 +196,11 @@ that crosses a partition pin is joined across it (`tests/flat_timing/stitch_spef
 budgets' reference registers from the views session.
 `tests/hold_cells/run.sh LEVEL [DATABASE]` counts a routed level's hold cells by cause. `tests/top_views/port_groups.py OUT`
 lists the ports of a `tests/top_views` output that miss 10 ps, with their largest differences.
-`tests/antenna_strict/run.sh GDS TOPCELL OUT` runs the kit's antenna deck with a diode counted only at its own
-metal level and summarises its report. `tests/clock_trace/leaf_trial.tcl`, run through the flow's `run` target
+`tests/antenna_strict/run.sh GDS TOPCELL OUT [THREADS]` runs the kit's antenna deck with a driver or diode
+counted only from the metal that joins it, summarises its report, and fails when a gate shape stands over a ratio
+of 220; `make signoff` runs it on the frozen, kit-ECO and fix GDS of the top, and `make test` on the layout of
+`tests/antenna_strict/bad_input.py`, which it must fail (a 300 um Metal2 wire on an SRAM address pin: 12 shapes,
+the worst 459). `tests/clock_trace/leaf_trial.tcl`, run through the flow's `run` target
 (its first lines give the command), builds the top's clock structure and local trees alone on a placement and
 measures how far each leaf buffer stands from its registers.
 `tests/clock_trace/trace.py SIGNOFF_DIR DEF FLAT_DIR MODE CORNER` gives sign-off's clock arrival at each of the
