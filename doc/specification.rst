@@ -634,7 +634,8 @@ up to 98% full: in the frozen build of commit b4f3f12, 36 of the partition's 329
 nearest gate or SRAM pin of their net, the worst 84 um, and 50 of the top's 776, the worst 83 um beside the L5
 ring SRAM's data inputs. The router then joined at least one such diode through Metal5: ``hold7269`` on
 ``cfg_data[14]``, 37 um from its diode, which ``tests/antenna_strict`` flags in ``u_chan_l1c_data`` on that
-build's frozen top at a ratio of 386 (run record *Antenna diodes run*).
+build's frozen top at a ratio of 386, and after the kit ECO, on the same net's new gate ``hold7761``, at 224
+(run record *Antenna diodes run*).
 
 Power grid
 ----------

@@ -63,6 +63,7 @@ draws:
     GDS                        shapes  over 220  worst  places  time     memory
     acq_channel, frozen             0         0      0       0  9 min    1.8 GB
     acq_engine, frozen             10        10    386       1  22 min   2.8 GB
+    acq_engine, kit ECO            10        10    224       1  22 min
     bad input                      12        12    459       1  23 s
 
 The check in ``make signoff`` gave the same on the frozen top: ``FAIL  strict antenna acq_engine``. All ten
@@ -74,13 +75,16 @@ counts only from Metal5, while the top's Metal3 wire to the partition pin reache
 net of the frozen top stands over 220, the two SRAM address nets and ``cfg_data[6]`` among them. The fix mend
 clean sign-off run's frozen top had 40 shapes, 30 of them over 220, the worst 2,511.
 
+On the top after the kit ECO (its GDS copied once the kit-ECO stage had written it, and judged outside make) the
+same net stands over the ratio again, the kit ECO having put ``hold7761`` (``sg13g2_buf_2``) where the banned
+delay cell was, beside the same diode: 217 on Metal3 and 224 summed to Metal4.
+
 Not run or not checked
 ----------------------
 
-- Sign-off of ``acq_engine``, ``acq_engine_eco`` and ``acq_engine_fix`` had not ended, and the kit-ECO and fix
-  GDS had not been built or judged by the stricter check, when the session ended. The top's own checks were not
-  run.
-- ``tests/antenna_strict`` fails on the frozen top, on ``hold7269`` above. A diode that the router joins above the
+- Sign-off of ``acq_engine``, ``acq_engine_eco`` and ``acq_engine_fix`` had not ended, and the fix GDS had not
+  been built, when the session ended. The top's own checks but the stricter antenna check were not run.
+- ``tests/antenna_strict`` fails on the frozen top and after the kit ECO, on the gate of ``cfg_data[14]`` above. A diode that the router joins above the
   metal that reaches its gate protects nothing there; the hook does not yet keep a diode next to its gate where
   the rows are full.
 - The judgement of the GDS against the technology LEF's ratio of 200 with the macros' metal and gates was not

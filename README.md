@@ -30,8 +30,8 @@ last repair of each level's global route (specification, section *Antenna diodes
 has not been signed off at every configuration yet: in the antenna diodes run (run record *Antenna diodes run*,
 `runs/antenna_diodes_run.rst`), a clean clone of commit b4f3f12, whose flow and sign-off files this commit
 keeps, signed off `acq_channel` (29 passed, setup +1.269 ns, hold +0.078 ns) and `acq_channel_eco` (30 passed)
-with the lock judged before the session ended, and `tests/antenna_strict` failed on its frozen top, on one net,
-as listed below. The figures of this section are the fix mend clean sign-off run's unless a line says otherwise.
+with the lock judged before the session ended, and `tests/antenna_strict` failed on its frozen and kit-ECO tops,
+on one net, as listed below. The figures of this section are the fix mend clean sign-off run's unless a line says otherwise.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
   and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
@@ -64,9 +64,10 @@ as listed below. The figures of this section are the fix mend clean sign-off run
   counted only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220.
   On the frozen top of the antenna diodes run it flags 10 shapes, all of one gate: `hold7269` on `cfg_data[14]`
   in `u_chan_l1c_data`, 366 on Metal3 and 386 summed to Metal4. Its diode sits 37 um away, in rows by the
-  partition's pins that are up to 98% full, and the router joined it through Metal5. The fix mend clean sign-off
-  run's frozen top had 40 shapes, 30 of them over 220, the worst 2,511. The kit-ECO and fix GDS of the new flow
-  were not judged before the session ended. Sign-off's antenna check, on the kit's deck, passes.
+  partition's pins that are up to 98% full, and the router joined it through Metal5. After the kit ECO the same
+  net's new gate, `hold7761`, stands at 224. The fix mend clean sign-off run's frozen top had 40 shapes, 30 of
+  them over 220, the worst 2,511. The new flow's fix GDS was not built before the session ended. Sign-off's
+  antenna check, on the kit's deck, passes.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
