@@ -26,7 +26,8 @@ The run
 Command: ``make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5``, from a clean clone of commit b4f3f12 with an empty
 build folder and an empty home, and the locked limits and testbench beside the checkout, started at 00:21. A CI
 run of commit 4b0bd79 (``.ci/run`` on a clean clone, an empty home, at nice 10) ran beside it from 01:02 to
-02:12 and passed. The flow and sign-off files of b4f3f12 are those of the commit that lands this record.
+02:12 and passed. The flow and sign-off files of b4f3f12 are those of the commit that lands this record, but for
+the new target of ``make test``.
 
 Diodes, counted by the hook's log line and measured on the global-route databases by the distance from each diode
 to the nearest gate or SRAM input of its net:
@@ -47,10 +48,15 @@ Sign-off, with the lock judged:
 
     SIGNOFF PASS acq_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS acq_channel_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 ``acq_channel`` gave setup +1.269 ns and hold +0.078 ns at 18.3 mW (+1.238 and +0.083 ns in the fix mend clean
 sign-off run), and ``acq_channel_eco`` +1.372 ns and +0.049 ns. Its layout checks, scan shift and scaled-RC check
-passed, and after the kit ECO its layout checks, scan shift and ECO counts.
+passed, and after the kit ECO its layout checks, scan shift and ECO counts. ``acq_engine`` gave setup +0.729 ns
+and hold +0.040 ns at 93.0 mW, with DRC, LVS, electrical (19 of 19), clocks and sign-off's own antenna check
+passing (+0.877 and +0.015 ns, 92.0 mW, in the fix mend clean sign-off run). Of the top's own checks, the layout
+checks, the floorplan-time global route, the ECO's timing in both sessions, scan shift and flat timing had passed
+when the session ended; the others were still to run.
 
 The stricter antenna check
 --------------------------
@@ -66,7 +72,8 @@ draws:
     acq_engine, kit ECO            10        10    224       1  22 min
     bad input                      12        12    459       1  23 s
 
-The check in ``make signoff`` gave the same on the frozen top: ``FAIL  strict antenna acq_engine``. All ten
+The check in ``make signoff`` gave the same verdict on both: ``FAIL  strict antenna acq_engine`` and ``FAIL  strict
+antenna acq_engine_eco``. All ten
 shapes are the two gate shapes of one cell, judged at Metal3 to TopMetal2: ``hold7269``
 (``sg13g2_dlygate4sd3_1``) of ``u_chan_l1c_data`` on ``cfg_data[14]``, with 20.6 summed to Metal2, 366 on Metal3
 and 386 summed to Metal4. Its diode ``boundary_antenna_240`` stands 37 um east. The partition's routed wire of
@@ -82,8 +89,9 @@ delay cell was, beside the same diode: 217 on Metal3 and 224 summed to Metal4.
 Not run or not checked
 ----------------------
 
-- Sign-off of ``acq_engine``, ``acq_engine_eco`` and ``acq_engine_fix`` had not ended, and the fix GDS had not
-  been built, when the session ended. The top's own checks but the stricter antenna check were not run.
+- Sign-off of ``acq_engine_eco`` and ``acq_engine_fix`` had not ended, and the fix GDS had not been built, when
+  the session ended. The frozen top's view agreement, top views, tree-stage report, scaled RC, reset X-check and
+  latency had not run, nor any own check after the kit ECO but the stricter antenna check.
 - ``tests/antenna_strict`` fails on the frozen top and after the kit ECO, on the gate of ``cfg_data[14]`` above. A diode that the router joins above the
   metal that reaches its gate protects nothing there; the hook does not yet keep a diode next to its gate where
   the rows are full.

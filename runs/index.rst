@@ -834,14 +834,14 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 395,387
      - ``antenna_diodes_run.rst``
-   * - antenna diodes after the repairs, clean ``make signoff``, frozen top (stricter antenna check failed on one gate, 386 against 220, and after the kit ECO on the same net at 224; sign-off not ended at the session's end)
+   * - antenna diodes after the repairs, clean ``make signoff``, frozen top (sign-off PASS; stricter antenna check failed on one gate, 386 against 220, and after the kit ECO on the same net at 224; the kit-ECO and fix sign-off not ended at the session's end)
      - b4f3f12
      - top
-     - routed
-     - 
-     - 
-     - 
+     - sign-off
+     - +0.729 ns
      - 0
-     - 
-     - 
+     - +0.040 ns
+     - 0
+     - 0
+     - 356,343
      - ``antenna_diodes_run.rst``

@@ -29,8 +29,9 @@ Since then the flow puts antenna diodes at every hardened block's pins, inside t
 last repair of each level's global route (specification, section *Antenna diodes at the blocks' pins*). That flow
 has not been signed off at every configuration yet: in the antenna diodes run (run record *Antenna diodes run*,
 `runs/antenna_diodes_run.rst`), a clean clone of commit b4f3f12, whose flow and sign-off files this commit
-keeps, signed off `acq_channel` (29 passed, setup +1.269 ns, hold +0.078 ns) and `acq_channel_eco` (30 passed)
-with the lock judged before the session ended, and `tests/antenna_strict` failed on its frozen and kit-ECO tops,
+keeps, signed off `acq_channel` (29 passed, setup +1.269 ns, hold +0.078 ns), `acq_channel_eco` (30 passed) and the
+frozen `acq_engine` (30 passed, setup +0.729 ns, hold +0.040 ns, 93.0 mW) with the lock judged before the session
+ended, and `tests/antenna_strict` failed on its frozen and kit-ECO tops,
 on one net, as listed below. The figures of this section are the fix mend clean sign-off run's unless a line says otherwise.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
