@@ -1,4 +1,4 @@
-// One partition's stream of Legendre bit pairs, L(t0 + i) and L(t0 + i + w), for i = 0..255.
+// One partition's stream of Legendre bit pairs, L(t0 + i) and L(t0 + i + w) with indices mod 10,223, for i = 0..255.
 // Each of the two bit sequences keeps a two-word buffer filled from the store through the server's arbiter, and
 // asks for a word whenever a buffer slot is free. The stream starts one cycle after the request and drives pair i
 // from its output registers exactly LEG_LATENCY + 2i cycles after the request was at the inputs.
@@ -30,6 +30,10 @@ module acq_legendre_stream
   localparam logic [9:0] EMIT_FIRST = 10'(LEG_LATENCY - 1);
   localparam logic [9:0] EMIT_LAST = 10'(LEG_LATENCY - 1 + 2 * 255);
 
+  logic [14:0] start_wrapped;
+  logic [13:0] first_start;
+  logic [14:0] weil_wrapped;
+  logic [13:0] weil_offset;
   logic [14:0] offset_sum;
   logic [14:0] offset_wrapped;
   logic [13:0] second_start;
@@ -44,8 +48,14 @@ module acq_legendre_stream
   logic [1:0] word_change;
   logic [1:0] current_bit;
 
-  // second sequence start, (t0 + w) mod 10223
-  assign offset_sum = {1'b0, start_index} + {1'b0, offset};
+  // first sequence start, t0 mod 10223, and the Weil index w mod 10223; one subtraction reduces any 14-bit value
+  assign start_wrapped = {1'b0, start_index} - SEQUENCE_LENGTH;
+  assign first_start = start_wrapped[14] ? start_index : start_wrapped[13:0];
+  assign weil_wrapped = {1'b0, offset} - SEQUENCE_LENGTH;
+  assign weil_offset = weil_wrapped[14] ? offset : weil_wrapped[13:0];
+
+  // second sequence start, (t0 + w) mod 10223, from the reduced values
+  assign offset_sum = {1'b0, first_start} + {1'b0, weil_offset};
   assign offset_wrapped = offset_sum - SEQUENCE_LENGTH;
   assign second_start = offset_wrapped[14] ? offset_sum[13:0] : offset_wrapped[13:0];
 
@@ -81,8 +91,8 @@ module acq_legendre_stream
         read_slot[b] <= 1'b0;
         write_slot[b] <= 1'b0;
       end else if (start) begin
-        index[b] <= (b == 0) ? start_index : second_start;
-        fetch_address[b] <= (b == 0) ? start_index[13:4] : second_start[13:4];
+        index[b] <= (b == 0) ? first_start : second_start;
+        fetch_address[b] <= (b == 0) ? first_start[13:4] : second_start[13:4];
         credits[b] <= 2'd2;
         read_slot[b] <= 1'b0;
         write_slot[b] <= 1'b0;

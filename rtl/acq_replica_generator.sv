@@ -77,12 +77,13 @@ module acq_replica_generator (
   assign request_first = request_insertion - 14'd1;
   assign request_last = request_insertion + 14'd5;
 
-  // first Weil chip at or after the pass's first chip
+  // first Weil chip at or after the pass's first chip; an expansion that ends the code (insertion index 10,224)
+  // is followed by chip 0 of the next period, whose Weil index is 0
   always_comb begin
     if (request_chip < request_first) begin
       request_start = request_chip;
     end else if (request_chip <= request_last) begin
-      request_start = request_first;
+      request_start = (request_last == LAST_CHIP) ? 14'd0 : request_first;
     end else begin
       request_start = request_chip - 14'd7;
     end
