@@ -10,6 +10,9 @@
 #   which the partition's own check never sees, joins that gate.
 # - Every SRAM input gets a diode beside its pin. The SRAM's LEF counts its own wire, up to 41% of the
 #   rule's ratio, and the repair after routing has left such nets above the ratio on the layout.
+# Each diode goes on the free sites nearest its gate or pin, and is held there, with its gate, while the
+# legaliser moves the other cells aside. Left to the legaliser in a full row, a diode had ended 37 um from its
+# gate, and the router joined the two through Metal5, which protects nothing below it.
 # The partition sources this as the flow's hook after global routing and routes the changed nets here; the
 # top sources it as the last step of its repair after global routing (grt_repair.tcl), which routes them.
 source $::env(ACQ_FLOW)/scripts/wide_legalise.tcl
@@ -21,13 +24,96 @@ if {$diode_master eq "NULL"} {
 }
 array set ::diode_counts {partition 0 port 0 sram 0}
 
-proc add_diode {block master net x y kind} {
+proc add_diode {block master net x y kind {orient R0}} {
   set name "boundary_antenna_[expr {$::diode_counts(partition) + $::diode_counts(port) + $::diode_counts(sram)}]"
   set diode [odb::dbInst_create $block $master $name]
   [$diode findITerm A] connect $net
+  $diode setOrient $orient
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr ::diode_counts($kind)
+  return $diode
+}
+
+# Rows, and the spans that a held diode may not cover: fixed cells, hard blockages, macro halos and gates that
+# are held beside their diodes
+set diode_width [$diode_master getWidth]
+set ::rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [expr {[$box yMax] - [$box yMin]}] \
+    [$row getSpacing]]
+}
+array set ::taken {}
+proc take {x0 y0 x1 y1} {
+  foreach row $::rows {
+    lassign $row y xmin xmax orient height
+    if {$y < $y1 && $y + $height > $y0 && $xmin < $x1 && $xmax > $x0} {
+      lappend ::taken($y) [list $x0 $x1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {PLACED NONE UNPLACED}} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      take [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+    } else {
+      take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# The free spot nearest to the box x0..x1, y0..y1 within reach, as {distance x y orient}, or empty. Placed cells
+# do not count, since the legaliser moves them aside.
+proc nearest_spot {x0 x1 y0 y1 width reach} {
+  set best {}
+  foreach row $::rows {
+    lassign $row y xmin xmax orient height site
+    set dy [expr {$y > $y1 ? $y - $y1 : ($y + $height < $y0 ? $y0 - $y - $height : 0)}]
+    if {$dy > $reach || $xmax < $x0 - $reach || $xmin > $x1 + $reach} {
+      continue
+    }
+    set spans {}
+    if {[info exists ::taken($y)]} {
+      set spans [lsort -integer -index 0 $::taken($y)]
+    }
+    set left $xmin
+    foreach span [concat $spans [list [list $xmax $xmax]]] {
+      lassign $span span_left span_right
+      set low [expr {$xmin + (($left - $xmin + $site - 1) / $site) * $site}]
+      set high [expr {$xmin + (($span_left - $width - $xmin) / $site) * $site}]
+      if {$span_left - $width >= $xmin && $high >= $low} {
+        foreach want [list $x1 [expr {$x0 - $width}]] {
+          set x [expr {$want < $low ? $low : ($want > $high ? $high : $want)}]
+          set x [expr {$xmin + (($x - $xmin) / $site) * $site}]
+          set dx [expr {$x > $x1 ? $x - $x1 : ($x + $width < $x0 ? $x0 - $x - $width : 0)}]
+          set distance [expr {$dx + $dy}]
+          if {$distance <= $reach && ($best eq {} || $distance < [lindex $best 0])} {
+            set best [list $distance $x $y $orient]
+          }
+        }
+      }
+      if {$span_right > $left} {
+        set left $span_right
+      }
+    }
+  }
+  return $best
+}
+
+# Diodes to place, each near a box: a gate's outline or an SRAM's or partition's pin
+set ::targets {}
+proc add_target {net box kind {gate NULL}} {
+  lappend ::targets [list $net $box $kind $gate]
 }
 
 # The nets of the clock sources, which the tree may not have marked as clock nets
@@ -64,6 +150,11 @@ proc gate {inst} {
   return [expr {![$master isBlock] && [$master getType] ne "CORE_ANTENNACELL"}]
 }
 
+proc gate_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -81,14 +172,13 @@ foreach inst [$block getInsts] {
         error "boundary antennas: [$inst getName]/[[$pin getMTerm] getName] has no pin shape"
       }
       if {[[$pin getMTerm] getSigType] ne "CLOCK"} {
-        add_diode $block $diode_master $net $x $y [expr {$partition ? "partition" : "sram"}]
+        add_target $net [list $x $x $y $y] [expr {$partition ? "partition" : "sram"}]
       }
     } elseif {$partition && [$pin isOutputSignal]} {
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         if {[$load isInputSignal] && [gate $load_inst]} {
-          lassign [$load_inst getLocation] x y
-          add_diode $block $diode_master $net $x $y partition
+          add_target $net [gate_box $load_inst] partition $load_inst
         }
       }
     }
@@ -104,14 +194,42 @@ if {$::env(DESIGN_NAME) eq "acq_channel"} {
     foreach load [$net getITerms] {
       set load_inst [$load getInst]
       if {[$load isInputSignal] && [gate $load_inst]} {
-        lassign [$load_inst getLocation] x y
-        add_diode $block $diode_master $net $x $y port
+        add_target $net [gate_box $load_inst] port $load_inst
       }
     }
   }
 }
-puts "Boundary antennas: $::diode_counts(partition) at partition pins, $::diode_counts(port) at gates of input\
-  ports, $::diode_counts(sram) at SRAM inputs"
+# Each diode on the nearest free spot, held there with its gate while the legaliser moves the other cells
+foreach target $::targets {
+  lassign $target net box kind gate
+  if {$gate ne "NULL" && [$gate getPlacementStatus] eq "PLACED"} {
+    take [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]
+  }
+}
+set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set held {}
+set far 0
+foreach target $::targets {
+  lassign $target net box kind gate
+  set spot [nearest_spot {*}$box $diode_width $reach]
+  if {$spot eq {}} {
+    add_diode $block $diode_master $net [lindex $box 0] [lindex $box 2] $kind
+    incr far
+    continue
+  }
+  lassign $spot distance x y orient
+  set diode [add_diode $block $diode_master $net $x $y $kind $orient]
+  $diode setPlacementStatus FIRM
+  lappend ::taken($y) [list $x [expr {$x + $diode_width}]]
+  lappend held $diode
+  if {$gate ne "NULL" && [$gate getPlacementStatus] eq "PLACED"} {
+    $gate setPlacementStatus FIRM
+    lappend held $gate
+  }
+}
+puts "Boundary antennas: $::diode_counts(partition) at partition pins and gates that partitions drive,\
+  $::diode_counts(port) at gates of input ports, $::diode_counts(sram) at SRAM inputs;\
+  [expr {[llength $::targets] - $far}] held within 30 um, $far left to the legaliser"
 
 set hook [expr {![info exists ::env(REPAIR_STEP)]}]
 if {$hook} {
@@ -119,6 +237,9 @@ if {$hook} {
 }
 global_connect
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 if {$hook} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
