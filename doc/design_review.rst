@@ -4,6 +4,7 @@ Design review
 The plan was read against the requirements, and each fault below came with a case that fails. A second reading of
 the plan added rows 17 to 21, row 22 was found while the specification was written, and row 23 after the first
 release. Rows 25 to 31 came from a reading of revision 1.2 and the spare plan, and row 32 from its staged build.
+Row 33 is a fault of the L1C replica mended after revision 1.2.
 The plan was fixed as the table says. A test or run named in the last column is one of the top-level testbench's
 runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorded in ``runs/``. Where a row says
 *open*, the cover is not in place yet and the row is also listed in ``signoff/pending``.
@@ -328,3 +329,17 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
        below the band alone) gave 0.514 ns and the fifth (held in place) 0.538 ns. Release 1.2's clean run (run record *Revision 1.2 clean sign-off run*), built
        from nothing, gives the same databases and figures: spread 0.434 ns, port skew 0.289 ns, hold cells 2.93%,
        with all five configurations signed off.
+   * - 33
+     - With insertion index 10,224 the expansion takes the code's last seven chips, 10,223 to 10,229, and the next
+       chip is chip 0 of the next period. A pass that began on one of them asked the Legendre stream for Weil
+       index 10,223, so the first sequence ran one index late and about half of the pass's Weil chips were wrong.
+       The stream also took a Weil index field of 10,223 or more without reducing it.
+     - serious
+     - The replica generator asks for Weil index 0 after an expansion that ends the code. The stream reduces its
+       start index and the Weil index mod 10,223 before use.
+     - ``+case=doppler,expansion_end``: fourteen dwells in which both L1C placements begin a pass on each of chips
+       10,223 to 10,229, at pass 0 and at a later pass, the last of them with both Weil indices given as
+       *w* + 10,223. With the replica generator and Legendre stream from before the mend the run fails at the
+       first report word of ``expansion_end`` (2,413 at lag 0 against 2,816). The model with the old behaviour
+       loses the peak of every such pass (data at lag 150 in dwell 0, 17 against 60,146), and that of the last
+       dwell's pass 0, whose data Weil index field is 15,320.

@@ -463,6 +463,69 @@ def case_boc():
     return fe, script, expect
 
 
+def case_expansion_end():
+    """Passes of both L1C placements that begin on each chip of an expansion that ends the code."""
+    doppler = 700.0
+    insertion = CODE_LENGTH - 6
+    data_weil, pilot_weil = 5097, 138
+    first = insertion - 1
+    data_lag, pilot_lag = 150, 160
+    l5_chip = 700
+    # Dwells 0 to 6 begin both placements on an expansion chip at pass 0, the data placement counting up and the
+    # pilot down. Dwells 7 to 13 reach the same chips at pass 1 (data) and pass 2 (pilot). A lag only means the
+    # same code phase within a dwell, so each group has its own copy of each code, 256 chips later for every pass
+    # of delay, and the other group's copy falls outside the 512 lags.
+    plan = []
+    for step in range(7):
+        plan.append((first + step, CODE_LENGTH - 1 - step, 0, 0))
+    for step in range(7):
+        plan.append((first + step, CODE_LENGTH - 1 - step, 1, 2))
+    data_code = sky.l1c_primary(data_weil, insertion)
+    pilot_code = sky.l1c_primary(pilot_weil, insertion)
+    parts = []
+    for delay in (0, 1):
+        start = l1c_code_start(data_lag, first) + 5120 * delay
+        parts.append((0.8, sky.l1c_component(SNAPSHOT_RAW, data_code, start, (0, 0))))
+    for delay in (0, 2):
+        start = l1c_code_start(pilot_lag, first) + 5120 * delay
+        parts.append((0.8, sky.l1c_component(SNAPSHOT_RAW, pilot_code, start, (0, 0))))
+    l1c, l5 = baseband(doppler, 0.6, parts, ())
+    fe = sky.front_end(SNAPSHOT_RAW, l1c, l5, NOISE, 110)
+
+    def registers(dwell):
+        data_chip, pilot_chip, data_pass, pilot_pass = plan[dwell]
+        values = partitions(doppler, 0, l5_chip)
+        values[0][2] = (data_chip - 256 * data_pass) % CODE_LENGTH
+        values[1][2] = (pilot_chip - 256 * pilot_pass) % CODE_LENGTH
+        # The last dwell gives both Weil indices as w + 10,223, which must select the same codes.
+        extra = WEIL_LENGTH if dwell == len(plan) - 1 else 0
+        values[0][4] = (data_weil + extra) | (insertion << 16)
+        values[1][4] = (pilot_weil + extra) | (insertion << 16)
+        return values
+
+    def settings(dwell):
+        passes = 1 if dwell < 7 else 3
+        block = 1 if dwell % 2 else passes
+        return dwell_config(passes, block, 1), combine(130 + 3 * (dwell % 7), dwell % 10)
+
+    script = Script(fe)
+    script.setup(registers(0), *settings(0))
+    script.first_dwell_running()
+    for dwell in range(1, len(plan)):
+        script.next_dwell(registers(dwell), *settings(dwell))
+        script.after_final(dwell - 1)
+    script.finish()
+
+    # every block of every dwell peaks at the lags the codes were placed at
+    for dwell, (data_chip, pilot_chip, _, _) in zip(script.model.dwells, plan):
+        want = (data_lag + 2 * (data_chip - first), pilot_lag + 2 * (pilot_chip - first))
+        for energies in dwell.energies:
+            found = (int(np.argmax(energies[0])), int(np.argmax(energies[1])))
+            if found != want:
+                raise AssertionError(f"expansion_end: dwell {dwell.sequence} peaks at {found}, placed at {want}")
+    return fe, script, {}
+
+
 CASES_BUILT = {
     "workload": case_workload,
     "snapshot_seven": case_snapshot_seven,
@@ -473,6 +536,7 @@ CASES_BUILT = {
     "peaks": case_peaks,
     "stall": case_stall,
     "boc": case_boc,
+    "expansion_end": case_expansion_end,
 }
 
 
