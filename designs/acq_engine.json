@@ -95,7 +95,7 @@
       "+case=back_to_back +ready=2 +seed=4 +fe_period_ns=19.7",
       "+case=boc +axi_phase=1 +fe_resets=4 +fe_period_ns=48.85 +fe_phase_ns=17.2",
       "+case=boundary +axi_phase=1 +fe_period_ns=19.7",
-      "+case=doppler,expansion_end +fe_period_ns=19.7",
+      "+case=doppler +fe_period_ns=19.7",
       "+case=peaks +fe_reset_in_dwell=1 +axi_phase=1 +fe_period_ns=19.7",
       "+case=saturation +fe_resets=2 +seed=7 +fe_period_ns=19.7",
       "+case=snapshot_seven +ready=2 +seed=5 +axi_phase=1 +fe_period_ns=19.7",

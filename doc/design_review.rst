@@ -337,9 +337,9 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
      - serious
      - The replica generator asks for Weil index 0 after an expansion that ends the code. The stream reduces its
        start index and the Weil index mod 10,223 before use.
-     - ``+case=doppler,expansion_end``: fourteen dwells in which both L1C placements begin a pass on each of chips
-       10,223 to 10,229, at pass 0 and at a later pass, the last of them with both Weil indices given as
-       *w* + 10,223. With the replica generator and Legendre stream from before the mend the run fails at the
-       first report word of ``expansion_end`` (2,413 at lag 0 against 2,816). The model with the old behaviour
+     - ``+case=expansion_end``, a run of sign-off's extra bench: fourteen dwells in which both L1C placements
+       begin a pass on each of chips 10,223 to 10,229, at pass 0 and at a later pass, the last of them with both
+       Weil indices given as *w* + 10,223. With the replica generator and Legendre stream from before the mend
+       the case fails at its first report word (2,413 at lag 0 against 2,816). The model with the old behaviour
        loses the peak of every such pass (data at lag 150 in dwell 0, 17 against 60,146), and that of the last
        dwell's pass 0, whose data Weil index field is 15,320.

@@ -151,12 +151,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement"
 
-# The design's bench holds its twelve runs, so test mode and the Legendre server's clock gate run here. The probe
-# is bound to the gate cell inside the design, which the design's own bench may not do.
+# The design's bench holds its twelve runs, so test mode, the Legendre server's clock gate and the expansion at
+# the code's end run here. The probe is bound to the gate cell inside the design, which the design's own bench may
+# not do.
 [[extra_bench]]
 top = "acq_engine_tb"
 files = ["tb/acq_engine_tb.sv", "tb/acq_legendre_clock_probe.sv"]
-plusargs = ["+test=test_mode", "+test=clock_gating +fe_period_ns=19.7"]
+plusargs = ["+test=test_mode", "+test=clock_gating +fe_period_ns=19.7", "+case=expansion_end +fe_period_ns=19.7"]
 
 # Code that no input reaches
 [[coverage.exclude]]

@@ -173,6 +173,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement"
 
+# The design's bench holds its twelve runs, so the expansion at the code's end runs here
+[[extra_bench]]
+top = "acq_engine_tb"
+files = ["build/fix/src/tb/acq_engine_tb.sv"]
+plusargs = ["+case=expansion_end +fe_period_ns=19.7"]
+
 # Code that no input reaches
 [[coverage.exclude]]
 module = "acq_axi_slave"
