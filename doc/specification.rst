@@ -200,9 +200,12 @@ and *t* = *i* - 7 above it. L is the Legendre sequence held by the top. The firs
 chip and the second sample its negation, which is the BOC(1,1) subcarrier at two samples a chip. The BOC(6,1)
 chips of the pilot are not resolved at 2.046 Msps and are taken as BOC(1,1).
 
-The L1C partition asks the top for the Weil pairs of its pass in cycle 2, giving the Weil index of the first
-chip at or after *c*\ :sub:`p` that is not an expansion chip. The top then streams one pair every two cycles and
-does not pause for expansion chips, so the partition buffers the stream in a 16-entry FIFO.
+The L1C partition asks the top for the Weil pairs of its pass in cycle 2, giving the Weil index of the first chip
+at or after *c*\ :sub:`p` that is not an expansion chip. With an insertion index of 10,224 the expansion takes the
+code's last seven chips, so a pass that begins on one of them asks for Weil index 0, that of chip 0 of the next
+period. The top reduces the index it is given and the Weil index mod 10,223 before use. The top then streams one
+pair every two cycles and does not pause for expansion chips, so the partition buffers the stream in a 16-entry
+FIFO.
 
 Carrier NCO
 ~~~~~~~~~~~
