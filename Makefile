@@ -76,7 +76,7 @@ TEST_JOBS ?= 6
 test:
 	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --keep-going --output-sync=target test-parts
 
-test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs fix-unit antenna-bad-input
+test-parts: early ci-flow mutants bench unit checks model-test mutant-proofs fix-unit antenna-bad-input diode-join-bad-input
 
 # Full sign-off, from a clean checkout: each level to GDS, the command on each level, then the own scripts,
 # first on the frozen databases and then on those after the kit ECO.
@@ -113,6 +113,7 @@ signoff-channel: signoff-start channel-views
 	$(call own_check,layout acq_channel,$(SUBMAKE) channel-layout-check)
 	$(call own_check,scan shift acq_channel,bash tests/scan_shift/run.sh acq_channel)
 	$(call own_check,scaled RC acq_channel,bash tests/scaled_rc/run.sh --levels acq_channel --variant $(FLOW_VARIANT))
+	$(call diode_join,acq_channel,acq_channel,$(FLOW_VARIANT))
 
 signoff-engine: signoff-channel engine-views
 	$(call signoff_level,acq_engine)
@@ -129,6 +130,7 @@ signoff-engine: signoff-channel engine-views
 	$(call own_check,scaled RC acq_engine,bash tests/scaled_rc/run.sh --levels acq_engine --variant $(FLOW_VARIANT))
 	$(call own_check,reset X-check,bash tests/reset_xcheck/run.sh)
 	$(call own_check,latency,bash tests/latency/run.sh)
+	$(call diode_join,acq_engine,acq_engine,$(FLOW_VARIANT))
 
 # After the kit ECO (flow/eco.mk), on the databases of the variant eco. The own scripts of a level follow
 # its frozen run, because they share output folders with it.
@@ -138,6 +140,7 @@ signoff-eco-channel: signoff-channel channel-kit-eco
 	$(call own_check,scan shift acq_channel_eco,bash tests/scan_shift/run.sh acq_channel \
 	  --netlist $(FLOW_RESULTS)/acq_channel/eco/6_final.v)
 	$(call own_check,ECO counts acq_channel,grep -q '^ECO-COUNTS PASS' $(FLOW_RESULTS)/acq_channel/eco/eco_counts.txt)
+	$(call diode_join,acq_channel_eco,acq_channel,eco)
 
 signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 	$(call signoff_level,acq_engine_eco)
@@ -151,6 +154,7 @@ signoff-eco-engine: signoff-engine signoff-eco-channel engine-kit-eco
 	$(call own_check,top views eco,bash tests/top_views/run.sh --signoff build/signoff/acq_engine_eco \
 	  --views $(FLOW_RESULTS)/acq_engine/eco --channel-views $(FLOW_RESULTS)/acq_channel/eco --out build/top_views/eco)
 	$(call own_check,ECO counts acq_engine,grep -q '^ECO-COUNTS PASS' $(FLOW_RESULTS)/acq_engine/eco/eco_counts.txt)
+	$(call diode_join,acq_engine_eco,acq_engine,eco)
 
 # Revision 1.2 in metal only (flow/fix.mk), on the top's kit-ECO database and the partition's ECO views. The
 # reset X-check and the latency check take the patched copies of the RTL files that the patch changes.
@@ -172,6 +176,7 @@ signoff-fix-engine: signoff-eco-engine engine-fix
 	$(call own_check,latency fix,bash tests/latency/run.sh $(FIX_REPLACE))
 	$(call own_check,fix counts acq_engine,grep -q '^FIX-COUNTS spares_used=[1-9]' $(FLOW_RESULTS)/acq_engine/fix/fix_counts.txt)
 	$(call own_check,fix report acq_engine,bash tests/fix_report/run.sh)
+	$(call diode_join,acq_engine_fix,acq_engine,fix)
 
 # The kit's antenna deck with a driver or diode counted only from the metal that joins it (tests/antenna_strict),
 # on each top GDS that sign-off judges, beside the sign-off runs. The deck works mostly on one core.
@@ -191,6 +196,14 @@ antenna-bad-input:
 	@bash tests/antenna_strict/run.sh build/antenna_strict/bad_input/bad.gds bad build/antenna_strict/bad_input 2 \
 	  > build/antenna_strict/bad_input.log; status=$$?; cat build/antenna_strict/bad_input.log; \
 	  [ $$status = 1 ] && grep -q '^ANTENNA-FAIL [0-9]* shapes over a ratio of 220' build/antenna_strict/bad_input.log
+# The metal at which each boundary diode joins its gate (tests/diode_join), on a level's final database, and
+# the check on two small databases, one of which it must fail
+.PHONY: diode-join-bad-input
+diode-join-bad-input:
+	bash tests/diode_join/bad_input.sh build/diode_join/bad_input
+diode_join = @mkdir -p build/diode_join; \
+  $(call own_check_line,diode join $(1),bash tests/diode_join/run.sh $(FLOW_RESULTS)/$(2)/$(3)/6_final.odb \
+  build/diode_join/$(1) > build/diode_join/$(1).log 2>&1)
 antenna_check = @mkdir -p build/antenna_strict; \
   $(call own_check_line,strict antenna $(1),bash tests/antenna_strict/run.sh $(FLOW_RESULTS)/acq_engine/$(2)/6_final.gds \
   acq_engine build/antenna_strict/$(1) $(ANTENNA_THREADS) > build/antenna_strict/$(1).log 2>&1)

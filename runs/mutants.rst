@@ -22,6 +22,10 @@ first. Mutant 93 survived it as well, because the ``workload`` case's store writ
 once the case's AXI traffic had moved. The sample-path unit bench now catches 93 on every run (below), which
 sign-off's count does not include.
 
+The run at commit 68173ae, whose RTL also mends the L1C replica at an insertion index of 10,224 and whose extra
+bench runs the case ``expansion_end``, took 928 s on four cores, with the same bars met by the design's own bench
+(96.7% and 80.0%) and the same survivors.
+
 .. list-table::
    :header-rows: 1
 
@@ -45,8 +49,12 @@ sign-off's count does not include.
      - 30 of 30 caught, 1 proved equivalent
      - 17 of 20 caught
      - 90, 93, 102
+   * - commit 68173ae with the extra bench, which runs the case ``expansion_end``
+     - 30 of 30 caught, 1 proved equivalent
+     - 17 of 20 caught
+     - 90, 93, 102
 
-The last run printed::
+The run at commit 7c19fc0 printed (the run at 68173ae gave the same two shares and the same three survivors)::
 
     PASS  mutants      2 of 2 items passed, 661 s
             note: all: 96.7% by the design's own bench alone, which is what binds at a release

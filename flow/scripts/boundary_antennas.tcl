@@ -110,10 +110,82 @@ proc nearest_spot {x0 x1 y0 y1 width reach} {
   return $best
 }
 
+# A gate's diode goes in a row above or below the gate, at most four rows away, with its pin over the
+# gate's input pin, where a Metal2 wire in the layer's own direction joins the two. Beside the gate in its own
+# row, the router joined the two pins across the row on Metal3 (88 of the partition's 329 diodes in the clean
+# run of commit 10bb55c), which is above the Metal2 on which the port's wire reached 8 of those gates; with the
+# next row alone, 25 of the 97 gates found no free place over their pin, among the port gates held beside each
+# other, and 2 of those were joined above their port's wire. Every gate is first given a diode in the next row
+# where one is free, and only then the others one within four rows. The free spot nearest to the gate, at most
+# ROWS_APART rows away, whose pin overlaps the gate's pin by 0.3 um, as {distance x y orient}, or empty.
+set ::align_rows 4
+set diode_pin [$diode_master findMTerm A]
+set ::diode_pin_x0 {}
+set ::diode_pin_x1 {}
+foreach mpin [$diode_pin getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getRoutingLevel] == 1} {
+      if {$::diode_pin_x0 eq {} || [$box xMin] < $::diode_pin_x0} { set ::diode_pin_x0 [$box xMin] }
+      if {$::diode_pin_x1 eq {} || [$box xMax] > $::diode_pin_x1} { set ::diode_pin_x1 [$box xMax] }
+    }
+  }
+}
+if {$::diode_pin_x0 eq {}} {
+  error "boundary antennas: sg13g2_antennanp has no Metal1 pin"
+}
+set ::pin_overlap [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+proc aligned_spot {gate pin width rows_apart} {
+  set gate_box [$gate getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x0 [$pin_box xMin]
+  set pin_x1 [$pin_box xMax]
+  set best {}
+  foreach row $::rows {
+    lassign $row y xmin xmax orient height site
+    if {$y >= [$gate_box yMax]} {
+      set dy [expr {$y - [$gate_box yMax]}]
+    } elseif {$y + $height <= [$gate_box yMin]} {
+      set dy [expr {[$gate_box yMin] - $y - $height}]
+    } else {
+      continue
+    }
+    if {$dy >= $rows_apart * $height} {
+      continue
+    }
+    set spans {}
+    if {[info exists ::taken($y)]} {
+      set spans $::taken($y)
+    }
+    # Diode origins whose pin overlaps the gate's pin by the overlap, on the row's sites
+    set low [expr {$pin_x0 + $::pin_overlap - $::diode_pin_x1}]
+    set high [expr {$pin_x1 - $::pin_overlap - $::diode_pin_x0}]
+    set low [expr {$xmin + (($low - $xmin + $site - 1) / $site) * $site}]
+    set centre [expr {($pin_x0 + $pin_x1 - $::diode_pin_x0 - $::diode_pin_x1) / 2}]
+    for {set x $low} {$x <= $high} {incr x $site} {
+      if {$x < $xmin || $x + $width > $xmax} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        lassign $span span_left span_right
+        if {$x < $span_right && $x + $width > $span_left} {
+          set free 0
+          break
+        }
+      }
+      set distance [expr {$dy + abs($x - $centre)}]
+      if {$free && ($best eq {} || $distance < [lindex $best 0])} {
+        set best [list $distance $x $y $orient]
+      }
+    }
+  }
+  return $best
+}
+
 # Diodes to place, each near a box: a gate's outline or an SRAM's or partition's pin
 set ::targets {}
-proc add_target {net box kind {gate NULL}} {
-  lappend ::targets [list $net $box $kind $gate]
+proc add_target {net box kind {gate NULL} {pin NULL}} {
+  lappend ::targets [list $net $box $kind $gate $pin]
 }
 
 # The nets of the clock sources, which the tree may not have marked as clock nets
@@ -178,7 +250,7 @@ foreach inst [$block getInsts] {
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         if {[$load isInputSignal] && [gate $load_inst]} {
-          add_target $net [gate_box $load_inst] partition $load_inst
+          add_target $net [gate_box $load_inst] partition $load_inst $load
         }
       }
     }
@@ -194,14 +266,14 @@ if {$::env(DESIGN_NAME) eq "acq_channel"} {
     foreach load [$net getITerms] {
       set load_inst [$load getInst]
       if {[$load isInputSignal] && [gate $load_inst]} {
-        add_target $net [gate_box $load_inst] port $load_inst
+        add_target $net [gate_box $load_inst] port $load_inst $load
       }
     }
   }
 }
 # Each diode on the nearest free spot, held there with its gate while the legaliser moves the other cells
 foreach target $::targets {
-  lassign $target net box kind gate
+  lassign $target net box kind gate pin
   if {$gate ne "NULL" && [$gate getPlacementStatus] eq "PLACED"} {
     take [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]
   }
@@ -209,9 +281,34 @@ foreach target $::targets {
 set reach [expr {30 * [$block getDbUnitsPerMicron]}]
 set held {}
 set far 0
+set aligned 0
+# Gates first with a diode in the next row, then within the reach in rows, then every other target
+set spots [dict create]
+foreach rows_apart [list 1 $::align_rows] {
+  set index 0
+  foreach target $::targets {
+    lassign $target net box kind gate pin
+    if {$pin ne "NULL" && ![dict exists $spots $index]} {
+      set spot [aligned_spot $gate $pin $diode_width $rows_apart]
+      if {$spot ne {}} {
+        dict set spots $index $spot
+        lassign $spot distance x y orient
+        lappend ::taken($y) [list $x [expr {$x + $diode_width}]]
+        incr aligned
+      }
+    }
+    incr index
+  }
+}
+set index 0
 foreach target $::targets {
-  lassign $target net box kind gate
-  set spot [nearest_spot {*}$box $diode_width $reach]
+  lassign $target net box kind gate pin
+  if {[dict exists $spots $index]} {
+    set spot [dict get $spots $index]
+  } else {
+    set spot [nearest_spot {*}$box $diode_width $reach]
+  }
+  incr index
   if {$spot eq {}} {
     add_diode $block $diode_master $net [lindex $box 0] [lindex $box 2] $kind
     incr far
@@ -229,7 +326,8 @@ foreach target $::targets {
 }
 puts "Boundary antennas: $::diode_counts(partition) at partition pins and gates that partitions drive,\
   $::diode_counts(port) at gates of input ports, $::diode_counts(sram) at SRAM inputs;\
-  [expr {[llength $::targets] - $far}] held within 30 um, $far left to the legaliser"
+  [expr {[llength $::targets] - $far}] held within 30 um, $aligned of them over their gate's pin in a nearby row,\
+  $far left to the legaliser"
 
 set hook [expr {![info exists ::env(REPAIR_STEP)]}]
 if {$hook} {

@@ -270,12 +270,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "KIT-ECO cells to legalise $movable"
+# The boundary diodes over their gates' pins again, held through the legalisation
+source $::env(ACQ_FLOW)/scripts/diode_align.tcl
 # The level's own legaliser settings, at the top a reach wide enough to leave a partition (DPL-0036)
 if {[info exists ::env(PRE_DETAIL_PLACE_TCL)]} {
   source $::env(PRE_DETAIL_PLACE_TCL)
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $::diode_align_held] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
