@@ -247,3 +247,39 @@ puts "KIT-ECO diodes aligned: $moved_gates gates moved over their diodes, $moved
 foreach entry $left {
   puts "KIT-ECO gate without a diode over its pin: $entry"
 }
+
+# Orientation that matches the row, kept mirrored left to right where it was, for kit_eco.tcl to call after
+# its legalisation: in the partition's kit ECO of the diodes over their gates run, one buffer, hold7629, came
+# out as R0 in a flipped row, with its VDD pin on the VSS rail, and the final report stopped (PSM-0069).
+proc align_row_orients {block} {
+  set row_orients [dict create]
+  foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set fixed 0
+  foreach inst [$block getInsts] {
+    set y [[$inst getBBox] yMin]
+    if {[[$inst getMaster] isBlock] || ![dict exists $row_orients $y] ||
+        [$inst getPlacementStatus] in {NONE UNPLACED FIXED COVER}} {
+      continue
+    }
+    set orient [$inst getOrient]
+    set want [dict get {R0 {R0 MY} MX {MX R180}} [dict get $row_orients $y]]
+    if {$orient in $want} {
+      continue
+    }
+    set swap [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+    if {$swap ni $want} {
+      error "KIT-ECO [$inst getName] is $orient in a row of [dict get $row_orients $y]"
+    }
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient $swap
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr fixed
+  }
+  puts "KIT-ECO orientations matched to their rows: $fixed"
+  return $fixed
+}

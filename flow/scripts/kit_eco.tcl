@@ -65,7 +65,7 @@ if {$port_buffer in $excluded} {
 }
 
 # Connections before the edits
-# A net is routed again when any of its pins belongs to a cell that is new, moved or of another master.
+# A net is routed again when any of its pins belongs to a cell that is new, moved, turned or of another master.
 set masters [dict create]
 set net_pins [dict create]
 foreach inst [$block getInsts] {
@@ -78,7 +78,8 @@ foreach net [$block getNets] {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
   }
   dict set net_pins [$net getName] [lsort $pins]
 }
@@ -280,6 +281,7 @@ detailed_placement
 foreach inst [concat $locked $::diode_align_held] {
   $inst setPlacementStatus PLACED
 }
+align_row_orients $block
 check_placement -verbose
 
 # Wires of every net whose pins changed
@@ -291,7 +293,8 @@ foreach net [$block getNets] {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
   }
   set name [$net getName]
   if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [lsort $pins]} {

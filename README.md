@@ -17,22 +17,21 @@ spare groups spread over both levels. The picture is the flow's final report ima
 
 ## Status
 
-Figures are from the fix mend clean sign-off run (run record *Fix mend clean sign-off run*,
-`runs/fix_mend_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone of
-commit fb6d6de with an empty build folder and home and the lock beside it, which built the mended RTL (RTL freeze
-below) from nothing in 218 minutes. All five configurations signed off with the lock judged, and every own check
-passed but `tests/top_views`, the listed miss below; on that alone make exited with status 2.
+The layout that this commit builds has not finished. It lays out both levels from `rtl/` as it stands, RTL
+freeze fd546f4 with the L1C replica mend of commit 1b023fc (design review, row 33), and puts each gate's
+boundary diode over the gate's input pin (specification, section *Antenna diodes at the blocks' pins*). In the
+diodes over their gates run (run record *Diodes over their gates run*, `runs/diodes_over_gates_run.rst`), a
+clean clone of commit 21a6caa, whose flow and sign-off files this commit keeps, @@NEWRUN@@
+
+The last layout that finished is that of the fix mend clean sign-off run (run record *Fix mend clean sign-off
+run*, `runs/fix_mend_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone
+of commit fb6d6de, which carries RTL freeze fd546f4 without the replica mend, so that its netlists take a pass's
+Weil bits one index late where the pass begins in an expansion that ends the code (insertion index 10,224). All
+five of its configurations signed off with the lock judged, and every own check then in place passed but
+`tests/top_views`; its frozen top has 30 gate shapes over 220 on `tests/antenna_strict`, the worst 2,511. The
+bullets below give its figures unless a line says otherwise, and the picture above is its top.
 `runs/signoff.csv` holds the figures that the sign-off runs wrote. No release run was made, and this is no
 release: release 1.2 stays the last one.
-
-Since then the flow puts antenna diodes at every hardened block's pins, inside the partition too, after the
-last repair of each level's global route (specification, section *Antenna diodes at the blocks' pins*). That flow
-has not been signed off at every configuration yet: in the antenna diodes run (run record *Antenna diodes run*,
-`runs/antenna_diodes_run.rst`), a clean clone of commit b4f3f12, whose flow and sign-off files this commit
-keeps, signed off `acq_channel` (29 passed, setup +1.269 ns, hold +0.078 ns), `acq_channel_eco` (30 passed) and the
-frozen `acq_engine` (30 passed, setup +0.729 ns, hold +0.040 ns, 93.0 mW) with the lock judged before the session
-ended, and `tests/antenna_strict` failed on its frozen and kit-ECO tops,
-on one net, as listed below. The figures of this section are the fix mend clean sign-off run's unless a line says otherwise.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
   and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
@@ -145,6 +144,7 @@ The figures below are from the fix mend clean sign-off run (run record *Fix mend
 | `tests/view_agreement/`, `tests/top_views/` | the partition's views against flat timing, the top's views against its netlist |
 | `tests/clock_trace/` | sign-off's clock arrivals at the top's registers by place and unit, and a tree builder trial on a placement, diagnostics |
 | `tests/antenna_strict/` | the kit's antenna deck with a driver or diode counted only from the metal that joins it, on each top GDS, and a layout that it must fail |
+| `tests/diode_join/` | the metal at which each boundary diode joins the gate that it protects, on each level's routed database, and a database that it must fail |
 | `eco/` | the kit update and the ECO's counts |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
 | `flow/` | ORFS configurations, Tcl hooks, and the floorplan and layout check |
@@ -164,13 +164,14 @@ stricter antenna check, Python 3 with NumPy, and the
 `make test` is the test command, and `.ci/run` calls it. It runs the model's self-test, the unit benches, the
 four-state reset simulation, the latency check, `signoff run --only lock,design,bench,coverage` on both levels,
 the mutants, the partition through global placement with the floorplan check, and `signoff run --early` on the
-placed partition and the placed top, whose scan chains are stitched, and the stricter antenna check on a layout
-that it must fail. `make cases` writes the bench cases again.
+placed partition and the placed top, whose scan chains are stitched, the stricter antenna check on a layout
+that it must fail, and the diode join check on a database that it must fail and one that it must pass. `make cases` writes the bench cases again.
 
 `make -k -j3 signoff release FLOW_THREADS=8` builds both levels to GDS from a clean build folder, runs
 `signoff run` on each (on `SIGNOFF_JOBS` cores, 4, with `--record`, so that `runs/signoff.csv` takes the figures)
 and then the own scripts (layout checks, scan shift, flat timing, view agreement, the tree-stage clock report,
-scaled RC, reset X-check, latency, and the stricter antenna check on each top GDS), and prints a summary from `build/signoff/summary.log`. It then runs the kit ECO
+scaled RC, reset X-check, latency, the stricter antenna check on each top GDS and the diode join check on each
+level's final database), and prints a summary from `build/signoff/summary.log`. It then runs the kit ECO
 stages (`channel-kit-eco`, `engine-kit-eco`), `signoff run` on `signoff/acq_channel_eco.toml` and
 `signoff/acq_engine_eco.toml`, and the layout checks, scan shift, flat timing, view agreement and ECO counts on
 the ECO databases. Last it makes revision 1.2 in metal only on the top's kit-ECO database (`engine-fix`, below)
@@ -202,7 +203,12 @@ lists the ports of a `tests/top_views` output that miss 10 ps, with their larges
 counted only from the metal that joins it, summarises its report, and fails when a gate shape stands over a ratio
 of 220; `make signoff` runs it on the frozen, kit-ECO and fix GDS of the top, and `make test` on the layout of
 `tests/antenna_strict/bad_input.py`, which it must fail (a 300 um Metal2 wire on an SRAM address pin: 12 shapes,
-the worst 459). `tests/clock_trace/leaf_trial.tcl`, run through the flow's `run` target
+the worst 459). `tests/diode_join/run.sh ODB OUT` reads a routed database and, for each gate that a boundary diode protects,
+the lowest metal at which the gate joins the source of its wire (the input port, or the net's driver) and the
+lowest at which it joins a diode of its net, and fails where the diode joins higher or the net has none;
+`make signoff` runs it on the final database of each of the five configurations, and `make test` on the two
+databases of `tests/diode_join/bad_input.py` (a diode joined through a Metal5 jog, which it must fail, and one
+joined on Metal2). `tests/clock_trace/leaf_trial.tcl`, run through the flow's `run` target
 (its first lines give the command), builds the top's clock structure and local trees alone on a placement and
 measures how far each leaf buffer stands from its registers.
 `tests/clock_trace/trace.py SIGNOFF_DIR DEF FLAT_DIR MODE CORNER` gives sign-off's clock arrival at each of the
