@@ -307,7 +307,7 @@ The chip routes nothing across the block on any layer and reaches it only at the
 antenna areas, so the chip must protect the nets at the top's pins itself. The top does the same at its
 partitions' pins, with a diode beside each partition input and beside each gate that a partition output drives,
 and puts one beside each SRAM input; the partition puts one beside each gate that an input port drives and beside
-each SRAM input (specification, section *Antenna diodes at the blocks' pins*). The frozen build of commit b4f3f12
+each SRAM input (specification, section *Antenna diodes at the blocks' pins*). The frozen build of commit 21a6caa
 placed 588 at the top's partition pins and 188 at its SRAM inputs, and 97 at the partition's port gates and 232
 at its SRAM inputs. Inside the top, every SRAM and partition has a keep-out halo of 10 um, and any strip narrower than
 50 um between a halo and the core's edge is kept free of cells.

@@ -626,19 +626,33 @@ global route, so that no repair buffer takes the pin onto a new net and leaves t
 - At both levels, beside each SRAM input pin.
 
 Clock nets are left to the tree, and a tie cell's net, which the flow's tie repair keeps short beside its one
-load, gets none. The router joins each diode to its net on whatever layer it routes the net, so the diodes are
-judged on the layout: ``tests/antenna_strict`` runs the kit's antenna deck with a driver or diode counted only
-from the metal that joins it, on each top GDS that sign-off judges, and fails when a gate shape stands over a
-ratio of 220.
+load, gets none. A diode counts in the rule only from the metal that joins it to the gate. A gate's diode
+therefore goes in a row above or below the gate with its pin over the gate's input pin, so that a Metal2 wire,
+in that layer's own direction, joins the two: in the next row where a place is free, else within four rows.
+Beside the gate in its own row, the router had joined the two across the row on Metal3, above the Metal2 on
+which a port's wire reached some gates. A diode that finds no such place, and each diode of a partition or SRAM
+pin, goes on the free sites nearest its gate or pin within 30 um; a diode beside a partition pin at the top
+stands at least the partition's 10 um halo away. Fixed cells, hard blockages, macro halos and the gates and
+diodes already placed are not free, and each diode and its gate are held while the legaliser moves the other
+cells aside. The kit ECO swaps most of these gates for a cell of another width: before it legalises, it moves
+each new or changed gate along its row, mirrored where that helps, until its pin lies over its diode's again,
+or moves the net's spare diode over an unchanged gate (``flow/scripts/diode_align.tcl``). The metal-only fix
+moves no cell.
 
-It is a known weakness that a diode lands beside its pin only where the rows have room. The legaliser puts it
-on the nearest free site, and the rows along the partition's south edge, where its ports' hold cells stand, are
-up to 98% full: in the frozen build of commit b4f3f12, 36 of the partition's 329 diodes sit over 50 um from the
-nearest gate or SRAM pin of their net, the worst 84 um, and 50 of the top's 776, the worst 83 um beside the L5
-ring SRAM's data inputs. The router then joined at least one such diode through Metal5: ``hold7269`` on
-``cfg_data[14]``, 37 um from its diode, which ``tests/antenna_strict`` flags in ``u_chan_l1c_data`` on that
-build's frozen top at a ratio of 386, and after the kit ECO, on the same net's new gate ``hold7761``, at 224
-(run record *Antenna diodes run*).
+Two checks judge the diodes on the layout. ``tests/diode_join`` reads each level's routed database and, for each
+gate above, finds the lowest metal at which the gate joins the source of its wire (the input port, or the net's
+driver) and the lowest at which it joins a diode of its net; it fails where a diode joins higher than the
+source, since the gate then sees the wire from beyond the level without the diode. ``tests/antenna_strict`` runs
+the kit's antenna deck with a driver or diode counted only from the metal that joins it, on each top GDS that
+sign-off judges, over the metal and gates inside the partitions and SRAMs, and fails when a gate shape stands
+over a ratio of 220.
+
+On the layout of the diodes over their gates run (run record *Diodes over their gates run*), 89 of the
+partition's 97 port-gate diodes and 198 of the top's diodes at gates that a partition drives stand over
+their gate's pin. The stricter
+check finds no shape over 220 on that run's frozen top (the worst 201). The diode join check still fails at both
+levels, where the router joined a diode one metal above the wire that reaches its gate: 2 of the partition's 329
+gates and 5 of the top's 776.
 
 Power grid
 ----------

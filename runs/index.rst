@@ -845,3 +845,25 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 356,343
      - ``antenna_diodes_run.rst``
+   * - diodes over their gates, clean ``make signoff`` with the L1C replica mend, partition (sign-off PASS; diode join failed on 2 of 329 gates; the kit ECO stopped in its final report)
+     - 21a6caa
+     - partition
+     - sign-off
+     - +0.980 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0
+     - 395,400
+     - ``diodes_over_gates_run.rst``
+   * - diodes over their gates, clean ``make signoff`` with the L1C replica mend, frozen top (stricter antenna check passed, worst 201; diode join failed on 5 of 776 gates)
+     - 21a6caa
+     - top
+     - sign-off by hand, record failed
+     - not kept
+     - 
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - ``diodes_over_gates_run.rst``

@@ -19,9 +19,14 @@ spare groups spread over both levels. The picture is the flow's final report ima
 
 The layout that this commit builds has not finished. It lays out both levels from `rtl/` as it stands, RTL
 freeze fd546f4 with the L1C replica mend of commit 1b023fc (design review, row 33), and puts each gate's
-boundary diode over the gate's input pin (specification, section *Antenna diodes at the blocks' pins*). In the
+boundary diode over the gate's input pin (specification, section *Antenna diodes at the blocks' pins*). The
 diodes over their gates run (run record *Diodes over their gates run*, `runs/diodes_over_gates_run.rst`), a
-clean clone of commit 21a6caa, whose flow and sign-off files this commit keeps, @@NEWRUN@@
+clean clone of commit 21a6caa, signed off `acq_channel` with the lock judged (`SIGNOFF PASS acq_channel: 29
+passed`, setup +0.980 ns, hold +0.058 ns, 18.64 mW) and routed the top, whose frozen GDS passes
+`tests/antenna_strict` (no shape over 220, the worst 201). Its sign-off, run by hand with the lock judged but without recording its figures, passed every item but `record`, which compares a run's figures with those last recorded (the fix mend run's). The partition's kit ECO stopped in its final
+report on a buffer turned the wrong way for its row, which commit c4e581c mends in the flow that this commit
+keeps, so neither kit ECO nor the fix was built, and `acq_channel_eco`, `acq_engine_eco` and `acq_engine_fix`
+are not signed off on this layout.
 
 The last layout that finished is that of the fix mend clean sign-off run (run record *Fix mend clean sign-off
 run*, `runs/fix_mend_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone
@@ -30,7 +35,7 @@ Weil bits one index late where the pass begins in an expansion that ends the cod
 five of its configurations signed off with the lock judged, and every own check then in place passed but
 `tests/top_views`; its frozen top has 30 gate shapes over 220 on `tests/antenna_strict`, the worst 2,511. The
 bullets below give its figures unless a line says otherwise, and the picture above is its top.
-`runs/signoff.csv` holds the figures that the sign-off runs wrote. No release run was made, and this is no
+`runs/signoff.csv` holds the figures that that run's sign-off runs wrote. No release run was made, and this is no
 release: release 1.2 stays the last one.
 
 - **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
@@ -60,14 +65,15 @@ release: release 1.2 stays the last one.
   (spare reach included), the floorplan-time global route, the ECO's timing against sign-off, scan shift, flat
   timing and view agreement on all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen
   and with the fix), the ECO counts, the fix's unit benches, the fix counts and the fix report.
-- **Missed, antennas on the layout:** `tests/antenna_strict` runs the kit's antenna deck with a driver or diode
-  counted only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220.
-  On the frozen top of the antenna diodes run it flags 10 shapes, all of one gate: `hold7269` on `cfg_data[14]`
-  in `u_chan_l1c_data`, 366 on Metal3 and 386 summed to Metal4. Its diode sits 37 um away, in rows by the
-  partition's pins that are up to 98% full, and the router joined it through Metal5. After the kit ECO the same
-  net's new gate, `hold7761`, stands at 224. The fix mend clean sign-off run's frozen top had 40 shapes, 30 of
-  them over 220, the worst 2,511. The new flow's fix GDS was not built before the session ended. Sign-off's
-  antenna check, on the kit's deck, passes.
+- **Antennas on the layout:** `tests/antenna_strict` runs the kit's antenna deck with a driver or diode counted
+  only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220. On the
+  frozen top of the diodes over their gates run it flags 10 shapes over the deck's 200, none over 220, the worst
+  201 (x 1,250 to 1,300 um, y 1,150 to 1,200 um). It has not run on a kit-ECO or fix GDS of that layout, since
+  none was built. The fix mend clean sign-off run's frozen top had 30 shapes over 220, the worst 2,511.
+  Sign-off's antenna check, on the kit's deck, passes.
+- **Missed, diodes joined above their gate's wire:** `tests/diode_join` fails on the diodes over their gates
+  run's partition, where 2 of the 329 protected gates (`hold7228` on `pass_start`, `hold7185` on `cfg_data[6]`)
+  have their diode joined one metal above the port's wire, and on its top, where 5 of 776 do.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
@@ -93,7 +99,8 @@ that run's build folder. Check it out with `git checkout 6e249ef`.
 Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 
 **RTL freeze** is declared at commit fd546f4, which mends four functional faults of release 1.2 (run record
-*Mended RTL build*).
+*Mended RTL build*). Commit 1b023fc then mends the L1C replica for an insertion index of 10,224 (design review,
+row 33), and `rtl/` holds both.
 
 The figures below are from the fix mend clean sign-off run (run record *Fix mend clean sign-off run*), and release 1.2's where a row says so.
 
