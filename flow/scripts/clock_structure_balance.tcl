@@ -154,6 +154,7 @@ proc delay_to {input target prefix measure} {
       incr added
     }
     set before $value
+    estimate_parasitics -placement
     set value [{*}$measure]
     set step [expr {max(0.03, ($value - $before) / $count)}]
     set stage [expr {$measured ? max($stage, $step) : $step}]
@@ -322,7 +323,10 @@ proc gate_input_wanted {name input lead target} {
 }
 
 # An input to a wanted arrival: moved first, where it is late, to the latest node that is early enough, by a
-# leg of its own that ends at (x, y) um, then padded
+# leg of its own that ends at (x, y) um, then padded. A leg is estimated at 0.15 ns and 1.0 ns a mm of its
+# length, and it is measured, as the pads are, once the placement estimate has taken its new nets: on the top,
+# a leg of four sg13g2_buf_4 over 750 um gave 0.92 ns on the placement estimate and read 0.60 ns without its
+# wires.
 proc input_to {input wanted nodes prefix x y {earliest 0}} {
   if {[pin_arrival $input] > $wanted + $::clock_tolerance} {
     set best ""
@@ -335,7 +339,7 @@ proc input_to {input wanted nodes prefix x y {earliest 0}} {
       }
       set driver [[driver_iterm $net] getInst]
       lassign [location_um $driver] node_x node_y
-      set estimate [expr {[pin_arrival [$driver findITerm X]] + 0.00035 * (abs($x - $node_x) + abs($y - $node_y)) + 0.15}]
+      set estimate [expr {[pin_arrival [$driver findITerm X]] + 0.0010 * (abs($x - $node_x) + abs($y - $node_y)) + 0.15}]
       if {$estimate <= $wanted && $estimate > $best_estimate} {
         set best $net
         set best_estimate $estimate
@@ -361,6 +365,7 @@ proc input_to {input wanted nodes prefix x y {earliest 0}} {
       $input disconnect
       $input connect [structure_leg $prefix $best $node_x $node_y [expr {round($x * $units)}] [expr {round($y * $units)}] \
         $::clock_pad_cell $::clock_max_segment]
+      estimate_parasitics -placement
       puts [format "Clock structure: %s/%s moves to %s, estimated at %.3f ns" [[$input getInst] getName] \
         [[$input getMTerm] getName] [$best getName] $best_estimate]
     }

@@ -192,8 +192,37 @@ proc hold_buffer_location {block iterm} {
   }
   return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
+# A diode that the flow put at a macro's input pin (an SRAM's, or at the top a partition's) protects the gate
+# inside the macro, which the flow's own antenna check does not see. A hold buffer at that pin leaves the pin on
+# a net of its own, driven by the buffer, and the diode on the net before it. The net's diode nearest the pin
+# therefore goes over to the pin's new net, where it stands, and both nets are routed again with the ECO's
+# other nets.
+proc macro_pin_diode {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  lassign [$iterm getAvgXY] found px py
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] px py
+  }
+  set best ""
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set hold_buffer $port_buffer
 set hold_added 0
+set diodes_moved 0
 for {set pass 1} {$pass <= $::env(KIT_ECO_HOLD_PASSES)} {incr pass} {
   read_extracted
   set short {}
@@ -216,15 +245,24 @@ for {set pass 1} {$pass <= $::env(KIT_ECO_HOLD_PASSES)} {incr pass} {
       puts "KIT-ECO hold left at $name ($slack ns): setup slack [sta::format_time $setup 4] ns"
       continue
     }
-    lassign [hold_buffer_location $block [sta::sta_to_db_pin $pin]] x y
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [hold_buffer_location $block $iterm] x y
+    set diode [macro_pin_diode $iterm]
     incr hold_added
     insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -location [list $x $y] \
       -buffer_name kit_hold_${corner}_$hold_added -net_name kit_hold_${corner}_net_$hold_added
     puts "KIT-ECO hold buffer kit_hold_${corner}_$hold_added ($hold_buffer) at $name ($slack ns)"
+    if {$diode ne ""} {
+      set net [$iterm getNet]
+      $diode disconnect
+      $diode connect $net
+      incr diodes_moved
+      puts "KIT-ECO diode [[$diode getInst] getName] to [$net getName] with $name"
+    }
   }
 }
 read_extracted
-puts "KIT-ECO hold buffers at pins $hold_added"
+puts "KIT-ECO hold buffers at pins $hold_added, macro pins' diodes moved with them $diodes_moved"
 
 # Slew and load misses that repair_design leaves, by a stronger driver
 # repair_design judges a net by its own route estimate, which gives a long Metal5 net about a third of its
