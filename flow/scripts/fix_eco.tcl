@@ -675,7 +675,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
 # the distances from the driver to each load, at 0.194 fF/um with the kit update's 12%, and 5 fF a pin. Where
 # that estimate passes 80% of the driver's limit, a spare buffer takes every load but the scan chain's: the free
 # one nearest the driver or the one nearest the loads' mean, whichever leaves the larger share of either limit
-# lower.
+# lower. Diodes that the router put on a spare flop's scan net stay there and are not counted: on the top of the
+# clean run of commit c4e581c, two beside the scan chain's next flop, 800 um away, were counted as loads to move,
+# and the fix stopped at an estimated 577 fF on the buffer against 600.
 proc estimated_load {driver loads} {
   set length 0.0
   foreach load $loads {
@@ -700,6 +702,10 @@ foreach inst [lsort -unique $used] {
   set moving {}
   set staying {}
   foreach iterm [$net getITerms] {
+    # A diode stays on the net's wire where the router put it, and adds none
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
     if {[$iterm isInputSignal]} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend staying $iterm
