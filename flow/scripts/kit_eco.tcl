@@ -30,6 +30,18 @@ read_db $::env(KIT_ECO_INPUT)
 # plain_names turns the escaped slashes of the tree's names plain. The database is written with the old
 # names again, so that every cell the ECO leaves alone keeps its name.
 set block [ord::get_db_block]
+# A partition's new wires stay inside the box of the shapes that it has on entry. The top was laid out with
+# the frozen partition's abstract, whose obstruction on each layer covers that box (write_abstract_lef
+# -bloat_occupied_layers). On the partition of the clean run of commit c4e581c, the kit ECO routed one net,
+# u_energy/_2793_, on the Metal2 track at the core's east edge, 0.145 um past that box; the abstract after the
+# ECO differed from the frozen one on every layer, and sign-off of the top after the kit ECO failed on it.
+set keep_inside {}
+if {$::env(DESIGN_NAME) eq "acq_channel"} {
+  set box [$block getBBox]
+  set die [$block getDieArea]
+  set keep_inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
 set escaped {}
 foreach kind {Inst Net} {
   foreach object [$block get${kind}s] {
@@ -355,6 +367,38 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Routing of those nets, skipped in a round that changed nothing
 # The global router keeps no tracks in reserve here. With the flow's reserve the top's hold buffers ended
 # congested, and the detailed router then refused the guides of the antenna repair (DRT-0352).
+# Thin blockages along the inside of each edge of that box that the die does not close, so that the box does not
+# grow: a wire that would cross the edge touches them.
+set edge_blockages {}
+if {$rerouted && [llength $keep_inside]} {
+  lassign $keep_inside x0 y0 x1 y1 die_x0 die_y0 die_x1 die_y1
+  set width [expr {round(0.01 * [$block getDbUnitsPerMicron])}]
+  set strips {}
+  if {$x0 > $die_x0} {
+    lappend strips [list $x0 $y0 [expr {$x0 + $width}] $y1]
+  }
+  if {$x1 < $die_x1} {
+    lappend strips [list [expr {$x1 - $width}] $y0 $x1 $y1]
+  }
+  if {$y0 > $die_y0} {
+    lappend strips [list $x0 $y0 $x1 [expr {$y0 + $width}]]
+  }
+  if {$y1 < $die_y1} {
+    lappend strips [list $x0 [expr {$y1 - $width}] $x1 $y1]
+  }
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} {
+      continue
+    }
+    foreach strip $strips {
+      lappend edge_blockages [odb::dbObstruction_create $block $layer {*}$strip]
+    }
+  }
+  puts "KIT-ECO routing kept inside the entry's shapes by [llength $edge_blockages] blockages"
+}
 if {$rerouted} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
   global_route -allow_congestion
@@ -373,6 +417,9 @@ if {$rerouted} {
   }
 }
 
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
