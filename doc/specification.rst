@@ -636,8 +636,9 @@ stands at least the partition's 10 um halo away. Fixed cells, hard blockages, ma
 diodes already placed are not free, and each diode and its gate are held while the legaliser moves the other
 cells aside. The kit ECO swaps most of these gates for a cell of another width: before it legalises, it moves
 each new or changed gate along its row, mirrored where that helps, until its pin lies over its diode's again,
-or moves the net's spare diode over an unchanged gate (``flow/scripts/diode_align.tcl``). The metal-only fix
-moves no cell.
+or moves the net's spare diode over an unchanged gate (``flow/scripts/diode_align.tcl``). A hold buffer that
+the kit ECO puts at a macro's input pin leaves the pin on a net of its own, so the diode of the old net nearest
+the pin goes over to the pin's new net, where it stands. The metal-only fix moves no cell.
 
 Two checks judge the diodes on the layout. ``tests/diode_join`` reads each level's routed database and, for each
 gate above, finds the lowest metal at which the gate joins the source of its wire (the input port, or the net's
@@ -739,7 +740,10 @@ estimate, and buffers are only added, ahead of a branch, so that no trial leaves
    registers, timed with ``test_mode`` at 1, lead the taps' mean by ``TEST_CLOCK_LEAD`` (0.1 ns), because in
    ``shift`` mode those registers' input budgets count from the ``clk_core`` mean. Legs built after the tree
    came out slower once placed than they were measured in the same session (0.38 ns on a 1 mm leg to the sample
-   mux in a trial), so the long ones are built before it.
+   mux in a trial), so the long ones are built before it. A leg built after the tree is estimated at 0.15 ns
+   and 1.0 ns a mm of its length, and it is measured, as each pad is, once the placement estimate has taken its
+   new nets: a leg of four ``sg13g2_buf_4`` over 750 um took 0.92 ns on the placement estimate and read 0.60 ns
+   without its wires.
 #. Each SRAM clock pin gets a leg of its own from the node whose arrival lies nearest 1.0 ns
    (``SRAM_CLOCK_LEAD``) before the mean, so that the read access starts early. A pin behind a clock gate takes
    the earliest node of that gate's structure where none is early enough. At a lead of 0.75 ns in an earlier
@@ -973,7 +977,8 @@ only if it shortens the cone's wire, estimated as the distances from each net's 
 whose new net would still load it past 80% of its Liberty capacitance limit, estimated as 1.25 times the sum of
 its distances to its loads at 0.194 fF/um and 5 fF a pin, drives a spare buffer that takes every load but the
 scan chain's: the free buffer nearest the spare or the one nearest its loads' mean, whichever leaves the larger
-share of either limit lower. Antennas in a metal-only fix are repaired first by jumpers, in up to three rounds,
+share of either limit lower. Diodes that the router put on a spare flop's scan net stay on that net where they
+stand and are not counted as loads. Antennas in a metal-only fix are repaired first by jumpers, in up to three rounds,
 each of which takes the wires of the nets in violation away so that the router follows the jumpers. Each pin
 that is then still in violation, on any net, gets a spare diode: its own group's where the pin is a
 spare's and that diode is free, else the free diode nearest to it, in up to four rounds, each followed by routing
@@ -1023,6 +1028,12 @@ and every endpoint still under the hold margin of 0.05 ns gets a buffer (``sg13g
 one) beside its pin, or just outside the nearest edge of a macro whose pin it is, one a pass for up to six
 passes, with the extraction read again before each pass. An endpoint with less than 0.3 ns of setup slack at the
 round's corner is left, and printed.
+
+The top is laid out with the frozen partition's abstract, whose obstruction on each layer covers the box of all
+the partition's shapes, so the partition's kit ECO keeps its new wires inside the box of the shapes that it has
+on entry: thin blockages (0.01 um) lie along the inside of each edge of that box that the die does not close, on
+Metal2 to Metal5, while the ECO routes, and are removed after. Its abstract after the ECO is then the frozen one,
+which sign-off's macro check compares.
 
 Sizing parameter
 ----------------

@@ -861,9 +861,53 @@ corner. Area is standard-cell area without macros and fill.
      - top
      - sign-off by hand, record failed
      - not kept
-     - 
+     - not kept
      - not kept
      - 0
      - 0
      - not kept
      - ``diodes_over_gates_run.rst``
+   * - replica mend, clean ``make signoff`` of c4e581c, partition (sign-off PASS; diode join failed on 2 of 329 gates)
+     - c4e581c
+     - partition
+     - sign-off
+     - +0.980 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0
+     - 395,396
+     - ``replica_mend_clean_signoff.rst``
+   * - replica mend, clean ``make signoff`` of c4e581c, partition after the kit ECO (sign-off PASS; diode join failed: 2 joined higher, 15 SRAM pins without a diode)
+     - c4e581c
+     - partition
+     - kit ECO sign-off
+     - +1.173 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0
+     - 396,637
+     - ``replica_mend_clean_signoff.rst``
+   * - replica mend, clean ``make signoff`` of c4e581c, frozen top (sign-off PASS; clock skew 0.700 ns against the 0.5 ns aimed at; stricter antenna check passed, worst 201)
+     - c4e581c
+     - top
+     - sign-off
+     - +0.383 ns
+     - 0
+     - +0.065 ns
+     - 0
+     - 0
+     - 357,729
+     - ``replica_mend_clean_signoff.rst``
+   * - replica mend, clean ``make signoff`` of c4e581c, top after the kit ECO (sign-off FAIL on macros, the partition's abstract 0.145 um wider; stricter antenna check passed, no shape; the fix stopped before its layout)
+     - c4e581c
+     - top
+     - kit ECO sign-off
+     - +1.071 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 358,406
+     - ``replica_mend_clean_signoff.rst``

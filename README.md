@@ -18,15 +18,17 @@ spare groups spread over both levels. The picture is the flow's final report ima
 ## Status
 
 The layout that this commit builds has not finished. It lays out both levels from `rtl/` as it stands, RTL
-freeze fd546f4 with the L1C replica mend of commit 1b023fc (design review, row 33), and puts each gate's
-boundary diode over the gate's input pin (specification, section *Antenna diodes at the blocks' pins*). The
-diodes over their gates run (run record *Diodes over their gates run*, `runs/diodes_over_gates_run.rst`), a
-clean clone of commit 21a6caa, signed off `acq_channel` with the lock judged (`SIGNOFF PASS acq_channel: 29
-passed`, setup +0.980 ns, hold +0.058 ns, 18.64 mW) and routed the top, whose frozen GDS passes
-`tests/antenna_strict` (no shape over 220, the worst 201). Its sign-off, run by hand with the lock judged but without recording its figures, passed every item but `record`, which compares a run's figures with those last recorded (the fix mend run's). The partition's kit ECO stopped in its final
-report on a buffer turned the wrong way for its row, which commit c4e581c mends in the flow that this commit
-keeps, so neither kit ECO nor the fix was built, and `acq_channel_eco`, `acq_engine_eco` and `acq_engine_fix`
-are not signed off on this layout.
+freeze fd546f4 with the L1C replica mend of commit 1b023fc (design review, row 33), puts each gate's boundary
+diode over the gate's input pin (specification, section *Antenna diodes at the blocks' pins*), measures the top
+clock structure's legs on their wires (commit 12e6bf8), and in the kit ECO moves a macro pin's diode with the pin
+onto a hold buffer's net (12e6bf8) and keeps the partition's new wires inside its frozen abstract (8bd0948); the
+fix leaves the router's diodes out of its load estimate (161d5ff). The replica mend clean sign-off run (run
+record *Replica mend clean sign-off run*, `runs/replica_mend_clean_signoff.rst`), a clean clone of commit
+c4e581c, which has none of those four mends, signed off `acq_channel` (setup +0.980 ns, hold +0.058 ns),
+`acq_channel_eco` and `acq_engine` (+0.383 ns, +0.065 ns) with the lock judged, and `tests/antenna_strict`
+passed on its frozen top (10 shapes over the deck's 200, none over 220, the worst 201) and its kit-ECO top (no
+shape). Its `acq_engine_eco` failed sign-off's macro check, its fix stopped before its layout, and its top's
+clock skew, 0.700 ns, missed the 0.5 ns aimed at; the run record gives the causes that the commits above mend.
 
 The last layout that finished is that of the fix mend clean sign-off run (run record *Fix mend clean sign-off
 run*, `runs/fix_mend_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone
@@ -67,13 +69,15 @@ release: release 1.2 stays the last one.
   and with the fix), the ECO counts, the fix's unit benches, the fix counts and the fix report.
 - **Antennas on the layout:** `tests/antenna_strict` runs the kit's antenna deck with a driver or diode counted
   only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220. On the
-  frozen top of the diodes over their gates run it flags 10 shapes over the deck's 200, none over 220, the worst
-  201 (x 1,250 to 1,300 um, y 1,150 to 1,200 um). It has not run on a kit-ECO or fix GDS of that layout, since
-  none was built. The fix mend clean sign-off run's frozen top had 30 shapes over 220, the worst 2,511.
-  Sign-off's antenna check, on the kit's deck, passes.
-- **Missed, diodes joined above their gate's wire:** `tests/diode_join` fails on the diodes over their gates
-  run's partition, where 2 of the 329 protected gates (`hold7228` on `pass_start`, `hold7185` on `cfg_data[6]`)
-  have their diode joined one metal above the port's wire, and on its top, where 5 of 776 do.
+  replica mend clean sign-off run's frozen top it flags 10 shapes over the deck's 200, none over 220, the worst
+  201 (x 1,250 to 1,300 um, y 1,150 to 1,200 um), and on its kit-ECO top none; that run built no fix GDS. The
+  fix mend clean sign-off run's frozen top had 30 shapes over 220, the worst 2,511. Sign-off's antenna check, on
+  the kit's deck, passes.
+- **Missed, diodes joined above their gate's wire:** `tests/diode_join` fails on the replica mend clean sign-off
+  run at every level that it ran on: 2 of the partition's 329 protected gates (`hold7228` on `pass_start`,
+  `hold7185` on `cfg_data[6]`) and 5 of the top's 776 have their diode joined one metal above the wire that
+  reaches them, and after the kit ECO 15 of the partition's SRAM pins and 10 of the top's have no diode on their
+  net, behind the ECO's hold buffers (mended in commit 12e6bf8, not yet laid out).
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
