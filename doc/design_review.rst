@@ -342,5 +342,6 @@ runs (by its plusargs), a unit bench under ``tests/unit``, or a flow run recorde
        Weil indices given as *w* + 10,223. With the replica generator and Legendre stream from before the mend
        the case fails at its first report word (2,413 at lag 0 against 2,816). The model with the old behaviour
        loses the peak of every such pass (data at lag 150 in dwell 0, 17 against 60,146), and that of the last
-       dwell's pass 0, whose data Weil index field is 15,320. In the sign-off of the top laid out from the
-       mended RTL (run record *Diodes over their gates run*) the extra bench, with this case, passed.
+       dwell's pass 0, whose data Weil index field is 15,320. In the leg and ECO mend sign-off run, laid out
+       from the mended RTL, the extra bench with this case passed in the sign-off of ``acq_engine`` (17 of 17
+       items) and in that of ``acq_engine_fix``.

@@ -192,28 +192,26 @@ partition's views.
 
 The views miss that limit where a port's wire inside the top runs far from the pin to its first cell. A
 Liberty pin holds that wire as one capacitance, so the chip's driver meets another load and the wire another
-slew than in the top's own timing. On the frozen top of the fix mend clean sign-off run, after its kit ECO and
-with the fix, each timed with its sign-off run's parasitics, every other port path agrees within 9.6, 7.4 and
-7.4 ps, and these do not:
+slew than in the top's own timing. On the frozen top of the leg and ECO mend sign-off run, after its kit ECO and
+with the fix, each timed with its sign-off run's parasitics, every other port path agrees within 7.1, 10.4 and
+10.4 ps, and these do not:
 
 .. list-table:: Ports where the views differ from the top's own timing by more than 10 ps
    :header-rows: 1
 
    * - Ports
-     - Wire inside the top
      - Views against the netlist
      - Margin the chip must add on the views
    * - ``rst_core_n``
-     - 0.09 pF (0.10 pF after the kit ECO)
-     - setup up to 16 ps pessimistic (slow corner)
+     - setup up to 15 ps pessimistic (slow corner)
      - none
    * - ``scan_en``
-     - 0.18 pF (0.28 pF)
-     - hold up to 41 ps optimistic (77 ps after the kit ECO), setup up to 78 ps pessimistic (slow corner)
+     - hold up to 41 ps optimistic (44 ps after the kit ECO, 44 ps with the fix), setup up to 48 ps
+       pessimistic (slow corner)
      - 80 ps on hold
-   * - ``scan_in[11:4]``, ``scan_in[19:16]``, into the partitions' chains
-     - 0.10 to 0.29 pF (0.11 to 0.33 pF)
-     - hold up to 72 ps optimistic (85 ps after the kit ECO), setup up to 90 ps pessimistic (slow corner)
+   * - ``scan_in``, into the partitions' chains
+     - hold up to 49 ps optimistic (54 ps after the kit ECO, 53 ps with the fix), setup up to 59 ps
+       pessimistic (slow corner)
      - 90 ps on hold
 
 The figures hold for an ``sg13g2_buf_4`` driving each pin, as the block's SDC and sign-off assume. A weaker

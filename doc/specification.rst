@@ -648,12 +648,13 @@ the kit's antenna deck with a driver or diode counted only from the metal that j
 sign-off judges, over the metal and gates inside the partitions and SRAMs, and fails when a gate shape stands
 over a ratio of 220.
 
-On the layout of the diodes over their gates run (run record *Diodes over their gates run*), 89 of the
-partition's 97 port-gate diodes and 198 of the top's diodes at gates that a partition drives stand over
-their gate's pin. The stricter
-check finds no shape over 220 on that run's frozen top (the worst 201). The diode join check still fails at both
-levels, where the router joined a diode one metal above the wire that reaches its gate: 2 of the partition's 329
-gates and 5 of the top's 776.
+On the layout of the leg and ECO mend sign-off run (run record *Leg and ECO mend sign-off run*), 89 of the
+partition's 97 port-gate diodes and 203 of the top's diodes at gates that a partition drives stand over their
+gate's pin. The stricter check finds no shape over 220 on that run's frozen, kit-ECO and fix top (the worst 200
+on each). The diode join check still fails at both levels, where the router
+joined a diode one metal above the wire that reaches its gate (2 of the partition's 329 gates and 3 of the top's
+776), and after the top's kit ECO at two pins behind buffers of the ECO's own timing repair, which the diode
+move does not follow.
 
 Power grid
 ----------

@@ -911,3 +911,58 @@ corner. Area is standard-cell area without macros and fill.
      - 0
      - 358,406
      - ``replica_mend_clean_signoff.rst``
+   * - leg and ECO mend, ``make signoff`` of 8bd0948 on the replica mend run's build, partition (sign-off PASS, the same layout as that run's)
+     - 8bd0948
+     - partition
+     - sign-off
+     - +0.980 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0
+     - 395,396
+     - ``leg_eco_mend_signoff.rst``
+   * - leg and ECO mend, partition after the kit ECO (sign-off PASS; abstract as frozen; no SRAM pin without its diode)
+     - 8bd0948
+     - partition
+     - kit ECO sign-off
+     - +1.228 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0
+     - 396,668
+     - ``leg_eco_mend_signoff.rst``
+   * - leg and ECO mend, frozen top (sign-off PASS; clock skew 0.269 ns; stricter antenna check passed, worst 200)
+     - 8bd0948
+     - top
+     - sign-off
+     - +0.443 ns
+     - 0
+     - +0.066 ns
+     - 0
+     - 0
+     - 356,882
+     - ``leg_eco_mend_signoff.rst``
+   * - leg and ECO mend, top after the kit ECO (sign-off PASS by hand; stricter antenna check passed, worst 200)
+     - 8bd0948
+     - top
+     - kit ECO sign-off
+     - +1.198 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0
+     - 357,704
+     - ``leg_eco_mend_signoff.rst``
+   * - leg and ECO mend, revision 1.2 in metal on the kit-ECO top (sign-off PASS by hand; 33 spares, 76 nets rerouted; stricter antenna check passed, worst 200)
+     - 8bd0948
+     - top
+     - fix sign-off
+     - +1.132 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0
+     - 357,704
+     - ``leg_eco_mend_signoff.rst``

@@ -9,7 +9,7 @@ places the hardened partition `acq_channel` four times. Twenty SRAMs are used.
 
 ![The routed top acq_engine](runs/acq_engine_routed.png)
 
-The routed frozen top of the fix mend clean sign-off run (run record *Fix mend clean sign-off run*): four
+The routed frozen top of the leg and ECO mend sign-off run (run record *Leg and ECO mend sign-off run*): four
 `acq_channel` placements, the top's band between the two rows with the ring, Legendre and surface SRAMs along its
 north side, the AXI spine between the north partitions and the plain channel between the south ones, with the
 spare groups spread over both levels. The picture is the flow's final report image.
@@ -17,72 +17,65 @@ spare groups spread over both levels. The picture is the flow's final report ima
 
 ## Status
 
-The layout that this commit builds has not finished. It lays out both levels from `rtl/` as it stands, RTL
-freeze fd546f4 with the L1C replica mend of commit 1b023fc (design review, row 33), puts each gate's boundary
-diode over the gate's input pin (specification, section *Antenna diodes at the blocks' pins*), measures the top
-clock structure's legs on their wires (commit 12e6bf8), and in the kit ECO moves a macro pin's diode with the pin
-onto a hold buffer's net (12e6bf8) and keeps the partition's new wires inside its frozen abstract (8bd0948); the
-fix leaves the router's diodes out of its load estimate (161d5ff). The replica mend clean sign-off run (run
-record *Replica mend clean sign-off run*, `runs/replica_mend_clean_signoff.rst`), a clean clone of commit
-c4e581c, which has none of those four mends, signed off `acq_channel` (setup +0.980 ns, hold +0.058 ns),
-`acq_channel_eco` and `acq_engine` (+0.383 ns, +0.065 ns) with the lock judged, and `tests/antenna_strict`
-passed on its frozen top (10 shapes over the deck's 200, none over 220, the worst 201) and its kit-ECO top (no
-shape). Its `acq_engine_eco` failed sign-off's macro check, its fix stopped before its layout, and its top's
-clock skew, 0.700 ns, missed the 0.5 ns aimed at; the run record gives the causes that the commits above mend.
+The layout that this commit builds is that of the leg and ECO mend sign-off run (run record *Leg and ECO mend
+sign-off run*, `runs/leg_eco_mend_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` of commit
+8bd0948 on a copy of the build folder of the replica mend clean sign-off run, a clean clone of commit c4e581c, in
+which the partition and the top up to its placement were current by their stamps and were not run again. Its
+sign-off of the top after the kit ECO and with the fix, the end of its fix stage and the own checks after them
+were run by hand with make's own commands, as the run record gives them. Later commits change documents only. It
+carries RTL freeze fd546f4 with the L1C replica mend of commit 1b023fc (design review, row 33). All five
+configurations signed off with the lock judged, `tests/antenna_strict` passes on the frozen, kit-ECO and fix top
+GDS, and the extra bench's case `expansion_end` passes. The bullets below give its figures, and the picture
+above is its frozen top. `runs/signoff.csv` holds the figures that its sign-off runs wrote. No release run was
+made, and this is no release: release 1.2 stays the last one.
 
-The last layout that finished is that of the fix mend clean sign-off run (run record *Fix mend clean sign-off
-run*, `runs/fix_mend_clean_signoff.rst`): `make -k -j3 signoff FLOW_THREADS=8 SIGNOFF_JOBS=5` from a clean clone
-of commit fb6d6de, which carries RTL freeze fd546f4 without the replica mend, so that its netlists take a pass's
-Weil bits one index late where the pass begins in an expansion that ends the code (insertion index 10,224). All
-five of its configurations signed off with the lock judged, and every own check then in place passed but
-`tests/top_views`; its frozen top has 30 gate shapes over 220 on `tests/antenna_strict`, the worst 2,511. The
-bullets below give its figures unless a line says otherwise, and the picture above is its top.
-`runs/signoff.csv` holds the figures that that run's sign-off runs wrote. No release run was made, and this is no
-release: release 1.2 stays the last one.
-
-- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +1.238 ns and hold +0.083 ns,
-  and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.389 ns and +0.047 ns. Its layout
+- **`acq_channel` is signed off:** `SIGNOFF PASS acq_channel: 29 passed`, with setup +0.980 ns and hold +0.058 ns,
+  and after the kit ECO `SIGNOFF PASS acq_channel_eco: 30 passed`, with +1.228 ns and +0.051 ns. Its layout
   checks, scan shift, scaled-RC check and ECO counts pass.
-- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.877 ns at the slow corner, hold
-  +0.015 ns, the registers' spread (sign-off's clock skew) 0.403 ns, port skew 0.20 ns, IR drop 0.15%, 92.0 mW
-  (11.2 mW of it clock), DRC and LVS clean; hold cells 2.11% of the cell area, against 3%. Flat timing over the
-  hierarchy passes (+0.974 ns and +0.015 ns, every boundary register within 0.25 ns of the flat mean).
-- **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.469 ns, hold
-  +0.049 ns, clock skew 0.430 ns. No banned cell is left (of 3,657), no spare changed (of 678), and beyond the
-  replacements 23 instances (0.12%) changed, against 5%. Flat timing +1.388 ns and +0.050 ns.
+- **`acq_engine` is signed off:** `SIGNOFF PASS acq_engine: 30 passed`: setup +0.443 ns at the slow corner, hold
+  +0.066 ns, the registers' spread (sign-off's clock skew) 0.269 ns, port skew 0.14 ns, IR drop 0.10%, 93.5 mW
+  (11.5 mW of it clock), DRC and LVS clean; hold cells 2.03% of the cell area, against 3%. Flat timing over the
+  hierarchy passes (+0.637 ns and +0.058 ns, every boundary register within 0.302 ns of the flat mean).
+- **The top after the kit ECO is signed off:** `SIGNOFF PASS acq_engine_eco: 31 passed`: setup +1.198 ns, hold
+  +0.051 ns, clock skew 0.292 ns. No banned cell is left (of 3,651), no spare changed (of 723), and beyond the
+  replacements 55 instances (0.27%) changed, against 5%. Flat timing +1.210 ns and +0.051 ns.
 - **Revision 1.2 in metal on the kit-ECO top is signed off:** `SIGNOFF PASS acq_engine_fix: 31 passed`: setup
-  +1.469 ns, hold +0.041 ns, clock skew 0.449 ns, 93.6 mW. The fix used 34 spares, 3 of them diodes, rerouted 76
-  nets and left no antenna violation; its fix report counts no change beyond the used spares. Flat timing +1.388
-  ns and +0.041 ns.
-- **View agreement passes:** the partition's views agree with flat timing within 6.0 ps on the frozen databases,
-  8.0 ps after the kit ECO and 8.1 ps with the fix, against 10 ps.
+  +1.132 ns, hold +0.051 ns, clock skew 0.297 ns, 95.1 mW. The fix used 33 spares, 1 of them a diode, rerouted
+  76 nets and left no antenna violation; its fix report counts no change beyond the used spares and the tie cell taken off `rpt_data[32]`. Flat timing +1.192 ns and +0.051 ns.
+- **View agreement passes:** the partition's views agree with flat timing within 6.2 ps on the frozen databases,
+  7.4 ps after the kit ECO and 7.8 ps with the fix, against 10 ps.
 - **Missed, the top's views at the scan ports:** `tests/top_views` compares the top's corrected views with its
-  netlist as sign-off times it, within 10 ps. Every port path agrees within 9.6 ps on the frozen top and 7.4 ps
-  after the kit ECO, except where a port's wire inside the top runs far to its first cell: `rst_core_n` (setup up
-  to 16 ps pessimistic), `scan_en` (hold up to 41 ps optimistic, 77 ps after the kit ECO) and twelve of the
-  `scan_in` ports (hold up to 72 ps optimistic, 85 ps after the kit ECO). The integration notes, section
-  *Clocks*, give the margins that chip timing must add: 80 ps on `scan_en`'s hold and 90 ps on the scan inputs'.
-- **Own checks:** in the clean run every own check passed but the three sets of `tests/top_views`: the partition's
-  layout checks, scan shift, scaled RC and ECO counts; on the top the layout checks of all three configurations
-  (spare reach included), the floorplan-time global route, the ECO's timing against sign-off, scan shift, flat
-  timing and view agreement on all three sets, the tree-stage report, scaled RC, reset X-check and latency (frozen
-  and with the fix), the ECO counts, the fix's unit benches, the fix counts and the fix report.
+  netlist as sign-off times it, within 10 ps. Every port path agrees within 7.1 ps on the frozen top, 10.4 ps
+  after the kit ECO and 10.4 ps with the fix, except where a port's wire inside the top runs far to its first
+  cell: `rst_core_n` (setup up to 15 ps pessimistic), `scan_en` (hold up to 41 ps optimistic, 44 ps after the kit
+  ECO, 44 ps with the fix) and the `scan_in` ports (hold up to 49 ps optimistic, 54 ps after the kit ECO, 53 ps with the fix). The
+  integration notes, section *Clocks*, give the margins that chip timing must add: 80 ps on `scan_en`'s hold and
+  90 ps on the scan inputs'.
+- **Own checks:** every own check passed but `tests/top_views` and `tests/diode_join`, on every configuration
+  that each runs on: the partition's layout checks, scan shift, scaled RC and ECO counts; on the top the layout
+  checks of all three configurations (spare reach included), the floorplan-time global route, the ECO's timing
+  against sign-off, scan shift, flat timing and view agreement on all three sets, the tree-stage report, scaled
+  RC, reset X-check and latency (frozen and with the fix), the ECO counts, the fix's unit benches, the fix counts
+  and the fix report.
 - **Antennas on the layout:** `tests/antenna_strict` runs the kit's antenna deck with a driver or diode counted
-  only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220. On the
-  replica mend clean sign-off run's frozen top it flags 10 shapes over the deck's 200, none over 220, the worst
-  201 (x 1,250 to 1,300 um, y 1,150 to 1,200 um), and on its kit-ECO top none; that run built no fix GDS. The
-  fix mend clean sign-off run's frozen top had 30 shapes over 220, the worst 2,511. Sign-off's antenna check, on
-  the kit's deck, passes.
-- **Missed, diodes joined above their gate's wire:** `tests/diode_join` fails on the replica mend clean sign-off
-  run at every level that it ran on: 2 of the partition's 329 protected gates (`hold7228` on `pass_start`,
-  `hold7185` on `cfg_data[6]`) and 5 of the top's 776 have their diode joined one metal above the wire that
-  reaches them, and after the kit ECO 15 of the partition's SRAM pins and 10 of the top's have no diode on their
-  net, behind the ECO's hold buffers (mended in commit 12e6bf8, not yet laid out).
+  only from the metal that joins it, over the blocks' own metal and gates, and fails over a ratio of 220. It
+  flags no shape over 220 on any of the three top GDS: on the frozen top and the kit-ECO top 8 shapes over the
+  deck's 200, the worst 200 (x 2,800 to 2,850 um, y 1,300 to 1,350 um), and with the fix 8, the worst 200 at
+  the same place. The fix
+  mend clean sign-off run's frozen top had 30 shapes over 220, the worst 2,511. Sign-off's antenna check, on the
+  kit's deck, passes.
+- **Missed, diodes joined above their gate's wire:** `tests/diode_join` fails at every configuration. 2 of the
+  partition's 329 protected gates (`hold7228` on `pass_start`, `hold7185` on `cfg_data[6]`) and 3 of the top's
+  776 have their diode joined one metal above the wire that reaches them; after the kit ECO 2 of the partition's
+  and 4 of the top's, and two top pins have no diode on their net, behind buffers of the ECO's own timing repair
+  (`hold7351` at the L1C ring SRAM's `B_ADDR[2]`, `fanout7286` at the L1C pilot partition's `pass_start`); with the fix the same.
+  The stricter antenna check passes on those GDS.
 - **Known weakness, tests of the mended faults:** the unit benches show each fault and its mend, but no bench
   checks plane sums and peaks end to end for a COMBINE R of 10 or more, RTL simulation shows nothing inside a
   synchroniser's resolution window (a core reset released within it, or one that falls within the setup window
   of an AXI handshake's answering edge), and the control bench's sample path is a model.
-- **Known weakness, hold cells by cause:** of the frozen top's 456 hold cells, 125 come from clock skew between
+- **Known weakness, hold cells by cause:** `tests/hold_cells` was not run on this layout. Of the frozen top's 456
+  hold cells in the fix mend clean sign-off run, 125 come from clock skew between
   units, 106 from the test clock mux, 80 from input ports, 72 from SRAM inputs, 58 from skew inside a unit and 15
   from output ports (`tests/hold_cells`).
 
@@ -106,36 +99,36 @@ Release 1.1 stays buildable at commit d64202a and release 1.0 at commit af0e004.
 *Mended RTL build*). Commit 1b023fc then mends the L1C replica for an insertion index of 10,224 (design review,
 row 33), and `rtl/` holds both.
 
-The figures below are from the fix mend clean sign-off run (run record *Fix mend clean sign-off run*), and release 1.2's where a row says so.
+The figures below are from the leg and ECO mend sign-off run (run record *Leg and ECO mend sign-off run*), and release 1.2's where a row says so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Pass length, `bench_pass_cycles` | at most 32,000 at two multipliers | 31,317 | bench `+case=peaks` |
 | Sizing parameter `MULTIPLIERS` | 2 to 4, nearest 16,000 partition cells | 2 | `runs/first_synthesis.rst` |
 | Die area | partition 1,440,500 um², top 7,743,000 um² | 1,440,180 and 7,742,000 um² | sign-off |
-| Partition cells, logic | 16,000 estimate, 32,000 limit | 19,533 | partition sign-off |
-| Top cells of its own, synthesis | 14,000 estimate | 13,099 | top sign-off |
-| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +1.238 ns, top +0.877 ns | sign-off |
-| Hold slack, every corner and mode | not negative | partition +0.083 ns, top +0.015 ns | sign-off |
-| Port skew, func | 0.5 ns | partition 0.20 ns, top 0.20 ns | sign-off |
-| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.403 ns (0.623 ns in the mended RTL build, 0.434 ns at release 1.2) | sign-off's clock skew figure |
-| Boundary registers from the flat mean | within 0.5 ns | at most 0.25 ns (0.18 ns at release 1.2) | `tests/flat_timing` |
+| Partition cells, logic | 16,000 estimate, 32,000 limit | 19,738 | partition sign-off |
+| Top cells of its own, synthesis | 14,000 estimate | 13,244 | top sign-off |
+| Setup slack, slow corner | not negative, 0.35 ns kept for the kit update | partition +0.980 ns, top +0.443 ns | sign-off |
+| Hold slack, every corner and mode | not negative | partition +0.058 ns, top +0.066 ns | sign-off |
+| Port skew, func | 0.5 ns | partition 0.17 ns, top 0.14 ns | sign-off |
+| Top `clk_core` registers' spread, slow corner | at most 0.5 ns | 0.269 ns (0.700 ns in the replica mend clean sign-off run, 0.434 ns at release 1.2) | sign-off's clock skew figure |
+| Boundary registers from the flat mean | within 0.5 ns | at most 0.302 ns (0.515 ns in the replica mend clean sign-off run, 0.18 ns at release 1.2) | `tests/flat_timing` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at all five configurations | sign-off |
-| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.15% | sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | 0.08%, 0.10% | sign-off |
 | DRC, LVS, router violations | none | none at all five configurations | sign-off |
-| Power on the workload | | partition 18.3 mW, top 92.0 mW in all, 11.2 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
-| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.999 ns, top +0.783 ns | `tests/scaled_rc` |
+| Power on the workload | | partition 18.6 mW, top 93.5 mW in all, 11.5 mW of it clock (92.8 and 12.0 mW at release 1.2) | sign-off |
+| Setup with Metal2 to Metal5 capacitance +12% | no failing endpoint | partition +0.712 ns, top +0.325 ns | `tests/scaled_rc` |
 | Kit ECO: banned cells left | 0 | partition 0, top 0 | `eco/eco_counts.py` |
-| Kit ECO: other changes | at most 5% of placed instances | partition 0.00%, top 0.12% (22 added, 1 resized); no spare changed | `eco/eco_counts.py` |
-| Kit ECO: setup and hold | not negative | partition +1.389 ns and +0.047 ns, top +1.469 ns and +0.049 ns | sign-off of the ECO |
-| Revision 1.2 in metal: setup and hold | not negative | +1.469 ns and +0.041 ns, 34 spares used (3 of them diodes), no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
-| Spare reach | 240 um partition, 240 um top (140 um in the report corner, 200 um in the spine) | partition 239 um, top 226 um, 46 groups, 4 of them below the band (19 cells beyond reach in the mended RTL build) | layout check `spare_reach` |
-| Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.5%, 47.1% | layout check |
+| Kit ECO: other changes | at most 5% of placed instances | partition 0.12%, top 0.27% (6 added, 1 resized, 49 moved); no spare changed | `eco/eco_counts.py` |
+| Kit ECO: setup and hold | not negative | partition +1.228 ns and +0.051 ns, top +1.198 ns and +0.051 ns | sign-off of the ECO |
+| Revision 1.2 in metal: setup and hold | not negative | +1.132 ns and +0.051 ns, 33 spares used (1 of them a diode), no instance added, removed, moved or resized | sign-off of `acq_engine_fix`, `fix_counts.txt` |
+| Spare reach | 240 um partition, 240 um top (140 um in the report corner, 200 um in the spine) | partition 228 um, top 182 um, 49 groups, 4 of them without flops | layout check `spare_reach` |
+| Utilisation at placement | 52% partition, 50% top (own check: within 5 points) | 52.8%, 47.4% | layout check |
 | Plain channel between partitions | at most 40 um | 39.84 um | layout check |
-| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.98% and 2.11% (2.93% at release 1.2); after the ECO 0.53% and 0.87% | layout check, counts |
-| Scan chains, balance | 4 a level, within 10% | 4 x 638 a partition, 699 to 700 at the top | layout check, scan shift |
+| Hold buffers | under 8% of cell area at each level; the top's under 3% | frozen 1.80% and 2.03% (2.93% at release 1.2); after the ECO 0.36% and 0.53% | layout check, counts |
+| Scan chains, balance | 4 a level, within 10% | 4 x 639 a partition, 700 to 701 at the top | layout check, scan shift |
 | Latency, partition register to `rpt_data` | at most 9 cycles | 9 over 26 records | `tests/latency` |
-| Coverage, lines and branches | 90% | partition 100% and 99.3%, top 99.8% and 99.3% | sign-off |
+| Coverage, lines and branches | 90% | partition 100% and 99.1%, top 99.8% and 99.3% | sign-off |
 | Mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 29 of 30 and 16 of 20 by the design's own bench, which binds at a release, and 30 of 30 and 17 of 20 with the extra bench (survivors 90 and 102, proved equivalent, and 93, which the sample-path unit bench catches; `runs/mutants.rst`) | sign-off |
 
 ## Layout of the repository
